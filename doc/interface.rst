@@ -1,0 +1,412 @@
+Interface of the slice
+======================
+
+``scb_slice`` is a shared, read-only, non-blocking cache between sixteen engines and the fabric router.
+Sixteen request ports on the north edge take 40-bit byte addresses and return the 64-bit word that holds the byte, out of order and tagged with the request's ID.
+Misses are fetched over an AXI4 read channel on the south edge.
+This note gives everything that can be seen at the ports, fully enough to verify from.
+All times are in cycles of ``core_clk`` unless the text names ``fabric_clk``.
+
+Ports
+-----
+
+All signals are active high unless their name ends in ``_n``.
+Request port ``p`` (0 to 15) uses bits ``[40p+39:40p]`` of ``req_addr``, ``[8p+7:8p]`` of ``req_id`` and ``resp_id``, and ``[64p+63:64p]`` of ``resp_data``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - Core clock, 1.2 GHz
+   * - ``fabric_clk``
+     - in
+     - 1
+     - 
+     - AXI4 clock, 1.0 GHz, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core
+     - Core reset, synchronous to ``core_clk``
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - fabric
+     - Fabric reset, synchronous to ``fabric_clk``
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 36
+     - 
+     - Scan chain inputs. Chains 0 to 31 are clocked by ``core_clk``, 32 to 35 by ``fabric_clk``
+   * - ``scan_out``
+     - out
+     - 36
+     - 
+     - Scan chain outputs
+   * - ``req_valid``
+     - in
+     - 16
+     - core
+     - Request valid, one bit a port
+   * - ``req_ready``
+     - out
+     - 16
+     - core
+     - Request ready
+   * - ``req_addr``
+     - in
+     - 640
+     - core
+     - Byte address, 40 bits a port
+   * - ``req_id``
+     - in
+     - 128
+     - core
+     - Request ID, 8 bits a port
+   * - ``resp_valid``
+     - out
+     - 16
+     - core
+     - Response valid, one cycle a response, no ready
+   * - ``resp_id``
+     - out
+     - 128
+     - core
+     - ID of the request answered
+   * - ``resp_data``
+     - out
+     - 1024
+     - core
+     - The 64-bit word that holds the requested byte
+   * - ``axi_arvalid``, ``axi_arready``
+     - out, in
+     - 1, 1
+     - fabric
+     - AR handshake
+   * - ``axi_araddr``
+     - out
+     - 40
+     - fabric
+     - Line address, bits 5 to 0 zero
+   * - ``axi_arid``
+     - out
+     - 34
+     - fabric
+     - Equal to ``axi_araddr[39:6]``
+   * - ``axi_arlen``, ``axi_arsize``, ``axi_arburst``
+     - out
+     - 8, 3, 2
+     - fabric
+     - Constant 1, 5 and 1 (two beats of 32 bytes, INCR)
+   * - ``axi_rvalid``, ``axi_rready``
+     - in, out
+     - 1, 1
+     - fabric
+     - R handshake
+   * - ``axi_rdata``
+     - in
+     - 256
+     - fabric
+     - Beat data. The first beat holds bytes 0 to 31 of the line
+   * - ``axi_rid``
+     - in
+     - 34
+     - fabric
+     - Line address of the beat
+   * - ``axi_rresp``
+     - in
+     - 2
+     - fabric
+     - 0 or 1 is a good beat, 2 or 3 an error
+   * - ``axi_rlast``
+     - in
+     - 1
+     - fabric
+     - Last beat of a line
+
+Address map
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Use
+   * - ``[2:0]``
+     - Byte in the word, ignored
+   * - ``[5:3]``
+     - Word in the 64-byte line
+   * - ``[7:6]``
+     - Bank
+   * - ``[14:8]``
+     - Set, 128 sets of two ways in each bank
+   * - ``[39:15]``
+     - Tag
+
+On port 0, an address with ``addr[39:36] = 4'hF`` is a configuration access.
+On ports 1 to 15 the same addresses are ordinary memory.
+
+Requests and responses
+----------------------
+
+A request is accepted at a rising edge of ``core_clk`` at which ``req_valid`` and ``req_ready`` are both 1.
+``req_ready`` does not depend on ``req_valid``.
+The engine may change or drop ``req_valid`` at any time, and the slice takes nothing from a port whose ready is 0.
+
+Each accepted request gets exactly one response on its own port, unless a core reset intervenes (see below).
+A response is one cycle of ``resp_valid`` with ``resp_id`` equal to the request's ID and ``resp_data`` equal to memory's 64-bit word at ``{addr[39:3], 3'b000}``.
+Responses on one port can come in any order, also for requests to the same line.
+Engines give outstanding requests on one port distinct IDs, because the ID is the only tag.
+A port never presents more than one response in a cycle, and responses have no ready, so an engine issues a request only when it can take its response.
+
+Memory is taken to be read-only while the slice is out of reset.
+The slice never writes to memory.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+A hit that meets no contention is answered with ``resp_valid`` high at the seventh rising edge after the edge at which it was accepted (hit latency 7).
+Contention is any other request or fill word on the same bank, quadrant lane or port in the same cycle.
+
+Each bank grants one request a cycle.
+Ports ``4q`` to ``4q+3`` form quadrant ``q``.
+With hits only, the slice accepts four requests a cycle in steady state when every bank has a request waiting every cycle, whatever the mix of quadrants that send them, including the case in which each quadrant requests a single bank.
+
+A miss is answered after its line has been read over AXI4.
+Misses to the same line merge, and one AXI4 read answers all of them.
+Each bank has 64 miss entries in two hashed tables of 32, and 192 waiting requests in its subentry store.
+A bank stops granting requests while its miss resources are full, and resumes as fills free them.
+
+Requests that can meet
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two requests to one line, on one port or two
+     - Each gets its word. Order of the responses is free
+   * - A miss to a line whose read is outstanding
+     - Merges. No second AXI4 read is issued, and the fill answers both
+   * - A miss to a line whose fill is being installed in the same cycles
+     - Either merges into that fill or allocates a new entry and issues a second read. In both cases it gets exactly one response with the line's word, and the line is held in one way only
+   * - Two banks answer one port in the same cycle
+     - Both responses are delivered, one a cycle. Order is free
+   * - A fill word and a hit for the same quadrant lane
+     - Both are delivered. A fill word is never starved by hits (see Bank stalls)
+   * - A configuration access on port 0 while other ports carry traffic
+     - Other ports are not disturbed, except by the enable bit
+   * - Requests accepted on port 0 before a configuration access
+     - Are answered normally. Port 0 accepts nothing more until the configuration response has been issued
+   * - Fills for different lines
+     - Are installed in the order their last beats arrive, and may answer in any order
+
+Bank stalls
+~~~~~~~~~~~
+
+A bank delays a request that it would otherwise grant, with no loss, when
+
+- it holds no response credit for the request's quadrant (six credits a quadrant, one for each request on its way to that quadrant);
+- its miss queue (four entries) could overflow;
+- an insertion has left an entry that found no place (a held entry), until a fill frees a slot for it;
+- its chain walker has waited eight cycles to send a fill word, until that word has been sent.
+
+Configuration space
+-------------------
+
+A configuration access is a request on port 0 with ``addr[39:36] = 4'hF``.
+Its fields are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[35]``
+     - 1 for a write, 0 for a read
+   * - ``[34:32]``
+     - Must be 0. Otherwise the access is refused
+   * - ``[31:16]``
+     - Write data
+   * - ``[15:10]``
+     - Must be 0. Otherwise the access is refused
+   * - ``[9:3]``
+     - Register number
+   * - ``[2:0]``
+     - Ignored
+
+Every configuration access gets exactly one response on port 0 with the request's ID.
+``resp_data[31:0]`` is the register's value after the access.
+``resp_data[32]`` is 1 when the access was done (a read of an existing register, or a write that was applied), and 0 when it was refused.
+``resp_data[63:33]`` is 0.
+A refused write changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Number
+     - Name
+     - Bits
+     - Reset
+     - Access
+     - Meaning
+   * - 0x00
+     - ``CTRL``
+     - ``[0]`` enable, ``[1]`` stash enable
+     - 1, see text
+     - read, write
+     - Enable. The stash enable exists in revision B0 only, where it resets to 1. In A0 it reads 0 and a write of it is ignored
+   * - 0x01
+     - ``SEED0``
+     - ``[15:0]``
+     - 0x9E37
+     - read, guarded write
+     - Seed of the hash of table 0
+   * - 0x02
+     - ``SEED1``
+     - ``[15:0]``
+     - 0x79B9
+     - read, guarded write
+     - Seed of the hash of table 1
+   * - 0x03
+     - ``LIMIT``
+     - ``[2:0]``
+     - 4
+     - read, guarded write
+     - Displacement limit, 0 to 4. A write of 5 to 7 is refused
+   * - 0x04
+     - ``INFO``
+     - ``[3:0]`` banks, ``[7:4]`` revision
+     - 4, 0 (A0) or 1 (B0)
+     - read
+     - Build information
+   * - 0x08 + b
+     - ``HITS[b]``
+     - ``[31:0]``
+     - 0
+     - read
+     - Requests of bank ``b`` that hit, wrapping
+   * - 0x0C + b
+     - ``MISSES[b]``
+     - ``[31:0]``
+     - 0
+     - read
+     - Requests of bank ``b`` that missed, merged ones included, wrapping
+   * - 0x10
+     - ``FILL_UNMATCHED``
+     - ``[15:0]``
+     - 0
+     - read
+     - Complete fills that matched no miss entry, dropped, all banks
+   * - 0x11
+     - ``BEAT_DROPPED``
+     - ``[15:0]``
+     - 0
+     - read
+     - Last beats whose ID differed from the held first beat, dropped
+   * - 0x12
+     - ``FILL_ERROR``
+     - ``[15:0]``
+     - 0
+     - read
+     - Fills with an error response, answered but not installed
+
+Any other register number, a write to a read-only register and a nonzero reserved field are refused.
+Configuration accesses are not counted in ``HITS`` or ``MISSES``.
+
+Writes
+~~~~~~
+
+A write to ``CTRL`` is always applied.
+Its response is issued only when the new value is in force at every port and bank.
+While enable is 0, ports 1 to 15 hold ``req_ready`` at 0.
+Requests that they had accepted before are answered normally, and misses in flight complete.
+Port 0 keeps accepting.
+
+A write to ``SEED0``, ``SEED1`` or ``LIMIT`` (a guarded write) waits until every request already accepted by the slice has left the ports, the request crossbar, the bank pipelines and the miss queues, and this state has lasted eight consecutive cycles.
+It is then applied only if enable is 0 and every miss table, held entry, stash and fill queue is empty.
+Otherwise it is refused.
+Its response is issued when the new value is in force in every bank.
+A guarded write never changes the hash of an entry that is in a table, or of a request whose hash indices have been computed.
+
+Counters
+~~~~~~~~
+
+A request is counted once, in the bank of its address, when its tag lookup is done.
+A counter read returns a value that includes every request whose response was issued before the read was accepted.
+Requests still in flight may or may not be included.
+
+Resets
+------
+
+Both resets are synchronous to their own clocks and may be asserted for as little as one cycle of that clock, at any phase of the other clock.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+Let ``core_rst_n`` be low in the cycle that ends at edge ``a`` (the first edge at which it is sampled low) and first sampled high at edge ``r``.
+
+- ``req_ready`` is 0 from the moment ``core_rst_n`` falls, so no request is accepted at edge ``a`` or after it until the reset has ended.
+- ``req_ready`` rises on every port after edge ``r+3`` (the first accepting edge is ``r+4``), for ports 1 to 15 because enable resets to 1.
+- ``resp_valid`` is 0 from the moment ``core_rst_n`` falls until a new request is answered. A request accepted before edge ``a`` gets either its response before edge ``a`` or none at all.
+- All core state is cleared: tags, miss entries, counters and configuration registers take their reset values.
+- ``axi_arvalid`` stays high for an AR that was already presented, until ``axi_arready``. No new AR is presented until every read that was issued before the reset has returned its last beat.
+- ``axi_rready`` is 0 while the core side of the crossing is in reset. Afterwards, beats of reads issued before the reset are taken and dropped, and are not counted.
+- Reads issued after the reset are answered only by their own beats, even when memory has changed across the reset.
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+- ``axi_arvalid`` and ``axi_rready`` are 0 from the moment ``fabric_rst_n`` falls until the reset has ended and the crossing has left reset.
+- The router is taken to forget every read that it had accepted. A beat that arrives after the reset belongs to a read issued after it.
+- Hits are served throughout, and requests keep being accepted while miss resources last.
+- Every pending miss keeps its waiting requests. Once both sides of the crossing are out of reset, every pending entry's read is issued again, once. A line whose first beat had arrived before the reset is read again in full.
+- Every accepted request still gets exactly one correct response.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - Clocks
+     - Resets
+   * - ``func``
+     - 0
+     - ``core_clk`` 1.2 GHz, ``fabric_clk`` 1.0 GHz
+     - Used as above
+   * - ``shift``
+     - 1
+     - Both at 10 ns
+     - Held inactive (high)
+
+In ``shift`` mode every flip-flop of a domain is on one of that domain's chains, and ``scan_out`` shows the bit shifted in at ``scan_in`` after as many cycles as the chain is long.
+Chains are stitched in layout, so ``scan_out`` is 0 in the RTL.
+
+AXI4 read channel
+-----------------
+
+Every read is one line: ``axi_araddr`` is the line address, ``axi_arid`` its bits 39 to 6, ``axi_arlen`` 1, ``axi_arsize`` 5 and ``axi_arburst`` INCR.
+At most one read of a line is outstanding, except after a fabric reset, when a read issued before the reset may still be in the router.
+``axi_arvalid`` never falls without a handshake except under ``fabric_rst_n``.
+Reads may be answered in any order, but the two beats of one line must come back to back (read interleaving depth 1).
+A first beat opens a line and drops any partial one.
+A last beat whose ``axi_rid`` differs from the open first beat is dropped and counted in ``BEAT_DROPPED``, and the read it belonged to is not answered, so the fabric must keep to depth 1.
+A line with an error on either beat is returned to its waiting requests with the data received, is not installed, and is counted in ``FILL_ERROR``.
+A complete line that matches no pending miss is dropped and counted in ``FILL_UNMATCHED``.
