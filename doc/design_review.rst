@@ -1,0 +1,100 @@
+Design review
+=============
+
+The plan of the slice was reviewed twice before the RTL was written, by readers who had only the requirements and the plan.
+Each finding below was shown with a concrete failing case.
+The first round gave R1 to R11, the second S1 to S5.
+The fixes are in the plan (doc/plan.rst) and the RTL, and each finding names the bench run or the layout run that covers it.
+Bench runs are the ``+test=`` entries of design.json, run by ``make bench`` and by sign-off's ``bench`` check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Port 5 sends A to bank 0, which waits a cycle at its arbiter, then B to bank 1, granted at once. Both hits reach port 5's output register on the same edge, and responses have no ready, so one word is lost.
+     - serious
+     - A lane register and a lane FIFO per bank and quadrant, a bank grants only with a lane credit for the request's quadrant, each port picks lane heads round robin, and a walker that has waited eight cycles stops its bank's grants.
+     - ``workload`` (every response checked exactly once), ``latency`` (two banks answer port 5 in one cycle)
+   * - R2
+     - Eight registers from request pins to response pins give a hit latency of 8 against the limit of 7.
+     - serious
+     - Seven registers, with tag compare and the data address in one cycle (cycle 2).
+     - ``latency`` prints ``hit_latency_cycles``, placed slow-corner timing of the tag-to-data-address path (runs/)
+   * - R3
+     - A third miss merges into entry E in the cycle in which the fill for E's line reads E through the idle read port and gets the old count. The third waiter is never answered and its row leaks.
+     - serious
+     - One controller owns the table ports and serves misses and fills one at a time. Every lookup compares the entry written in that cycle, and valid bits are read at compare time.
+     - Pipeline model (doc/models.rst), ``miss`` (merge in the cycle before the fill's lookup)
+   * - R4
+     - A miss moves Y from T1[5] to T2[12] in the cycle in which Y's fill reads T1[5]. The fill clears the slot that now holds the new line, and Y stays valid with its rows freed.
+     - serious
+     - Fills are looked up only between insertion runs, and every lookup compares the step register, the entry being written and the held entry.
+     - Pipeline model, ``displace`` (fills for displaced lines during the run)
+   * - R5
+     - During the replay after a fabric reset a new miss displaces A from a slot not yet scanned into one already scanned, so A's read is never issued again.
+     - serious
+     - No insertion run while the replay scan goes on, and duplicate fills find no entry and are dropped.
+     - Message model, ``fabric_reset`` (misses pending and displacement active)
+   * - R6
+     - ``req_ready`` is a register and is still 1 at the first edge at which ``core_rst_n`` is low, so a request is taken at the edge that clears the port. AXI valid and ready stay high into the first cycle of ``fabric_rst_n`` likewise.
+     - serious
+     - ``req_ready`` and ``resp_valid`` gated by ``core_rst_n`` at every port, AXI valid and ready gated by ``fabric_rst_n``. The reset pins have input budgets for that path, and the first accepting edge after a reset is stated.
+     - ``core_reset`` and ``fabric_reset`` (valid held across the asserting edge, an access in the first accepting cycle)
+   * - R7
+     - Beat 0 of line X is in the crossing when ``core_rst_n`` falls. Beat 1 arrives after the reset, is paired with stale contents and installed as X.
+     - serious
+     - Beats paired by ``rid`` and ``rlast``, mismatches dropped and counted, a fill is looked up before it is installed, and each crossing FIFO is reset as a whole.
+     - ``core_reset`` and ``fabric_reset`` (reset between the two beats of a fill, then a read of that line)
+   * - R8
+     - Clock-gating the skid buffers and other wide port registers gives about 50 gates whose branches the tree builder does not balance, which breaks the 60 ps core skew and the port-register window.
+     - serious
+     - Port-path registers are never clock gated. Only inner wide registers are, and the tree is balanced against the free branches.
+     - Clock tree run with the skew script (not yet run, see README)
+   * - R9
+     - 80 mW of macro power in the south row with one source point per bump scales to about 3.1% of drop, over the 3% limit.
+     - serious
+     - Each bump given as points along the M9 straps under its pad, M9 straps under every bump column, denser M8 over the macro row, via stacks from the macro straps.
+     - Sign-off ``ir`` on the routed layout (not yet run, see README)
+   * - R10
+     - At 518 by 130 um the south row fills the width with no halo, and identical banks leave 12.3 um strips beside macros, under the 14 um row rule.
+     - serious
+     - Mirrored bank pairs with shared logic strips, a longer core at the same area, and the channel width settled by a trial route.
+     - Floorplan check in CI (scripts/check_floorplan), global route of the trial netlist
+   * - R11
+     - A chain walk of eight words to a busy port holds bank 1's only line buffer, and the next R beat for bank 1 blocks fills for the other banks behind it.
+     - minor
+     - A one-line fill queue per bank after the crossing.
+     - ``miss`` (long chain on one bank while the other banks' fills arrive)
+   * - S1
+     - With two lane credits per bank and quadrant, a quadrant that uses a single bank gets two grants per five cycles, so the slice accepts 1.6 requests a cycle instead of 4. A workload spread evenly over the quadrants hides it.
+     - serious
+     - Six lane credits and six-entry lane FIFOs per bank and quadrant, which cover the whole loop from grant to the credit's return. Request channels are sized for one request a cycle likewise.
+     - ``quadrant`` (each quadrant requests one bank, four accepted a cycle)
+   * - S2
+     - With the slice disabled and the tables empty, port 0 reads an uncached line and then writes a seed. The seed is applied while the read is in the miss queue with indices from the old seed, so its fill is looked up elsewhere, dropped, and the read is never answered.
+     - serious
+     - A guarded write waits until ports, crossbar, bank pipelines and miss queues have been empty for eight cycles, and port 0 accepts nothing until the write's response.
+     - ``config`` (seed write right after a port-0 read of an uncached line)
+   * - S3
+     - Hits take every lane credit as soon as it returns, so a fill word for the same quadrant finds free lane cycles but never a credit, and the eight-cycle rule never acts.
+     - serious
+     - The walker counts every cycle in which it cannot send, for any reason. After eight, the bank grants nothing until the word has been sent, so credits come back to it.
+     - ``starve``
+   * - S4
+     - A one-cycle core reset is missed by the fabric side's synchronizer, so the two ends of a crossing FIFO keep different pointers and stale ARs are issued.
+     - serious
+     - Each domain holds its reset request for the crossing until the other end acknowledges that it is in reset, and both ends are released together.
+     - ``core_reset`` and ``fabric_reset`` (one-cycle resets at several phases)
+   * - S5
+     - A read issued before a core reset returns after it and matches the new entry of the same line, so the engine gets data from before the reset and the right fill is dropped.
+     - serious
+     - The fabric side counts outstanding reads through a core reset. After it, no new AR is issued and returning beats are dropped until the count is zero.
+     - ``core_reset`` (memory changed across the reset)
+
+The review changed no requirement.

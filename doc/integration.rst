@@ -1,0 +1,53 @@
+Integration notes
+=================
+
+The slice is one hard block, ``scb_slice``, placed sixteen times in the SoC, one per cluster of engines.
+It sits in a long, narrow row between the engine row to the north and the fabric router row to the south.
+These notes list what the SoC must provide and what it gets.
+The ports and their behaviour are in doc/interface.rst.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the GDS, the LEF abstract, Liberty views at the slow and fast corners, the netlist, the SPEF and the SDC of each revision under ``build/handoff/``.
+The Liberty views are written one corner per session, from constraints without the driving cells of the ports.
+
+Engines
+-------
+
+- Ports sit on the north edge in port order, port 0 at the west end, each port's response pins beside its request pins.
+- The engines abut the slice. Each request and response port is budgeted 330 ps of the 833 ps core cycle outside the block, counted from the mean clock arrival at the slice's port registers.
+- An engine issues a request only when it can take the response in any later cycle, because responses have no ready.
+- Outstanding requests of one port carry distinct IDs.
+- Engines are reset with the slice's core reset. Requests accepted before a core reset may go unanswered.
+
+Fabric router
+-------------
+
+- The AXI4 read channel sits on the south edge at the centre, with a budget of 450 ps of the 1 ns fabric cycle outside the block.
+- Read interleaving depth must be 1: the two beats of a line come back to back. A violating beat is dropped and the read it belonged to is never answered.
+- ``axi_arid`` is 34 bits wide and equal to the line address. IDs of outstanding reads are unique, so reads may be answered in any order.
+- The router forgets every read that it had accepted when ``fabric_rst_n`` is asserted. The slice then issues every pending read again.
+- After a core reset alone, the router still answers reads issued before the reset. The slice drains and drops those beats before it issues new reads, so memory may change across a core reset.
+
+Clocks and resets
+-----------------
+
+- ``core_clk`` (1.2 GHz) and ``fabric_clk`` (1.0 GHz) enter at the west edge and are asynchronous to each other.
+- Both resets are synchronous to their own clock, active low, and may be as short as one cycle.
+- ``core_rst_n`` gates ``req_ready`` and ``resp_valid`` combinationally at every port along the north edge, so that no request is taken in a reset cycle. Its input budget is therefore tighter than a data input's (see constraints/).
+- ``fabric_rst_n`` gates ``axi_arvalid`` and ``axi_rready`` in the same way.
+
+Test
+----
+
+- ``scan_en`` selects shift. Both clocks run at 10 ns in shift, with both resets held high.
+- There are 36 chains. Chains 0 to 31 are clocked by ``core_clk`` and chains 32 to 35 by ``fabric_clk``. No chain holds more than 1,000 flip-flops.
+- Clock gates are transparent while ``scan_en`` is 1.
+
+Power
+-----
+
+- Power enters through bumps on a 50 um grid for each rail, over the slice. The slice's grid has M9 straps under every bump column, and sign-off feeds each bump as points along the M9 straps under its pad.
+- The limit of 3% static drop for each rail is the slice's own, from the bump points to the cells. Drop in the package and the SoC's bumps comes on top and must be budgeted by the SoC.
+- Macro power for drop analysis is 6 mW for each 256x256 data SRAM and 2 mW for each other macro.
