@@ -1,0 +1,21 @@
+// Simulation model of the 256x256 single-port SRAM macro.
+module fakeram7_256x256 (
+  output reg  [255:0] rd_out,
+  input  wire [7:0]   addr_in,
+  input  wire         we_in,
+  input  wire [255:0] wd_in,
+  input  wire         clk,
+  input  wire         ce_in
+);
+
+  reg [255:0] mem [0:255];
+
+  // A write cycle leaves rd_out unchanged
+  always @(posedge clk) begin
+    if (ce_in && we_in)
+      mem[addr_in] <= wd_in;
+    else if (ce_in)
+      rd_out <= mem[addr_in];
+  end
+
+endmodule
