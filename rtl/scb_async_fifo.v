@@ -10,18 +10,20 @@ module scb_async_fifo #(
 
   // WRITE DOMAIN
   input  wire             wclk,
-  input  wire             wrst,      // this end in reset
+  input  wire             wrst,      // clears this end's pointer
   input  wire             wen,
   input  wire [WIDTH-1:0] wdata,
   output wire             wfull,
   output wire [AW:0]      wcount,    // entries in use as seen from this end
+  output wire             wclear,    // both pointers seen at zero from this end
 
   // READ DOMAIN
   input  wire             rclk,
   input  wire             rrst,
   input  wire             ren,
   output wire [WIDTH-1:0] rdata,
-  output wire             rempty
+  output wire             rempty,
+  output wire             rclear
 );
 
   localparam DEPTH = 1 << AW;
@@ -70,6 +72,7 @@ module scb_async_fifo #(
 
   assign wcount = write_bin - from_gray(read_gray_w);
   assign wfull = wcount[AW];
+  assign wclear = (write_gray == {(AW+1){1'b0}}) & (read_gray_w == {(AW+1){1'b0}});
 
   // STORAGE
   wire [WIDTH*DEPTH-1:0] storage;
@@ -123,6 +126,7 @@ module scb_async_fifo #(
   );
 
   assign rempty = (read_gray == write_gray_r);
+  assign rclear = (read_gray == {(AW+1){1'b0}}) & (write_gray_r == {(AW+1){1'b0}});
   assign rdata = storage[WIDTH*read_bin[AW-1:0] +: WIDTH];
 
 endmodule

@@ -46,33 +46,38 @@ module scb_axi_rd #(
   localparam RW = 292;               // {rid, error, last, data}
 
   // CROSSING RESET HANDSHAKE
-  // Each side holds its request until the other side has seen it, and each end stays in
-  // reset while its own request, the acknowledge of it or the other side's request is up.
-  // A reset of one clock cycle is therefore never lost in a synchronizer.
+  // Each side holds its request until the other side has seen it, so a reset of one cycle is
+  // never lost. An end clears its pointers only while it sees the other end in reset too, and
+  // leaves reset only after it has seen every pointer of both FIFOs at zero. Neither end can
+  // then read a pointer that jumped.
 
   reg        core_pend;               // core side requests a crossing reset
   reg        core_end_rst;            // core end of both FIFOs in reset
   wire       core_ack;                // fabric side has seen core_pend
   wire       core_sees_fabric;        // fabric side requests
   wire       core_sees_fabric_end;    // fabric end in reset
+  wire       core_clear;              // every pointer seen at zero from the core end
 
   reg        fabric_pend;
   reg        fabric_end_rst;
   wire       fabric_ack;
   wire       fabric_sees_core;
   wire       fabric_sees_core_end;
+  wire       fabric_clear;
 
   wire       core_pend_next = ~rst_n | (core_pend & ~core_ack);
   wire       fabric_pend_next = ~fabric_rst_n | (fabric_pend & ~fabric_ack);
+  wire       core_pointer_rst = core_end_rst & core_sees_fabric_end;
+  wire       fabric_pointer_rst = fabric_end_rst & fabric_sees_core_end;
 
   always @(posedge core_clk) begin
     core_pend <= core_pend_next;
-    core_end_rst <= core_pend_next | core_ack | core_sees_fabric;
+    core_end_rst <= core_pend_next | core_ack | core_sees_fabric | (core_end_rst & ~core_clear);
   end
 
   always @(posedge fabric_clk) begin
     fabric_pend <= fabric_pend_next;
-    fabric_end_rst <= fabric_pend_next | fabric_ack | fabric_sees_core;
+    fabric_end_rst <= fabric_pend_next | fabric_ack | fabric_sees_core | (fabric_end_rst & ~fabric_clear);
   end
 
   scb_reset_sync u_core_request_to_fabric (
@@ -174,13 +179,13 @@ module scb_axi_rd #(
   assign ar_ready = ar_ready_q;
 
   reg  [33:0]             ar_word;      // {key, bank}
-  integer                 k;
+  integer                 s;
 
   always @* begin
     ar_word = 34'd0;
-    for (k = 0; k < NUM_BANKS; k = k + 1) begin
-      if (slot_grant[k])
-        ar_word = ar_word | {slot_key[32*k +: 32], k[1:0]};
+    for (s = 0; s < NUM_BANKS; s = s + 1) begin
+      if (slot_grant[s])
+        ar_word = ar_word | {slot_key[32*s +: 32], s[1:0]};
     end
   end
 
@@ -199,6 +204,7 @@ module scb_axi_rd #(
   reg  [255:0]    line_first;
   reg  [NUM_BANKS-1:0] queue_valid;
   reg             queue_free;
+  integer         k;
 
   always @* begin
     queue_free = 1'b1;
@@ -313,6 +319,10 @@ module scb_axi_rd #(
 
   wire [33:0]     ar_head;
   wire            ar_empty;
+  wire            ar_core_clear;
+  wire            ar_fabric_clear;
+  wire            r_core_clear;
+  wire            r_fabric_clear;
   wire            ar_pop;
   wire            r_write;
   reg  [RW-1:0]   r_in_beat;
@@ -322,32 +332,39 @@ module scb_axi_rd #(
   scb_async_fifo #(.WIDTH(34), .AW(2), .GATE(0)) u_ar_fifo (
     .scan_en (scan_en),
     .wclk    (core_clk),
-    .wrst    (core_end_rst),
+    .wrst    (core_pointer_rst),
     .wen     (ar_write),
     .wdata   (ar_word),
     .wfull   (ar_full),
     .wcount  (),
+    .wclear  (ar_core_clear),
     .rclk    (fabric_clk),
-    .rrst    (fabric_end_rst),
+    .rrst    (fabric_pointer_rst),
     .ren     (ar_pop),
     .rdata   (ar_head),
-    .rempty  (ar_empty)
+    .rempty  (ar_empty),
+    .rclear  (ar_fabric_clear)
   );
 
   scb_async_fifo #(.WIDTH(RW), .AW(R_AW), .GATE(1)) u_r_fifo (
     .scan_en (scan_en),
     .wclk    (fabric_clk),
-    .wrst    (fabric_end_rst),
+    .wrst    (fabric_pointer_rst),
     .wen     (r_write),
     .wdata   (r_in_beat),
     .wfull   (),
     .wcount  (r_count),
+    .wclear  (r_fabric_clear),
     .rclk    (core_clk),
-    .rrst    (core_end_rst),
+    .rrst    (core_pointer_rst),
     .ren     (beat_pop),
     .rdata   (beat),
-    .rempty  (beat_empty)
+    .rempty  (beat_empty),
+    .rclear  (r_core_clear)
   );
+
+  assign core_clear = ar_core_clear & r_core_clear;
+  assign fabric_clear = ar_fabric_clear & r_fabric_clear;
   /* verilator lint_on PINCONNECTEMPTY */
 
   // FABRIC DOMAIN
@@ -377,7 +394,7 @@ module scb_axi_rd #(
   end
 
   // AR OUTPUT REGISTER
-  assign ar_pop = ~fabric_end_rst & ~drain & ~ar_empty & (~ar_out_valid | axi_arready);
+  assign ar_pop = ~fabric_end_rst & ~fabric_sees_core & ~drain & ~ar_empty & (~ar_out_valid | axi_arready);
 
   always @(posedge fabric_clk) begin
     if (!fabric_rst_n)

@@ -165,6 +165,7 @@ module scb_cfg #(
   // REGISTER READ
   reg  [31:0]       read_value;
   reg               read_exists;
+  integer           r;
 
   always @* begin
     read_value = 32'd0;
@@ -180,13 +181,13 @@ module scb_cfg #(
       REG_FILL_ERROR: read_value = {16'd0, fill_error_count};
       default:        read_exists = 1'b0;
     endcase
-    for (k = 0; k < NUM_BANKS; k = k + 1) begin
-      if (acc_reg == 7'h08 + k[6:0]) begin
-        read_value = hits[32*k +: 32];
+    for (r = 0; r < NUM_BANKS; r = r + 1) begin
+      if (acc_reg == 7'h08 + r[6:0]) begin
+        read_value = hits[32*r +: 32];
         read_exists = 1'b1;
       end
-      if (acc_reg == 7'h0C + k[6:0]) begin
-        read_value = misses[32*k +: 32];
+      if (acc_reg == 7'h0C + r[6:0]) begin
+        read_value = misses[32*r +: 32];
         read_exists = 1'b1;
       end
     end
