@@ -1,0 +1,771 @@
+// Directed bench for the AXI4 read side: crossing, resets of either domain, drain and replay.
+`timescale 1ps/1ps
+
+module tb_axi_rd;
+
+  // CLOCKS
+  reg core_clk = 1'b0;
+  reg fabric_clk = 1'b0;
+  integer fabric_half = 500;
+
+  always begin
+    #416 core_clk = 1'b1;
+    #417 core_clk = 1'b0;
+  end
+
+  always #(fabric_half) fabric_clk = ~fabric_clk;
+
+  // RESETS
+  // The bench drives core_rst_n as the pin and builds the internal reset the way the top does.
+  reg core_rst_n = 1'b0;
+  reg fabric_rst_n = 1'b0;
+  reg rst_stage;
+  reg rst_n;
+
+  always @(posedge core_clk) begin
+    rst_stage <= core_rst_n;
+    rst_n <= rst_stage;
+  end
+
+  // DUT
+  reg  [3:0]    ar_valid = 4'd0;
+  reg  [127:0]  ar_key = 128'd0;
+  wire [3:0]    ar_ready;
+  wire          replay;
+  wire [3:0]    fill_valid;
+  wire [127:0]  fill_key;
+  wire [2047:0] fill_data;
+  wire [3:0]    fill_error;
+  reg  [3:0]    fill_take = 4'd0;
+  wire          fill_empty;
+  wire          beat_dropped;
+
+  wire          axi_arvalid;
+  reg           axi_arready = 1'b0;
+  wire [39:0]   axi_araddr;
+  wire [33:0]   axi_arid;
+  wire [7:0]    axi_arlen;
+  wire [2:0]    axi_arsize;
+  wire [1:0]    axi_arburst;
+  reg           axi_rvalid = 1'b0;
+  wire          axi_rready;
+  reg  [255:0]  axi_rdata = 256'd0;
+  reg  [33:0]   axi_rid = 34'd0;
+  reg  [1:0]    axi_rresp = 2'd0;
+  reg           axi_rlast = 1'b0;
+
+  scb_axi_rd #(.NUM_BANKS(4)) dut (
+    .core_clk     (core_clk),
+    .rst_n        (rst_n),
+    .scan_en      (1'b0),
+    .ar_valid     (ar_valid),
+    .ar_key       (ar_key),
+    .ar_ready     (ar_ready),
+    .replay       (replay),
+    .fill_valid   (fill_valid),
+    .fill_key     (fill_key),
+    .fill_data    (fill_data),
+    .fill_error   (fill_error),
+    .fill_take    (fill_take),
+    .fill_empty   (fill_empty),
+    .beat_dropped (beat_dropped),
+    .fabric_clk   (fabric_clk),
+    .fabric_rst_n (fabric_rst_n),
+    .axi_arvalid  (axi_arvalid),
+    .axi_arready  (axi_arready),
+    .axi_araddr   (axi_araddr),
+    .axi_arid     (axi_arid),
+    .axi_arlen    (axi_arlen),
+    .axi_arsize   (axi_arsize),
+    .axi_arburst  (axi_arburst),
+    .axi_rvalid   (axi_rvalid),
+    .axi_rready   (axi_rready),
+    .axi_rdata    (axi_rdata),
+    .axi_rid      (axi_rid),
+    .axi_rresp    (axi_rresp),
+    .axi_rlast    (axi_rlast)
+  );
+
+  integer errors = 0;
+  integer ccycle = 0;
+  integer fcycle = 0;
+  integer version = 0;               // memory contents change at every core reset
+  reg [8*16-1:0] test_name;
+
+  always @(posedge core_clk)
+    ccycle <= ccycle + 1;
+
+  always @(posedge fabric_clk)
+    fcycle <= fcycle + 1;
+
+  // MEMORY
+  function [255:0] beat_of(input [33:0] line, input integer mem_version, input integer beat);
+    reg [31:0] v;
+    begin
+      v = mem_version;
+      beat_of = {line, v[7:0], beat[1:0], 20'hABCDE, line ^ 34'h2_5555_AAAA, v, 128'h0} ^
+                {8{line[31:0] + beat[31:0] * 32'h9E3779B9}};
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------------------
+  // BANKS
+  // Each bank keeps a small pool of lines. A line is pending from its AR until its fill, and
+  // an AR is issued again after a replay.
+  // ---------------------------------------------------------------------------------------
+
+  localparam POOL = 24;
+
+  reg     pending [0:3][0:POOL-1];
+  reg     issued [0:3][0:POOL-1];
+  integer presented [0:3];           // pool index on ar_key, or -1
+  integer request_percent = 30;
+  integer take_percent = 60;
+  integer fills = 0;
+  integer unmatched = 0;
+  integer errored = 0;
+  integer handed = 0;
+  integer replays = 0;
+  integer bank;
+  integer slot;
+  integer pick;
+
+  function [31:0] key_of(input integer bank_index, input integer pool_index);
+    key_of = 32'h0001_0000 + bank_index * 32'h100 + pool_index * 32'h3;
+  endfunction
+
+  initial begin
+    for (bank = 0; bank < 4; bank = bank + 1) begin
+      presented[bank] = -1;
+      for (slot = 0; slot < POOL; slot = slot + 1) begin
+        pending[bank][slot] = 1'b0;
+        issued[bank][slot] = 1'b0;
+      end
+    end
+  end
+
+  reg         rst_stage_seen = 1'b0;
+  reg [255:0] expect_low;
+  reg [255:0] expect_high;
+  reg         found;
+
+  always @(posedge core_clk) begin
+    // HANDSHAKES
+    for (bank = 0; bank < 4; bank = bank + 1) begin
+      if (ar_valid[bank] && ar_ready[bank]) begin
+        issued[bank][presented[bank]] = 1'b1;
+        handed = handed + 1;
+      end
+    end
+
+    // FILLS
+    for (bank = 0; bank < 4; bank = bank + 1) begin
+      if (fill_valid[bank] && fill_take[bank]) begin
+        found = 1'b0;
+        for (slot = 0; slot < POOL; slot = slot + 1) begin
+          if (pending[bank][slot] && key_of(bank, slot) == fill_key[32*bank +: 32]) begin
+            found = 1'b1;
+            expect_low = beat_of({fill_key[32*bank +: 32], bank[1:0]}, version, 0);
+            expect_high = beat_of({fill_key[32*bank +: 32], bank[1:0]}, version, 1);
+            if (fill_data[512*bank +: 512] !== {expect_high, expect_low}) begin
+              $display("ERROR c%0d: bank %0d line %h filled with wrong data (version %0d)",
+                       ccycle, bank, fill_key[32*bank +: 32], version);
+              errors = errors + 1;
+            end
+            pending[bank][slot] = 1'b0;
+            issued[bank][slot] = 1'b0;
+            if (presented[bank] == slot)
+              presented[bank] = -1;
+            fills = fills + 1;
+            if (fill_error[bank])
+              errored = errored + 1;
+          end
+        end
+        if (!found)
+          unmatched = unmatched + 1;
+      end
+    end
+
+    // REPLAY
+    if (replay) begin
+      replays = replays + 1;
+      for (bank = 0; bank < 4; bank = bank + 1)
+        for (slot = 0; slot < POOL; slot = slot + 1)
+          issued[bank][slot] = 1'b0;
+    end
+
+    // CORE RESET CLEARS THE BANKS
+    // Memory changes across a core reset, from the edge at which the internal reset is seen.
+    if (!rst_n && rst_stage_seen) begin
+      version = version + 1;
+    end
+    rst_stage_seen = rst_n;
+    if (!rst_n) begin
+      for (bank = 0; bank < 4; bank = bank + 1) begin
+        presented[bank] = -1;
+        for (slot = 0; slot < POOL; slot = slot + 1) begin
+          pending[bank][slot] = 1'b0;
+          issued[bank][slot] = 1'b0;
+        end
+      end
+    end
+
+    // NEXT AR AND FILL TAKE
+    for (bank = 0; bank < 4; bank = bank + 1) begin
+      if (presented[bank] >= 0 && issued[bank][presented[bank]])
+        presented[bank] = -1;
+      if (replay)
+        presented[bank] = -1;
+      if (presented[bank] < 0 && rst_n) begin
+        // an entry whose AR must be issued again comes first
+        for (slot = 0; slot < POOL; slot = slot + 1)
+          if (presented[bank] < 0 && pending[bank][slot] && !issued[bank][slot])
+            presented[bank] = slot;
+        if (presented[bank] < 0 && ($urandom % 100) < request_percent) begin
+          pick = $urandom % POOL;
+          if (!pending[bank][pick]) begin
+            pending[bank][pick] = 1'b1;
+            presented[bank] = pick;
+          end
+        end
+      end
+      ar_valid[bank] <= (presented[bank] >= 0);
+      ar_key[32*bank +: 32] <= (presented[bank] >= 0) ? key_of(bank, presented[bank]) : 32'd0;
+      fill_take[bank] <= rst_n && (($urandom % 100) < take_percent);
+    end
+  end
+
+  // A bank that has handed over an AR does not take it back, so a presented AR stays until
+  // ar_ready. The bench drops it only on a replay or a core reset.
+  reg [3:0]   last_valid = 4'd0;
+  reg [127:0] last_key = 128'd0;
+
+  always @(posedge core_clk) begin
+    last_valid <= ar_valid & ~ar_ready;
+    last_key <= ar_key;
+  end
+
+  // CROSSING BOOKKEEPING
+  // Every AR at the AXI side must be one that a bank handed over and that has not been issued
+  // yet, and every completed line must be one whose beats the router delivered. A crossing
+  // reset may lose either, but never invents or repeats one.
+  localparam BOOK = 512;
+
+  reg  [33:0] handed_line [0:BOOK-1];
+  integer     handed_count = 0;
+  reg  [33:0] delivered_line [0:BOOK-1];
+  integer     delivered_count = 0;
+  integer     h;
+  integer     u;
+  integer     w;
+  reg         found_ar;
+  reg         matched;
+
+  always @(posedge core_clk) begin
+    for (h = 0; h < 4; h = h + 1) begin
+      if (ar_valid[h] && ar_ready[h] && handed_count < BOOK) begin
+        handed_line[handed_count] = {ar_key[32*h +: 32], h[1:0]};
+        handed_count = handed_count + 1;
+      end
+    end
+    for (h = 0; h < 4; h = h + 1) begin
+      if (queue_load(h)) begin
+        matched = 1'b0;
+        for (u = 0; u < delivered_count; u = u + 1)
+          if (!matched && delivered_line[u] == {dut.beat_id[33:2], h[1:0]}) begin
+            matched = 1'b1;
+            delivered_line[u] = delivered_line[delivered_count - 1];
+            delivered_count = delivered_count - 1;
+          end
+        if (!matched) begin
+          $display("ERROR c%0d: bank %0d got line %h whose beats were not delivered", ccycle, h, dut.beat_id);
+          errors = errors + 1;
+        end
+      end
+    end
+  end
+
+  function queue_load(input integer bank_index);
+    case (bank_index)
+      0: queue_load = dut.g_queue[0].load;
+      1: queue_load = dut.g_queue[1].load;
+      2: queue_load = dut.g_queue[2].load;
+      default: queue_load = dut.g_queue[3].load;
+    endcase
+  endfunction
+
+  always @(posedge fabric_clk) begin
+    if (axi_arvalid && axi_arready) begin
+      found_ar = 1'b0;
+      for (w = 0; w < handed_count; w = w + 1)
+        if (!found_ar && handed_line[w] == axi_arid) begin
+          found_ar = 1'b1;
+          handed_line[w] = handed_line[handed_count - 1];
+          handed_count = handed_count - 1;
+        end
+      if (!found_ar) begin
+        $display("ERROR f%0d: AR %h that no bank handed over, or issued twice", fcycle, axi_arid);
+        errors = errors + 1;
+      end
+    end
+    if (axi_rvalid && axi_rready && axi_rlast && !dut.drain && delivered_count < BOOK) begin
+      delivered_line[delivered_count] = axi_rid;
+      delivered_count = delivered_count + 1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // AXI4 SLAVE
+  // ---------------------------------------------------------------------------------------
+
+  localparam MAX_OUT = 256;
+
+  reg  [33:0] out_line [0:MAX_OUT-1];
+  integer     out_version [0:MAX_OUT-1];
+  integer     out_ready_at [0:MAX_OUT-1];
+  reg         out_error [0:MAX_OUT-1];
+  reg         out_old [0:MAX_OUT-1];       // issued before the last core reset
+  integer     out_count = 0;
+  integer     arready_percent = 70;
+  integer     rvalid_percent = 80;
+  integer     stray_percent = 0;
+  integer     error_percent = 0;
+  integer     strays = 0;
+  integer     r_state = 0;                 // 0 idle, 1 first beat, 2 last beat, 3 stray beat
+  integer     r_index = 0;
+  integer     ar_total = 0;
+  integer     i;
+  integer     d;
+  reg         drop_pending = 1'b0;
+
+  task remove_read(input integer index);
+    begin
+      out_line[index] = out_line[out_count-1];
+      out_version[index] = out_version[out_count-1];
+      out_ready_at[index] = out_ready_at[out_count-1];
+      out_error[index] = out_error[out_count-1];
+      out_old[index] = out_old[out_count-1];
+      out_count = out_count - 1;
+    end
+  endtask
+
+  // Reads handed to the router before the fabric side has seen a core reset are old, and so
+  // is the AR that sat in the output register when it saw the reset.
+  reg        reads_may_be_old = 1'b0;
+  integer    old_state = 0;             // 1 reset at the pin, 2 seen by the fabric side
+  integer    old_wait = 0;
+  reg        old_ar_valid = 1'b0;
+  reg [39:0] old_ar_addr = 40'd0;
+  reg        ar_is_old;
+
+  integer old_outstanding;
+  reg     trace = 1'b0;
+  initial trace = $test$plusargs("trace");
+  reg     ar_last_valid = 1'b0;
+  reg [39:0] ar_last_addr = 40'd0;
+
+  always @(posedge fabric_clk) begin
+    old_outstanding = 0;
+    for (i = 0; i < out_count; i = i + 1)
+      if (out_old[i])
+        old_outstanding = old_outstanding + 1;
+
+    // AR STABILITY
+    if (fabric_rst_n && ar_last_valid && (!axi_arvalid || axi_araddr !== ar_last_addr)) begin
+      $display("ERROR f%0d: arvalid fell or araddr changed without a handshake", fcycle);
+      errors = errors + 1;
+    end
+    ar_last_valid <= axi_arvalid & ~axi_arready;
+    ar_last_addr <= axi_araddr;
+
+    if (!fabric_rst_n && (axi_arvalid || axi_rready)) begin
+      $display("ERROR f%0d: arvalid or rready high under fabric reset", fcycle);
+      errors = errors + 1;
+    end
+
+    // AR
+    if (axi_arvalid && axi_arready) begin
+      if (axi_arid !== axi_araddr[39:6] || axi_araddr[5:0] != 6'd0 || axi_arlen != 8'd1 ||
+          axi_arsize != 3'd5 || axi_arburst != 2'b01) begin
+        $display("ERROR f%0d: bad AR fields %h %h", fcycle, axi_araddr, axi_arid);
+        errors = errors + 1;
+      end
+      for (i = 0; i < out_count; i = i + 1)
+        if (out_line[i] == axi_arid) begin
+          $display("ERROR f%0d: second read of line %h while one is outstanding", fcycle, axi_arid);
+          errors = errors + 1;
+        end
+      ar_is_old = reads_may_be_old || (old_ar_valid && axi_araddr == old_ar_addr);
+      if (old_ar_valid && axi_araddr == old_ar_addr)
+        old_ar_valid = 1'b0;
+      if (trace)
+        $display("f%0d AR %h old %0d count %0d dut %0d drain %0d", fcycle, axi_arid, ar_is_old, out_count, dut.outstanding, dut.drain);
+      if (old_outstanding != 0 && !ar_is_old) begin
+        $display("ERROR f%0d: new AR %h while %0d reads from before the core reset are outstanding",
+                 fcycle, axi_arid, old_outstanding);
+        errors = errors + 1;
+      end
+      out_line[out_count] = axi_arid;
+      out_version[out_count] = version;
+      out_ready_at[out_count] = fcycle + ($urandom % 24);
+      out_error[out_count] = ($urandom % 100) < error_percent;
+      out_old[out_count] = ar_is_old;
+      out_count = out_count + 1;
+      ar_total = ar_total + 1;
+    end
+
+    // R
+    if (axi_rvalid && axi_rready) begin
+      case (r_state)
+        1: r_state = 2;
+        2: begin
+          remove_read(r_index);
+          r_state = 0;
+        end
+        default: r_state = 0;
+      endcase
+    end
+
+    if (r_state == 0 && ($urandom % 100) < rvalid_percent) begin
+      if (($urandom % 100) < stray_percent) begin
+        r_state = 3;
+        strays = strays + 1;
+      end else begin
+        d = $urandom % (out_count + 1);
+        for (i = 0; i < out_count; i = i + 1)
+          if (r_state == 0 && out_ready_at[(i + d) % out_count] <= fcycle) begin
+            r_index = (i + d) % out_count;
+            r_state = 1;
+          end
+      end
+    end
+
+    case (r_state)
+      1: begin
+        axi_rvalid <= 1'b1;
+        axi_rid <= out_line[r_index];
+        axi_rdata <= beat_of(out_line[r_index], out_version[r_index], 0);
+        axi_rresp <= out_error[r_index] ? 2'd2 : 2'd0;
+        axi_rlast <= 1'b0;
+      end
+      2: begin
+        axi_rvalid <= 1'b1;
+        axi_rid <= out_line[r_index];
+        axi_rdata <= beat_of(out_line[r_index], out_version[r_index], 1);
+        axi_rresp <= 2'd0;
+        axi_rlast <= 1'b1;
+      end
+      3: begin
+        axi_rvalid <= 1'b1;
+        axi_rid <= 34'h3_0000_0000 | strays;
+        axi_rdata <= 256'd0;
+        axi_rresp <= 2'd0;
+        axi_rlast <= 1'b1;
+      end
+      default: axi_rvalid <= 1'b0;
+    endcase
+
+    axi_arready <= ($urandom % 100) < arready_percent;
+
+    // FABRIC RESET: the router forgets every read
+    if (!fabric_rst_n) begin
+      out_count = 0;
+      r_state = 0;
+      axi_rvalid <= 1'b0;
+    end
+  end
+
+  // RREADY WHILE THE CORE END IS IN RESET
+  integer core_end_cycles = 0;
+
+  always @(posedge fabric_clk) begin
+    if (dut.core_end_rst)
+      core_end_cycles = core_end_cycles + 1;
+    else
+      core_end_cycles = 0;
+    if (axi_rready && core_end_cycles > 3) begin
+      $display("ERROR f%0d: rready high while the core end has been in reset for %0d cycles", fcycle, core_end_cycles);
+      errors = errors + 1;
+    end
+  end
+
+  // CROSSING RESET ORDER
+  // An end may leave reset only after the other end has entered it, and only once neither
+  // domain is in reset.
+  reg     core_end_was = 1'b1;
+  reg     fabric_end_was = 1'b1;
+  reg     fabric_entered = 1'b1;
+  reg     core_entered = 1'b1;
+  integer core_entries = 0;
+  integer fabric_entries = 0;
+  integer drained_beats = 0;
+
+  always @(posedge core_clk) begin
+    if (dut.core_end_rst && !core_end_was) begin
+      fabric_entered = 1'b0;
+      core_entries = core_entries + 1;
+    end
+    if (dut.core_end_rst)
+      core_entered = 1'b1;
+    if (!dut.core_end_rst && core_end_was && ccycle > 4) begin
+      if (!fabric_entered || !rst_n || !fabric_rst_n) begin
+        $display("ERROR c%0d: core end left reset early (fabric end entered %0d)", ccycle, fabric_entered);
+        errors = errors + 1;
+      end
+    end
+    core_end_was = dut.core_end_rst;
+  end
+
+  always @(posedge fabric_clk) begin
+    if (dut.fabric_end_rst && !fabric_end_was) begin
+      core_entered = 1'b0;
+      fabric_entries = fabric_entries + 1;
+    end
+    if (dut.fabric_end_rst)
+      fabric_entered = 1'b1;
+    if (!dut.fabric_end_rst && fabric_end_was && fcycle > 4) begin
+      if (!core_entered || !rst_n || !fabric_rst_n) begin
+        $display("ERROR f%0d: fabric end left reset early (core end entered %0d)", fcycle, core_entered);
+        errors = errors + 1;
+      end
+    end
+    fabric_end_was = dut.fabric_end_rst;
+    if (dut.drain && axi_rvalid && axi_rready)
+      drained_beats = drained_beats + 1;
+  end
+
+  // BEAT DROPS
+  integer drops = 0;
+
+  always @(posedge core_clk)
+    if (beat_dropped)
+      drops = drops + 1;
+
+  // AR_READY BETWEEN A FABRIC RESET AND ITS REPLAY
+  integer fabric_reset_seen = 0;
+  integer since_fabric_reset = 0;
+
+  always @(posedge core_clk) begin
+    if (replay)
+      fabric_reset_seen = 0;
+    if (fabric_reset_seen != 0)
+      since_fabric_reset = since_fabric_reset + 1;
+    if (fabric_reset_seen != 0 && since_fabric_reset > 5 && (ar_valid & ar_ready) != 4'd0) begin
+      $display("ERROR c%0d: AR handed over between a fabric reset and its replay", ccycle);
+      errors = errors + 1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // SEQUENCES
+  // ---------------------------------------------------------------------------------------
+
+  task core_cycles(input integer count);
+    integer n;
+    begin
+      for (n = 0; n < count; n = n + 1)
+        @(negedge core_clk);
+    end
+  endtask
+
+  task pulse_core_reset(input integer length);
+    begin
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      if (trace)
+        $display("core reset of %0d cycles at %0t, fabric phase %0d ps", length, $time, $time % 1000);
+      core_cycles(length);
+      core_rst_n = 1'b1;
+    end
+  endtask
+
+  task pulse_fabric_reset(input integer length);
+    integer n;
+    begin
+      @(negedge fabric_clk);
+      fabric_rst_n = 1'b0;
+      if (trace)
+        $display("fabric reset of %0d cycles at %0t, core phase %0d ps", length, $time, $time % 833);
+      fabric_reset_seen = 1;
+      since_fabric_reset = 0;
+      for (n = 0; n < length; n = n + 1)
+        @(negedge fabric_clk);
+      fabric_rst_n = 1'b1;
+    end
+  endtask
+
+  // Marks the reads of an old epoch: once the fabric side has seen the core reset, every read
+  // outstanding at the router is old, and every AR after that must wait for them.
+  always @(posedge fabric_clk) begin
+    case (old_state)
+      1: begin
+        old_wait = old_wait + 1;
+        if (dut.fabric_sees_core) begin
+          for (i = 0; i < out_count; i = i + 1)
+            out_old[i] = 1'b1;
+          old_ar_valid = axi_arvalid && !axi_arready;
+          old_ar_addr = axi_araddr;
+          old_state = 2;
+        end else if (old_wait > 12) begin
+          $display("ERROR f%0d: the fabric side never saw a core reset", fcycle);
+          errors = errors + 1;
+          old_state = 0;
+          reads_may_be_old = 1'b0;
+        end
+      end
+      2: begin
+        if (!dut.fabric_sees_core && !dut.fabric_end_rst) begin
+          old_state = 0;
+          reads_may_be_old = 1'b0;
+        end
+      end
+      default: begin
+        if (!core_rst_n) begin
+          old_state = 1;
+          old_wait = 0;
+          reads_may_be_old = 1'b1;
+        end
+      end
+    endcase
+  end
+
+  task settle;
+    integer guard;
+    integer left;
+    begin
+      request_percent = 0;
+      guard = 0;
+      left = 1;
+      while (left != 0 && guard < 20000) begin
+        core_cycles(1);
+        guard = guard + 1;
+        left = 0;
+        for (bank = 0; bank < 4; bank = bank + 1)
+          for (slot = 0; slot < POOL; slot = slot + 1)
+            if (pending[bank][slot])
+              left = left + 1;
+      end
+      if (left != 0) begin
+        $display("ERROR c%0d: %0d lines never filled", ccycle, left);
+        errors = errors + 1;
+      end
+      core_cycles(200);
+      request_percent = 30;
+    end
+  endtask
+
+  integer round;
+  integer expected_drops;
+  integer base_core;
+  integer base_fabric;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "all";
+    core_cycles(8);
+    core_rst_n = 1'b1;
+    fabric_rst_n = 1'b1;
+    core_cycles(40);
+    // the release from the first reset brings one replay of its own
+    replays = 0;
+
+    if (test_name == "basic" || test_name == "all") begin
+      error_percent = 10;
+      core_cycles(3000);
+      settle();
+      error_percent = 0;
+      $display("basic: %0d ARs, %0d fills, %0d with an error, %0d unmatched", ar_total, fills, errored, unmatched);
+      if (errored == 0 || fills < 100) begin
+        $display("ERROR: basic run too thin");
+        errors = errors + 1;
+      end
+    end
+
+    if (test_name == "dropped" || test_name == "all") begin
+      expected_drops = drops;
+      stray_percent = 5;
+      core_cycles(2000);
+      stray_percent = 0;
+      settle();
+      $display("dropped: %0d stray last beats, %0d counted", strays, drops - expected_drops);
+      if (drops - expected_drops != strays) begin
+        $display("ERROR: %0d stray beats but %0d counted", strays, drops - expected_drops);
+        errors = errors + 1;
+      end
+      strays = 0;
+    end
+
+    if (test_name == "core_reset" || test_name == "all") begin
+      base_core = core_entries;
+      base_fabric = fabric_entries;
+      for (round = 0; round < 24; round = round + 1) begin
+        arready_percent = (round % 3 == 0) ? 20 : 90;
+        core_cycles(150 + round * 7);
+        if (round % 2 == 1)
+          wait (r_state == 2);
+        pulse_core_reset(1 + (round % 4 == 3 ? 6 : 0));
+      end
+      core_cycles(300);
+      settle();
+      $display("core_reset: %0d ARs, %0d fills, %0d unmatched, %0d beats drained, ends entered reset %0d (core) %0d (fabric)",
+               ar_total, fills, unmatched, drained_beats, core_entries - base_core, fabric_entries - base_fabric);
+      if (drained_beats == 0 || fabric_entries - base_fabric != 24) begin
+        $display("ERROR: no beat drained or a core reset did not reach the fabric end");
+        errors = errors + 1;
+      end
+    end
+
+    if (test_name == "fabric_reset" || test_name == "all") begin
+      base_core = core_entries;
+      base_fabric = fabric_entries;
+      replays = 0;
+      for (round = 0; round < 24; round = round + 1) begin
+        core_cycles(150 + round * 7);
+        if (round % 2 == 1)
+          wait (r_state == 2);
+        pulse_fabric_reset(1 + (round % 4 == 3 ? 5 : 0));
+      end
+      core_cycles(300);
+      settle();
+      $display("fabric_reset: %0d replays, %0d ARs, %0d fills, %0d unmatched, ends entered reset %0d (core) %0d (fabric)",
+               replays, ar_total, fills, unmatched, core_entries - base_core, fabric_entries - base_fabric);
+      if (core_entries - base_core != 24) begin
+        $display("ERROR: a fabric reset did not reach the core end");
+        errors = errors + 1;
+      end
+      if (replays != 24) begin
+        $display("ERROR: %0d replays for 24 fabric resets", replays);
+        errors = errors + 1;
+      end
+    end
+
+    if (test_name == "both_resets" || test_name == "all") begin
+      for (round = 0; round < 16; round = round + 1) begin
+        core_cycles(100 + round * 5);
+        fork
+          pulse_core_reset(1);
+          begin
+            #(round * 97);
+            pulse_fabric_reset(1);
+          end
+        join
+      end
+      core_cycles(300);
+      settle();
+      $display("both_resets: %0d ARs, %0d fills, %0d unmatched", ar_total, fills, unmatched);
+    end
+
+    if (errors == 0)
+      $display("PASS tb_axi_rd %0s", test_name);
+    else
+      $display("FAIL tb_axi_rd %0s (%0d errors)", test_name, errors);
+    $finish;
+  end
+
+  initial begin
+    #2000000000;
+    $display("FAIL tb_axi_rd time-out");
+    $finish;
+  end
+
+endmodule
