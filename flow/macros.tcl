@@ -1,0 +1,105 @@
+# MACRO PLACEMENT
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_lx [expr { [$core xMin] / double($dbu) }]
+set core_ly [expr { [$core yMin] / double($dbu) }]
+set core_ux [expr { [$core xMax] / double($dbu) }]
+
+# Macros by bank, found by master and the bank index in the instance path
+set roles {
+  fakeram7_256x256  data  2
+  fakeram7_128x64   tag   1
+  fakeregfile_32x46 table 2
+  fakeregfile_64x64 sub   1
+}
+set found [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [lsearch -exact {fakeram7_256x256 fakeram7_128x64 fakeregfile_32x46 fakeregfile_64x64} $master] < 0 } {
+    continue
+  }
+  set path [string map {\\ ""} [$inst getName]]
+  if { ![regexp -nocase {bank[^0-9./]*([0-9]+)} $path -> bank] } {
+    utl::error FLW 910 "No bank index in the path of macro $path."
+  }
+  dict lappend found "$bank,$master" $inst
+}
+
+proc by_name { a b } {
+  return [string compare [$a getName] [$b getName]]
+}
+
+foreach bank {0 1 2 3} {
+  foreach { master role count } $roles {
+    set insts {}
+    if { [dict exists $found "$bank,$master"] } {
+      set insts [lsort -command by_name [dict get $found "$bank,$master"]]
+    }
+    if { [llength $insts] != $count } {
+      utl::error FLW 911 "Bank $bank has [llength $insts] $master, expected $count."
+    }
+    set macro($bank,$role) $insts
+  }
+}
+
+proc width_of { inst } {
+  return [expr { [[$inst getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+}
+
+proc height_of { inst } {
+  return [expr { [[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+}
+
+# Origins on the M4 track pitch, so that the left-edge pins land on tracks
+set ::track_step [expr { [lindex [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]] getGridPatternY 0] 2] / double($dbu) }]
+
+proc snap_up { value } {
+  set step $::track_step
+  return [expr { ceil($value / $step - 1e-6) * $step }]
+}
+
+proc put { inst x y orientation } {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+# Row sizes
+set data_width [width_of [lindex $macro(0,data) 0]]
+set column_width [width_of $macro(0,tag)]
+set channel $::env(SCB_CHANNEL_WIDTH)
+set bank_width [expr { 2 * $data_width + $channel + $column_width }]
+set pair_width [expr { 2 * $bank_width + $::env(SCB_STRIP_WIDTH) }]
+
+# Column from the south edge: subentry store, the two miss tables, tag SRAM on top
+proc stack { bank edge pins_east } {
+  upvar macro macro core_ly core_ly
+  set y [snap_up $core_ly]
+  foreach inst [list $macro($bank,sub) {*}[lreverse $macro($bank,table)] $macro($bank,tag)] {
+    if { $pins_east } {
+      put $inst $edge $y MY
+    } else {
+      put $inst [expr { $edge - [width_of $inst] }] $y R0
+    }
+    set y [snap_up [expr { $y + [height_of $inst] }]]
+  }
+}
+
+# Pair 0/1 flush with the west core edge, pair 2/3 with the east, the AXI gap between.
+# The west bank of a pair has its pins facing east and the east bank is its mirror image,
+# so both columns face the strip and each data pair faces its own channel.
+foreach { west east x0 } [list 0 1 $core_lx 2 3 [expr { $core_ux - $pair_width }]] {
+  lassign $macro($west,data) data_a data_b
+  put $data_a $x0 [snap_up $core_ly] MY
+  put $data_b [expr { $x0 + $data_width + $channel }] [snap_up $core_ly] R0
+  stack $west [expr { $x0 + 2 * $data_width + $channel }] 1
+
+  set x1 [expr { $x0 + $bank_width + $::env(SCB_STRIP_WIDTH) }]
+  lassign $macro($east,data) data_a data_b
+  stack $east [expr { $x1 + $column_width }] 0
+  put $data_b [expr { $x1 + $column_width }] [snap_up $core_ly] MY
+  put $data_a [expr { $x1 + $column_width + $data_width + $channel }] [snap_up $core_ly] R0
+}
+
+puts [format "Macro row: pairs %.3f um wide, AXI gap %.3f um" $pair_width \
+  [expr { $core_ux - $core_lx - 2 * $pair_width }]]
