@@ -1,0 +1,61 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+# DESIGN
+design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+TOP := $(call design,[d["top"]])
+RTL_FILES := $(call design,d["files"])
+BENCH_TOP := $(call design,[d["bench"]["top"]])
+BENCH_FILES := $(call design,d["bench"]["files"])
+CORE_PERIOD_NS := $(call design,[str(d["clocks"][0]["period_ns"])])
+MACROS := $(call design,d["macros"])
+MODEL_FILES := $(wildcard models/*.v)
+
+FUNC_SDC := constraints/scb_slice.sdc
+SIGNOFF_CONFIG := signoff/scb_slice.toml
+
+# BUILD
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+THREADS := 4
+
+.PHONY: all synth eqcheck bench model signoff signoff-bench early
+all: synth eqcheck bench
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# SYNTHESIS
+synth: $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).sdc
+
+$(SYNTH_DIR)/$(TOP).sdc: $(FUNC_SDC)
+	mkdir -p $(SYNTH_DIR)
+	cp $< $@
+
+# CHECKS
+eqcheck: $(EQ_DIR)/pass
+
+bench: $(BENCH_DIR)/pass
+
+model:
+	$(MAKE) -C model
+
+# SIGN-OFF
+# The early check judges the placed design, or the synthesized netlist where no
+# placement exists yet.
+PLACED_DEF ?= $(if $(LAYOUT_RESULTS),$(LAYOUT_RESULTS)/3_place.def)
+FINAL_NETLIST ?= $(if $(LAYOUT_RESULTS),$(LAYOUT_RESULTS)/6_final.v)
+EARLY_INPUT ?= $(or $(wildcard $(PLACED_DEF)),$(SYNTH_DIR)/$(TOP).v)
+
+.PHONY: last-netlist
+last-netlist:
+	@echo $(or $(wildcard $(FINAL_NETLIST)),$(SYNTH_DIR)/$(TOP).v)
+
+early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff-early -j $(THREADS)
+
+signoff-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench -j $(THREADS)
+
+signoff: synth layout-final
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)

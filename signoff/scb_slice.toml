@@ -1,0 +1,111 @@
+include = "signoff/scb_slice.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/scb_slice.v"
+def = "build/layout/results/asap7/scb_slice/base/6_final.def"
+gds = "build/layout/results/asap7/scb_slice/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/scb_slice.sdc", "constraints/scb_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scb_slice_shift.sdc"]
+
+# PORTS THAT THE LIMITS LEAVE OPEN
+# Reset budgets leave room for the gate at the far port (constraints/scb_slice.sdc)
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.0, 0.120]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "fabric_rst_n"
+input_ns = [0.0, 0.180]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*_clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Shift mode keeps the functional port budgets
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "resp_*"
+modes = ["shift"]
+output_ns = [0.0, 0.330]
+load_ff = 4.0
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# MACROS
+[[macro]]
+name = "fakeram7_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x256.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x256.lib"
+model = ["models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib"
+model = ["models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
+model = ["models/fakeregfile_64x64.v"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi_rd.u_ar_fifo.write_gray*", "u_axi_rd.u_ar_fifo.read_gray*", "u_axi_rd.u_r_fifo.write_gray*", "u_axi_rd.u_r_fifo.read_gray*"]
+reason = "Gray-coded FIFO pointers, one bit changes a step, through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_axi_rd.u_ar_fifo.g_entry*", "u_axi_rd.u_r_fifo.g_entry*"]
+reason = "FIFO words are read only behind the synchronized write pointer, which passes them after they have settled"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi_rd.core_pend", "u_axi_rd.fabric_pend", "u_axi_rd.core_end_rst", "u_axi_rd.fabric_end_rst",
+        "u_axi_rd.u_core_request_to_fabric.stage2", "u_axi_rd.u_fabric_request_to_core.stage2"]
+reason = "reset requests, acknowledges and FIFO end resets are held levels that cross through two-flop synchronizers"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched in layout; the RTL ties scan_out low"
