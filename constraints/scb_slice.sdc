@@ -57,14 +57,15 @@ set_output_delay {*}$fabric_edge -min 0 $axi_out
 # the path to the east end leaves:
 #   833.3 period - 330 output delay - 25 uncertainty - 343 pin to far port = 135 ps
 # The 343 ps is a repeated M6-M7 spine across 540 um with the port gate and 5%
-# derate (placement probe at SS). We keep 120 ps and 15 ps for detours.
+# derate (runs/reset-probe.rst). We keep 120 ps and 15 ps for detours.
 set_input_delay {*}$core_edge -max 120 [get_ports core_rst_n]
 set_input_delay {*}$core_edge -min 0 [get_ports core_rst_n]
 
 # fabric_rst_n gates axi_arvalid and axi_rready in the AXI gap mid-way along the
 # south edge, about 330 um from the west pins:
 #   1000 period - 450 output delay - 25 uncertainty - 340 pin to AXI gap = 185 ps
-# The 340 ps is the same probe on M4-M5 at that distance. We keep 180 ps.
+# The 340 ps is the same probe on M4-M5 at mid-length with 20 ps for the way
+# down to the AXI pins (runs/reset-probe.rst). We keep 180 ps.
 set_input_delay {*}$fabric_edge -max 180 [get_ports fabric_rst_n]
 set_input_delay {*}$fabric_edge -min 0 [get_ports fabric_rst_n]
 
