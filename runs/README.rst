@@ -28,3 +28,5 @@ One row for each run that decided something. Slacks are in ps at the SS corner. 
      - n/a
      - 41,244 (cells 16,276, macros 24,968)
      - `synth-1.rst <synth-1.rst>`_
+
+Other records: `reset-probe.rst <reset-probe.rst>`_ (the reset pin budgets).
