@@ -40,11 +40,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Height: data SRAM plus the band above it
+# Core area at the target utilization, in the target aspect ratio where the rows allow it
+set core_area [expr { ($macro_area + $cell_area) / ($::env(SCB_UTILIZATION) / 100.0) }]
 lassign [master_size fakeram7_256x256] data_width data_height
-set core_height [expr { ceil(($data_height + $::env(SCB_BAND_HEIGHT)) / $row_height - 1e-6) * $row_height }]
+set core_height [expr { max($data_height + $::env(SCB_BAND_HEIGHT), sqrt($core_area / $::env(SCB_ASPECT_RATIO))) }]
+set core_height [expr { ceil($core_height / $row_height - 1e-6) * $row_height }]
 
-# Width: the larger of the utilization target and the macro row with its AXI gap
+# The macro row and the AXI gap set the least width
 lassign [master_size fakeram7_128x64] column_width
 set bank_width [expr { 2 * $data_width + $::env(SCB_CHANNEL_WIDTH) + $column_width }]
 set row_width [expr { 4 * $bank_width + 2 * $::env(SCB_STRIP_WIDTH) }]
@@ -54,7 +56,7 @@ foreach bterm [$block getBTerms] {
 }
 set axi_gap [expr { max($::env(SCB_AXI_GAP_MIN), \
                         $axi_pins * $::env(SCB_AXI_PIN_PITCH) + 2 * $::env(SCB_MACRO_HALO)) }]
-set area_width [expr { ($macro_area + $cell_area) / ($::env(SCB_UTILIZATION) / 100.0) / $core_height }]
+set area_width [expr { $core_area / $core_height }]
 set core_width [expr { max($area_width, $row_width + $axi_gap) }]
 set core_width [expr { ceil($core_width / $site_width - 1e-6) * $site_width }]
 
@@ -65,7 +67,9 @@ set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 \
   [expr { 2 * $margin + $core_width }] [expr { 2 * $margin + $core_height }]]
 
 puts [format "Outline: macros %.0f um2, cells %.0f um2 (%d flops at scan area)" $macro_area $cell_area $flops]
-puts [format "Outline: width %.3f for %s%% utilization, %.3f for the macro row and a %.1f um AXI gap (%d pins)" \
-  $area_width $::env(SCB_UTILIZATION) [expr { $row_width + $axi_gap }] $axi_gap $axi_pins]
+puts [format "Outline: %.0f um2 of core for %s%% utilization, height %.3f for %s:1 or at least %.3f" \
+  $core_area $::env(SCB_UTILIZATION) $core_height $::env(SCB_ASPECT_RATIO) [expr { $data_height + $::env(SCB_BAND_HEIGHT) }]]
+puts [format "Outline: width %.3f for the area, %.3f for the macro row and a %.1f um AXI gap (%d pins)" \
+  $area_width [expr { $row_width + $axi_gap }] $axi_gap $axi_pins]
 puts [format "Outline: core %.3f x %.3f um, utilization %.1f%%" $core_width $core_height \
   [expr { 100.0 * ($macro_area + $cell_area) / ($core_width * $core_height) }]]

@@ -3,7 +3,7 @@
 FLOW_HOME      ?= /opt/orfs/flow
 LAYOUT_NETLIST ?= build/synth/scb_slice.v
 LAYOUT_SDC     ?= build/synth/scb_slice.sdc
-LAYOUT_WORK    ?= build/layout
+LAYOUT_WORK    ?= build/flow
 LAYOUT_THREADS ?= 4
 
 LAYOUT_ROOT    := $(abspath $(LAYOUT_WORK))
@@ -36,16 +36,28 @@ $(LAYOUT_STAMPS)/$(1): $(2)
 	touch $$@
 LAYOUT_RESTARTS += $(LAYOUT_STAMPS)/$(1)
 endef
-$(eval $(call restart_from,2_1_floorplan,flow/config.mk flow/floorplan.tcl flow/pins.tcl))
+$(eval $(call restart_from,2_1_floorplan,flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl))
 $(eval $(call restart_from,2_2_floorplan_macro,flow/macros.tcl))
 $(eval $(call restart_from,2_4_floorplan_pdn,flow/pdn.tcl))
+$(eval $(call restart_from,3_1_place_gp_skip_io,flow/scan_stitch.tcl))
 
 # STAGES
-.PHONY: layout-floorplan layout-images
+.PHONY: layout-floorplan layout-place layout-report layout-check layout-images
 layout-floorplan: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESTARTS)
 	$(ORFS) floorplan
 	DB=$(LAYOUT_RESULTS)/2_floorplan.odb DEF=$(LAYOUT_RESULTS)/2_floorplan.def \
 	  $(PNR) -exit -no_init flow/write_def.tcl
+
+layout-place: layout-floorplan
+	$(ORFS) place
+	DB=$(LAYOUT_RESULTS)/3_place.odb DEF=$(LAYOUT_RESULTS)/3_place.def \
+	  $(PNR) -exit -no_init flow/write_def.tcl
+
+layout-report: layout-place
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_place.tcl) RUN_LOG_NAME_STEM=3_place_report
+
+layout-check: layout-place
+	scripts/check_floorplan $(LAYOUT_RESULTS)/3_place.def
 
 # PICTURES
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -64,3 +76,4 @@ layout-images:
 	mkdir -p $(LAYOUT_IMAGES)
 	$(call draw,2_floorplan,floorplan,)
 	$(call draw,2_floorplan,grid,SHOW_POWER=1 AREA="100 0 160 40")
+	$(if $(wildcard $(LAYOUT_RESULTS)/3_place.def),$(call draw,3_place,place,))
