@@ -58,6 +58,7 @@ layout-report: layout-place
 
 layout-check: layout-place
 	scripts/check_floorplan $(LAYOUT_RESULTS)/3_place.def
+	python3 tests/cases/floorplan_faults.py $(LAYOUT_RESULTS)/3_place.def --work $(LAYOUT_ROOT)/faults
 
 # PICTURES
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
