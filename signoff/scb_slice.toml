@@ -1,10 +1,13 @@
 include = "signoff/scb_slice.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/layout/results/asap7/scb_slice/base"
+
 [files]
 synth = "build/synth/scb_slice.v"
-def = "build/layout/results/asap7/scb_slice/base/6_final.def"
-gds = "build/layout/results/asap7/scb_slice/base/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # MODES
 [[mode]]
@@ -99,9 +102,28 @@ reason = "FIFO words are read only behind the synchronized write pointer, which 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_axi_rd.core_pend", "u_axi_rd.fabric_pend", "u_axi_rd.core_end_rst", "u_axi_rd.fabric_end_rst",
-        "u_axi_rd.u_core_request_to_fabric.stage2", "u_axi_rd.u_fabric_request_to_core.stage2"]
+from = ["u_axi_rd.core_pend*", "u_axi_rd.fabric_pend*", "u_axi_rd.core_end_rst*", "u_axi_rd.fabric_end_rst*",
+        "u_axi_rd.u_core_request_to_fabric.stage2*", "u_axi_rd.u_fabric_request_to_core.stage2*"]
 reason = "reset requests, acknowledges and FIFO end resets are held levels that cross through two-flop synchronizers"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]",
+         "axi_arlen", "axi_arsize", "axi_arburst"]
+reason = "every read is one 64-byte line in two 32-byte INCR beats, so the line offset and the burst fields are constant"
+
+[[allow]]
+what = "unread_input"
+names = [
+         "req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[40]", "req_addr[41]", "req_addr[42]", "req_addr[80]", "req_addr[81]",
+         "req_addr[82]", "req_addr[120]", "req_addr[121]", "req_addr[122]", "req_addr[160]", "req_addr[161]", "req_addr[162]", "req_addr[200]",
+         "req_addr[201]", "req_addr[202]", "req_addr[240]", "req_addr[241]", "req_addr[242]", "req_addr[280]", "req_addr[281]", "req_addr[282]",
+         "req_addr[320]", "req_addr[321]", "req_addr[322]", "req_addr[360]", "req_addr[361]", "req_addr[362]", "req_addr[400]", "req_addr[401]",
+         "req_addr[402]", "req_addr[440]", "req_addr[441]", "req_addr[442]", "req_addr[480]", "req_addr[481]", "req_addr[482]", "req_addr[520]",
+         "req_addr[521]", "req_addr[522]", "req_addr[560]", "req_addr[561]", "req_addr[562]", "req_addr[600]", "req_addr[601]", "req_addr[602]",
+         "axi_rresp[0]"]
+reason = "a response returns the whole 64-bit word, so the byte offset is ignored, and only bit 1 of RRESP tells an error"
 
 # SCAN
 [[inserted]]
