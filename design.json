@@ -16,11 +16,20 @@
   "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": true}],
   "bench": {
     "top": "scb_tb",
-    "files": ["tb/scb_tb.sv"],
+    "files": [
+      "models/ICGx1_ASAP7_75t_R.v", "models/fakeram7_128x64.v", "models/fakeram7_256x256.v",
+      "models/fakeregfile_32x46.v", "models/fakeregfile_64x64.v",
+      "tb/scb_ref.sv", "tb/scb_fabric.sv", "tb/scb_tb.sv"
+    ],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload", "+test=quadrant", "+test=latency", "+test=miss",
+      "+test=displace", "+test=core_reset", "+test=fabric_reset", "+test=config",
+      "+test=axi", "+test=starve", "+test=random +seed=1", "+test=random +seed=2"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/scb_ref.sv",
