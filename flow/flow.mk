@@ -3,7 +3,7 @@
 FLOW_HOME      ?= /opt/orfs/flow
 LAYOUT_NETLIST ?= build/synth/scb_slice.v
 LAYOUT_SDC     ?= build/synth/scb_slice.sdc
-LAYOUT_WORK    ?= build/flow
+LAYOUT_WORK    ?= build/layout
 LAYOUT_THREADS ?= 4
 
 LAYOUT_ROOT    := $(abspath $(LAYOUT_WORK))
@@ -42,7 +42,7 @@ $(eval $(call restart_from,2_4_floorplan_pdn,flow/pdn.tcl))
 $(eval $(call restart_from,3_1_place_gp_skip_io,flow/scan_stitch.tcl))
 
 # STAGES
-.PHONY: layout-floorplan layout-place layout-report layout-check layout-images
+.PHONY: layout-floorplan layout-place layout-report layout-power-sources layout-check layout-images
 layout-floorplan: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESTARTS)
 	$(ORFS) floorplan
 	DB=$(LAYOUT_RESULTS)/2_floorplan.odb DEF=$(LAYOUT_RESULTS)/2_floorplan.def \
@@ -55,6 +55,10 @@ layout-place: layout-floorplan
 
 layout-report: layout-place
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_place.tcl) RUN_LOG_NAME_STEM=3_place_report
+
+# The bump model for sign-off follows the M9 straps of the floorplan, and is committed
+layout-power-sources: layout-floorplan
+	scripts/bump_sources $(LAYOUT_RESULTS)/2_floorplan.def -o signoff/scb_slice.power.toml
 
 layout-check: layout-place
 	scripts/check_floorplan $(LAYOUT_RESULTS)/3_place.def

@@ -85,19 +85,11 @@ proc stack { bank edge pins_east } {
   }
 }
 
-# Each pair is centred under its half of the ports, as far as the AXI gap allows, and
-# pushed flush to the core edge where it would leave less than a tapped row beside it.
-# The west bank of a pair has its pins facing east and the east bank is its mirror image,
-# so both columns face the strip and each data pair faces its own channel.
-set half [expr { ($core_ux - $core_lx) / 2.0 }]
-set axi_gap [expr { max($::env(SCB_AXI_GAP_MIN), [llength [lsearch -all -glob [lmap b [$block getBTerms] { $b getName }] axi_*]] \
-  * $::env(SCB_AXI_PIN_PITCH) + 2 * $::env(SCB_MACRO_HALO)) }]
-set edge_gap [expr { min(($half - $pair_width) / 2.0, $half - $axi_gap / 2.0 - $pair_width) }]
-if { $edge_gap < 14.0 + 2 * $::env(SCB_MACRO_HALO) } {
-  set edge_gap 0.0
-}
-set edge_gap [expr { floor($edge_gap / 0.054) * 0.054 }]
-foreach { west east x0 } [list 0 1 [expr { $core_lx + $edge_gap }] 2 3 [expr { $core_ux - $edge_gap - $pair_width }]] {
+# Pair 0/1 stands flush with the west core edge and pair 2/3 with the east, the AXI gap between.
+# A trial with the pairs centred under their halves left the rows beside them empty, because the
+# logic gathers towards the middle. The west bank of a pair has its pins facing east and the east
+# bank is its mirror image, so both columns face the strip and each data pair faces its own channel.
+foreach { west east x0 } [list 0 1 $core_lx 2 3 [expr { $core_ux - $pair_width }]] {
   lassign $macro($west,data) data_a data_b
   put $data_a $x0 [snap_up $core_ly] MY
   put $data_b [expr { $x0 + $data_width + $channel }] [snap_up $core_ly] R0
@@ -110,5 +102,5 @@ foreach { west east x0 } [list 0 1 [expr { $core_lx + $edge_gap }] 2 3 [expr { $
   put $data_a [expr { $x1 + $column_width + $data_width + $channel }] [snap_up $core_ly] R0
 }
 
-puts [format "Macro row: pairs %.3f um wide, %.3f um from the core edges, AXI gap %.3f um" $pair_width \
-  $edge_gap [expr { $core_ux - $core_lx - 2 * ($pair_width + $edge_gap) }]]
+puts [format "Macro row: pairs %.3f um wide, AXI gap %.3f um" $pair_width \
+  [expr { $core_ux - $core_lx - 2 * $pair_width }]]
