@@ -461,7 +461,7 @@ module scb_tb;
     int n;
     n = 0;
     for (int b = 0; b < BANKS; b++)
-      foreach (pool[b][i]) begin
+      for (int i = 0; i < pool[b].size(); i++) begin
         void'(issue(1 + n % 15, pool[b][i] | 40'(rng.below(64)), n / 15));
         n++;
       end
