@@ -593,7 +593,7 @@ module scb_tb;
     for (int p = 0; p < PORTS; p++) gen_banks[p] = mask;
   endfunction
 
-  // Accepted requests per cycle over a window of steady traffic.
+  // Accepted requests per cycle over a steady window
   task automatic measure_accepts(int warmup, int window, output real ratio);
     longint a0;
     longint c0;
@@ -768,7 +768,7 @@ module scb_tb;
     check_counters();
   endtask
 
-  // Lines of one bank that share both hash slots, under the current seeds.
+  // Lines of one bank that share both hash slots under the current seeds
   function automatic void colliding_lines(int bank, int count, logic [24:0] tag_base, output logic [39:0] lines [$]);
     logic [39:0] groups [1024][$];
     logic [39:0] candidate;
@@ -832,8 +832,9 @@ module scb_tb;
     foreach (limits[l]) begin
       if (3'(limits[l]) != ref_model.limit) set_limit(3'(limits[l]));
 
-      // Three lines on two slots: the third insertion displaces to the limit
-      // and leaves a held entry, which stalls bank 1 until a fill.
+      // Three lines on two slots. Where the model's hashes match the miss
+      // unit, the third insertion displaces to the limit and leaves a held
+      // entry, which stalls bank 1 until a fill.
       colliding_lines(1, 6, 25'h0800000 + 25'(l * 4096), group);
       mem.hold_new = 1;
       for (int i = 0; i < 3; i++) void'(issue(1 + i, with_word(group[i])));
@@ -866,7 +867,6 @@ module scb_tb;
 
   task automatic test_core_reset();
     logic [39:0] x;
-    int          first;
     int          probe;
     longint      edge_r;
 
@@ -903,7 +903,7 @@ module scb_tb;
     // first accepting cycle
     x = fresh_line(2);
     mem.gap_line[line_of(x)] = 40;
-    first = issue(3, with_word(x));
+    void'(issue(3, with_word(x)));
     while (!first_beat_at.exists(line_of(x))) tick();
     tick(2);
     core_reset_pulse(2);
@@ -926,7 +926,6 @@ module scb_tb;
 
   task automatic test_fabric_reset();
     logic [39:0] x;
-    int          waiters [$];
     longint      start;
     longint      stop;
     int          slow;
@@ -969,8 +968,8 @@ module scb_tb;
     // Reset between the two beats of a fill
     x = fresh_line(1);
     mem.gap_line[line_of(x)] = 30;
-    waiters.push_back(issue(4, with_word(x)));
-    waiters.push_back(issue(7, with_word(x)));
+    void'(issue(4, with_word(x)));
+    void'(issue(7, with_word(x)));
     while (!first_beat_at.exists(line_of(x))) tick();
     tick(3);
     fabric_reset_pulse(2);
@@ -1171,8 +1170,6 @@ module scb_tb;
 
   task automatic test_axi();
     logic [39:0] lines [$];
-    int          first [$];
-    int          second [$];
     logic [63:0] pattern;
 
     build_pool(6, 25'h0000800);
@@ -1192,7 +1189,7 @@ module scb_tb;
     mem.hold_all = 1;
     for (int i = 0; i < 4; i++) begin
       lines.push_back(fresh_line(i));
-      for (int k = 0; k < 3; k++) first.push_back(issue(1 + 4 * i + k, with_word(lines[i])));
+      for (int k = 0; k < 3; k++) void'(issue(1 + 4 * i + k, with_word(lines[i])));
     end
     wait_accepted();
     tick(40);
@@ -1203,7 +1200,7 @@ module scb_tb;
     end
     mem.release_all();
     wait_idle();
-    foreach (lines[i]) second.push_back(issue(2 + i, with_word(lines[i])));
+    foreach (lines[i]) void'(issue(2 + i, with_word(lines[i])));
     wait_idle();
     foreach (lines[i])
       if (mem.ar_count[line_of(lines[i])] != 2)
@@ -1238,7 +1235,6 @@ module scb_tb;
     longint      arrivals [$];
     longint      previous;
     longint      hits_start;
-    longint      window_start;
     int          counts [2] = '{4, 8};
 
     build_pool(4, 25'h0000900);
@@ -1261,7 +1257,6 @@ module scb_tb;
       mem.release_line(line_of(x));
       while (!fill_at.exists(line_of(x))) tick();
       hits_start = accepted_total;
-      window_start = cycle;
       tick(300);
       if (accepted_total - hits_start < 150)
         fail($sformatf("only %0d hits accepted in 300 cycles while the fill was returned", accepted_total - hits_start));
