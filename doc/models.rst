@@ -44,7 +44,7 @@ Pipeline model
 --------------
 
 model/miss_unit.m holds three lines, five requests in flight, two tables of two slots, a two-entry miss queue and three subentry rows of two subentries.
-Three lines are the fewest that collide in both tables, and five requests the fewest at which a merge finds no free row.
+Three lines are the fewest at which one line shares a slot with another line in each table, and five requests the fewest at which a merge finds no free row.
 One Murphi rule is one clock edge of the bank, and a request or a fill is presented before the edge that takes it.
 
 .. list-table::
