@@ -137,6 +137,13 @@ To size the effect we placed the same netlist with one line added to a copy of t
 The flow constraints should drop the setup bound on ``scan_en``.
 What remains fails in the banks (-104 to -147 ps), on the AXI side (-130 ps) and at the engine outputs ``req_ready`` and ``resp_valid`` (-99 and -112 ps).
 
+Outline
+-------
+
+The first floorplan of this netlist kept the core at 124.2 um, the SRAM height plus the least band, and took the width from the area.
+That gave 667.44 x 124.20 um (5.4:1), because the cells at scan area are 18,391 um2 against the 10,000 um2 of the plan.
+The outline now keeps 4.35:1 and lets the band above the SRAMs grow, which gave 599.67 x 138.24 um at the same 53% utilization.
+
 Pair placement
 --------------
 
