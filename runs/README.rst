@@ -28,5 +28,16 @@ One row for each run that decided something. Slacks are in ps at the SS corner. 
      - n/a
      - 41,244 (cells 16,276, macros 24,968)
      - `synth-1.rst <synth-1.rst>`_
+   * - ci-1
+     - 0399776
+     - placement
+     - 107,855
+     - est: core -27, fabric -103. placed: -232
+     - placed: -900,988
+     - not timed
+     - n/a
+     - n/a
+     - 46,015 placed (56%)
+     - `ci-1.rst <ci-1.rst>`_
 
 Other records: `reset-probe.rst <reset-probe.rst>`_ (the reset pin budgets).
