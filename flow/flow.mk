@@ -8,8 +8,6 @@ LAYOUT_THREADS ?= 4
 
 LAYOUT_ROOT    := $(abspath $(LAYOUT_WORK))
 LAYOUT_RESULTS := $(LAYOUT_ROOT)/results/asap7/scb_slice/base
-LAYOUT_REPORTS := $(LAYOUT_ROOT)/reports/asap7/scb_slice/base
-LAYOUT_LOGS    := $(LAYOUT_ROOT)/logs/asap7/scb_slice/base
 LAYOUT_STAMPS  := $(LAYOUT_ROOT)/stamps
 
 # The netlist is copied in by hand and held with -o, so that make never reruns synthesis here
@@ -43,15 +41,19 @@ $(eval $(call restart_from,3_1_place_gp_skip_io,flow/scan_stitch.tcl))
 
 # STAGES
 .PHONY: layout-floorplan layout-place layout-report layout-power-sources layout-check layout-images
+# Sign-off and the open tools read DEF, because they can't read the router's database
+define write_def
+	test $(LAYOUT_RESULTS)/$(1).def -nt $(LAYOUT_RESULTS)/$(1).odb \
+	  || DB=$(LAYOUT_RESULTS)/$(1).odb DEF=$(LAYOUT_RESULTS)/$(1).def $(PNR) -exit -no_init flow/write_def.tcl
+endef
+
 layout-floorplan: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESTARTS)
 	$(ORFS) floorplan
-	DB=$(LAYOUT_RESULTS)/2_floorplan.odb DEF=$(LAYOUT_RESULTS)/2_floorplan.def \
-	  $(PNR) -exit -no_init flow/write_def.tcl
+	$(call write_def,2_floorplan)
 
 layout-place: layout-floorplan
 	$(ORFS) place
-	DB=$(LAYOUT_RESULTS)/3_place.odb DEF=$(LAYOUT_RESULTS)/3_place.def \
-	  $(PNR) -exit -no_init flow/write_def.tcl
+	$(call write_def,3_place)
 
 layout-report: layout-place
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_place.tcl) RUN_LOG_NAME_STEM=3_place_report
