@@ -71,7 +71,7 @@ set channel $::env(SCB_CHANNEL_WIDTH)
 set bank_width [expr { 2 * $data_width + $channel + $column_width }]
 set pair_width [expr { 2 * $bank_width + $::env(SCB_STRIP_WIDTH) }]
 
-# Column from the south edge: subentry store, the two miss tables, tag SRAM on top
+# Column from the south edge, tag SRAM on top
 proc stack { bank edge pins_east } {
   upvar macro macro core_ly core_ly
   set y [snap_up $core_ly]

@@ -30,8 +30,8 @@ set m8_sparse [expr { int(($core_uy - $core_ly - $band_offset - 2 * $m8_width - 
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing 3.8 -pitch 21.6 -offset $band_offset \
   -number_of_straps $m8_sparse
 
-# M9 under every bump column: VDD bumps at (P/2 + iP, P/2 + jP) of the die, VSS a half pitch
-# further on in both axes, so each rail has its own column every P.
+# M9 runs under every bump column. VDD bumps stand at (P/2 + iP, P/2 + jP) of the die and VSS
+# bumps half a pitch further on in both axes, so each rail has its own column every P.
 set pitch $::env(SCB_BUMP_PITCH)
 set m9_width 1.6
 set m9_offset [expr { $pitch / 2.0 - $core_lx }]
@@ -41,7 +41,7 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr { $pitch / 2
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Default V6 and V8 arrays break the cut spacing rules: space the cuts out
+# The default V6 and V8 arrays break the cut spacing rules, so their cuts are spaced out
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}

@@ -66,7 +66,7 @@ proc place_row { names edge layer start end fixed } {
   }
 }
 
-# North edge: one slot a port, port 0 at the west end, request then response
+# North edge, one slot a port from the west
 set slot [expr { ($core_ux - $core_lx) / 16.0 }]
 for { set p 0 } { $p < 16 } { incr p } {
   set names [list "req_valid\[$p\]" "req_ready\[$p\]"]
@@ -79,7 +79,7 @@ for { set p 0 } { $p < 16 } { incr p } {
   place_row $names north M5 $start [expr { $start + $slot }] $die_uy
 }
 
-# South edge: AXI read channel, centred in the gap between the two bank pairs
+# South edge, centred in the AXI gap
 set names [list axi_arvalid axi_arready]
 lappend names {*}[bus axi_araddr 39 0] {*}[bus axi_arid 33 0] {*}[bus axi_arlen 7 0]
 lappend names {*}[bus axi_arsize 2 0] {*}[bus axi_arburst 1 0]
@@ -89,7 +89,7 @@ set span [expr { [llength $names] * $::env(SCB_AXI_PIN_PITCH) }]
 set centre [expr { ($core_lx + $core_ux) / 2.0 }]
 place_row $names south M5 [expr { $centre - $span / 2 }] [expr { $centre + $span / 2 }] $die_ly
 
-# West edge: scan pairs around the clocks and resets, all in the band above the macros
+# West edge, in the band above the macros
 set data_height [expr { [[[ord::get_db] findMaster fakeram7_256x256] getHeight] / double($dbu) }]
 set band_bottom [expr { $core_ly + $data_height + 2 * $::env(SCB_MACRO_HALO) }]
 set names {}

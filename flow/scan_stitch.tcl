@@ -113,7 +113,7 @@ proc prune { net } {
   }
 }
 
-# The RTL ties the scan outputs low: free each port from its tie logic
+# Frees a scan output from the tie logic of the RTL
 proc free_output { block name } {
   set bterm [$block findBTerm $name]
   set net [$bterm getNet]
@@ -173,7 +173,7 @@ foreach { root chains } [list core_clk $::env(SCB_CORE_CHAINS) fabric_clk $::env
     set members [serpentine [lrange $flops $start [expr { $start + $length - 1 }]]]
     incr start $length
 
-    # A synchronizer's first stage must not end a chain: move the last other flop to the end
+    # A synchronizer's first stage must not end a chain, so the last other flop is moved to the end
     if { [may_not_end [lindex $members end] $root] } {
       for { set i [expr { $length - 2 }] } { $i >= 0 } { incr i -1 } {
         if { ![may_not_end [lindex $members $i] $root] } { break }
@@ -197,7 +197,7 @@ foreach { root chains } [list core_clk $::env(SCB_CORE_CHAINS) fabric_clk $::env
       }
     }
 
-    # SDFH has only QN, so the data inverts at every flop: an odd chain gets an inverter at its end
+    # SDFH has only QN and the data inverts at every flop, so an odd chain gets an inverter at its end
     set out_port [free_output $block "scan_out\[$port\]"]
     set last [lindex $members end]
     if { $length % 2 } {

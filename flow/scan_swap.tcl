@@ -1,6 +1,6 @@
 # SCAN SWAP
-# Every DFFHQN becomes the SDFH of the same drive. SDFH has extra pins, so the master can't be
-# swapped in place: the flop is rebuilt under its own name with the same nets.
+# Every DFFHQN becomes the SDFH of the same drive. SDFH has extra pins and the master can't be
+# swapped in place, so the flop is rebuilt under its own name with the same nets.
 set db [ord::get_db]
 set block [ord::get_db_block]
 
