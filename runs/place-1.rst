@@ -35,6 +35,8 @@ Results
      - WNS +35.5 ps
    * - Floorplan check
      - 6 passed, and all 7 broken DEFs caught
+   * - ``check_power_grid`` on the placed design
+     - all shapes of VDD and of VSS connected
 
 Clocks are ideal at this stage, so hold is not timed.
 
@@ -196,7 +198,8 @@ The result above comes from a clean copy of the committed tree in which the rows
 Not checked
 -----------
 
-- Hold, the clock tree, routing and drop are later stages.
+- Hold, the clock tree, routing and drop are later stages. No drop was estimated here, and the bump model in ``signoff/scb_slice.power.toml`` is untried.
+- No placement blockage was needed beyond the 2 um halos, because every gap beside a macro holds rows of 14 um or more.
 - The timing-driven placement's buffer budget was left at the router's default. The ``scan_en`` tree holds 10,131 of its 23,811 cells.
 - Placed timing rests on the macros' typical-only views, derated by 10% in the constraints, so it is an estimate.
 
