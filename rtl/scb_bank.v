@@ -56,9 +56,7 @@ module scb_bank #(
 
   // REQUEST FIELDS
   // {key[31:0], word[2:0], port[3:0], id[7:0]}; key = {tag[24:0], set[6:0]}
-  localparam QUEUE_WIDTH = 57;         // {key, word, port, id, index0, index1}
-
-  integer offset;
+  localparam QUEUE_WIDTH = 57;         // {key, port, id, word, index0, index1}
 
   // CREDIT RETURN
   reg  [3:0]  credit_return;
@@ -129,12 +127,14 @@ module scb_bank #(
   wire        walk_send = walk_valid && !s3_hit && walk_credit;
   reg  [3:0]  credit_ok;
 
+  integer quadrant;
+
   always @* begin
-    for (offset = 0; offset < 4; offset = offset + 1) begin
-      if (walk_send && (walk_quadrant == offset[1:0]))
-        credit_ok[offset] = credit[3 * offset +: 3] > 3'd1;
+    for (quadrant = 0; quadrant < 4; quadrant = quadrant + 1) begin
+      if (walk_send && (walk_quadrant == quadrant[1:0]))
+        credit_ok[quadrant] = credit[3 * quadrant +: 3] > 3'd1;
       else
-        credit_ok[offset] = credit[3 * offset +: 3] != 3'd0;
+        credit_ok[quadrant] = credit[3 * quadrant +: 3] != 3'd0;
     end
   end
 
@@ -150,7 +150,7 @@ module scb_bank #(
 
   always @(posedge clk) begin
     if (s3_miss)
-      queue[queue_tail] <= {s3_key, s3_word, s3_port, s3_id, s3_index0, s3_index1};
+      queue[queue_tail] <= {s3_key, s3_port, s3_id, s3_word, s3_index0, s3_index1};
   end
 
   always @(posedge clk) begin
@@ -194,6 +194,7 @@ module scb_bank #(
   reg  [1:0]  grant;
   reg  [1:0]  probe;
   reg         take;
+  integer     offset;
 
   always @* begin
     take = 1'b0;
@@ -342,16 +343,18 @@ module scb_bank #(
   end
 
   // CREDIT COUNT
+  integer counter;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       credit <= {4{3'd6}};
     end else begin
-      for (offset = 0; offset < 4; offset = offset + 1) begin
-        credit[3 * offset +: 3] <= credit[3 * offset +: 3]
-                                 + {2'd0, credit_return[offset]}
-                                 + {2'd0, s3_miss && (s3_port[3:2] == offset[1:0])}
-                                 - {2'd0, take && (grant == offset[1:0])}
-                                 - {2'd0, walk_send && (walk_quadrant == offset[1:0])};
+      for (counter = 0; counter < 4; counter = counter + 1) begin
+        credit[3 * counter +: 3] <= credit[3 * counter +: 3]
+                                  + {2'd0, credit_return[counter]}
+                                  + {2'd0, s3_miss && (s3_port[3:2] == counter[1:0])}
+                                  - {2'd0, take && (grant == counter[1:0])}
+                                  - {2'd0, walk_send && (walk_quadrant == counter[1:0])};
       end
     end
   end

@@ -234,7 +234,7 @@ module scb_mshr (
   wire        step_occupied = step_table ? valid1[step_index1] : valid0[step_index0];
   wire        step_occupant_issued = step_table ? issued1[step_index1] : issued0[step_index0];
   wire [44:0] step_occupant = step_table ? entry1[44:0] : entry0[44:0];
-  wire        step_last = step_count == cfg_limit;
+  wire        step_last = step_count >= cfg_limit;
   wire        step_hold = run && step_occupied && step_last;
   wire        step_continue = run && step_occupied && !step_last;
   wire        step_place = run && !step_hold;
