@@ -184,16 +184,15 @@ We moved the pairs flush with the core edges, which hands the space to the AXI g
 Early sign-off
 --------------
 
-``signoff run signoff/scb_slice.toml --early`` on the placed DEF ended ``SIGNOFF PARTIAL`` with placement (taps), exceptions, constrained and sdc passed, in 10 minutes::
+``make early`` runs ``signoff run signoff/scb_slice.toml --early`` on the placed DEF.
+It ended ``SIGNOFF PARTIAL`` with lock, placement (taps), exceptions, constrained and sdc passed, in 9 minutes::
 
-    PASS  placement    2 of 2 items passed, 41 s
-    PASS  exceptions   3 of 3 items passed, 584 s
-    PASS  constrained  19 of 19 items passed, 586 s
-    PASS  sdc          21 of 21 items passed, 590 s
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    2 of 2 items passed, 36 s
+    PASS  exceptions   3 of 3 items passed, 502 s
+    PASS  constrained  19 of 19 items passed, 503 s
+    PASS  sdc          21 of 21 items passed, 507 s
     figures: timed_endpoints=1.2531e+05 exceptions=12 excepted_endpoints=10176 max_delays_ns=0.8
-
-In the work tree, ``make early`` stops at once with ``SIGNOFF ERROR: there are two lists of open items, tb/pending and signoff/pending; keep one``.
-The result above comes from a clean copy of the committed tree in which the rows of ``tb/pending`` were moved to ``signoff/pending``, so the lock there was not compared (N/A).
 
 Not checked
 -----------
