@@ -12,6 +12,7 @@ MACROS := $(call design,d["macros"])
 MODEL_FILES := $(wildcard models/*.v)
 
 FUNC_SDC := constraints/scb_slice.sdc
+LAYOUT_ONLY_SDC := constraints/scb_slice_layout.sdc
 SIGNOFF_CONFIG := signoff/scb_slice.toml
 
 # BUILD
@@ -28,9 +29,9 @@ include tools/tools.mk
 # SYNTHESIS
 synth: $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).sdc
 
-$(SYNTH_DIR)/$(TOP).sdc: $(FUNC_SDC)
+$(SYNTH_DIR)/$(TOP).sdc: $(FUNC_SDC) $(LAYOUT_ONLY_SDC)
 	mkdir -p $(SYNTH_DIR)
-	cp $< $@
+	cat $^ > $@
 
 # CHECKS
 eqcheck: $(EQ_DIR)/pass

@@ -1,4 +1,4 @@
-include = "signoff/scb_slice.limits.toml"
+include = ["signoff/scb_slice.limits.toml", "signoff/scb_slice.power.toml"]
 design = "design.json"
 
 [vars]
