@@ -326,6 +326,9 @@ A refused write changes nothing.
      - Fills with an error response, answered but not installed
 
 Any other register number, a write to a read-only register and a nonzero reserved field are refused.
+A refused access returns the register's current value in ``resp_data[31:0]``, or 0 for a register that does not exist.
+Write data bits above a register's width are ignored, except that a ``LIMIT`` write of any value above 4 is refused.
+All counters wrap.
 Configuration accesses are not counted in ``HITS`` or ``MISSES``.
 
 Writes
@@ -337,8 +340,9 @@ While enable is 0, ports 1 to 15 hold ``req_ready`` at 0.
 Requests that they had accepted before are answered normally, and misses in flight complete.
 Port 0 keeps accepting.
 
-A write to ``SEED0``, ``SEED1`` or ``LIMIT`` (a guarded write) waits until every request already accepted by the slice has left the ports, the request crossbar, the bank pipelines and the miss queues, and this state has lasted eight consecutive cycles.
-It is then applied only if enable is 0 and every miss table, held entry, stash and fill queue is empty.
+A write to ``SEED0``, ``SEED1`` or ``LIMIT`` (a guarded write) is refused at once while enable is 1.
+Otherwise it waits until every request already accepted by the slice has left the ports, the request crossbar, the bank pipelines and the miss queues, and this state has lasted eight consecutive cycles.
+It is then applied only if every miss table, held entry, stash and fill queue is empty.
 Otherwise it is refused.
 Its response is issued when the new value is in force in every bank.
 A guarded write never changes the hash of an entry that is in a table, or of a request whose hash indices have been computed.
@@ -364,8 +368,8 @@ Let ``core_rst_n`` be low in the cycle that ends at edge ``a`` (the first edge a
 - ``req_ready`` rises on every port after edge ``r+3`` (the first accepting edge is ``r+4``), for ports 1 to 15 because enable resets to 1.
 - ``resp_valid`` is 0 from the moment ``core_rst_n`` falls until a new request is answered. A request accepted before edge ``a`` gets either its response before edge ``a`` or none at all.
 - All core state is cleared: tags, miss entries, counters and configuration registers take their reset values.
-- ``axi_arvalid`` stays high for an AR that was already presented, until ``axi_arready``. No new AR is presented until every read that was issued before the reset has returned its last beat.
-- ``axi_rready`` is 0 while the core side of the crossing is in reset. Afterwards, beats of reads issued before the reset are taken and dropped, and are not counted.
+- ``axi_arvalid`` stays high for an AR that was already presented, until ``axi_arready``. An AR that was inside the crossing may still be presented within 8 cycles of ``fabric_clk`` after edge ``a``, and counts as issued before the reset. No other AR is presented until every read that was issued before the reset has returned its last beat.
+- ``axi_rready`` falls within 3 cycles of ``fabric_clk`` after edge ``a`` and stays 0 while the core side of the crossing is in reset. Afterwards, beats of reads issued before the reset are taken and dropped, and are not counted.
 - Reads issued after the reset are answered only by their own beats, even when memory has changed across the reset.
 
 Fabric reset alone
@@ -375,7 +379,10 @@ Fabric reset alone
 - The router is taken to forget every read that it had accepted. A beat that arrives after the reset belongs to a read issued after it.
 - Hits are served throughout, and requests keep being accepted while miss resources last.
 - Every pending miss keeps its waiting requests. Once both sides of the crossing are out of reset, every pending entry's read is issued again, once. A line whose first beat had arrived before the reset is read again in full.
+- A line that had completed its two beats but had not yet been handed to its bank is dropped and read again with the other pending entries.
 - Every accepted request still gets exactly one correct response.
+
+With a router that keeps read interleaving depth 1, ``BEAT_DROPPED`` and ``FILL_UNMATCHED`` stay 0 through any sequence of resets.
 
 Modes
 -----
@@ -407,6 +414,7 @@ At most one read of a line is outstanding, except after a fabric reset, when a r
 ``axi_arvalid`` never falls without a handshake except under ``fabric_rst_n``.
 Reads may be answered in any order, but the two beats of one line must come back to back (read interleaving depth 1).
 A first beat opens a line and drops any partial one.
-A last beat whose ``axi_rid`` differs from the open first beat is dropped and counted in ``BEAT_DROPPED``, and the read it belonged to is not answered, so the fabric must keep to depth 1.
+A last beat whose ``axi_rid`` differs from the open first beat, or that arrives with no line open, is dropped and counted in ``BEAT_DROPPED``, and the read it belonged to is not answered, so the fabric must keep to depth 1.
+The open line stays open after such a beat.
 A line with an error on either beat is returned to its waiting requests with the data received, is not installed, and is counted in ``FILL_ERROR``.
 A complete line that matches no pending miss is dropped and counted in ``FILL_UNMATCHED``.
