@@ -93,6 +93,7 @@ module scb_bank_tb;
 
   // ERRORS
   integer errors = 0;
+  reg [8*16-1:0] test_name;
 
   task fail;
     input [8*96-1:0] text;
@@ -158,8 +159,10 @@ module scb_bank_tb;
             fail("take without a head");
           taken_request = req_data[47 * q +: 47];
           slot = {taken_request[11:8], taken_request[7:0]};
-          if (out_valid[slot])
+          if (out_valid[slot]) begin
             fail("request ID reused while outstanding");
+            $display("  port %0d id %0d key %h taken at %0d", slot[11:8], slot[7:0], out_key[slot], out_cycle[slot]);
+          end
           out_valid[slot] <= 1'b1;
           out_key[slot] <= taken_request[46:15];
           out_word[slot] <= taken_request[14:12];
@@ -262,6 +265,7 @@ module scb_bank_tb;
   integer     ar_seen [0:255];         // reads of the keys 0 to 255 handed over
   integer     r;
   integer     pick;
+  integer     oldest;
   integer     free_read;
 
   always @(posedge clk) begin
@@ -290,13 +294,21 @@ module scb_bank_tb;
     end
   endtask
 
+  integer     error_percent = 0;
+  reg         replayed = 1'b0;         // a fabric reset happened in this test
+  integer     repeated_reads = 0;
+
   always @(posedge clk) begin
     if (rst_n && ar_valid && ar_ready) begin
       for (r = 0; r < READS; r = r + 1) begin
-        if (read_valid[r] && read_key[r] == ar_key)
-          fail("second read of a line with a read outstanding");
+        if (read_valid[r] && read_key[r] == ar_key) begin
+          if (replayed)
+            repeated_reads = repeated_reads + 1;
+          else
+            fail("second read of a line with a read outstanding");
+        end
       end
-      if (fill_valid && fill_key == ar_key)
+      if (fill_valid && fill_key == ar_key && !replayed)
         fail("read of a line whose fill is waiting");
       add_read(ar_key, fill_min + ($urandom % fill_span));
       ar_count = ar_count + 1;
@@ -313,17 +325,27 @@ module scb_bank_tb;
     end else begin
       fill_valid <= 1'b0;
       if (fills_enabled) begin
+        // mostly the oldest read that is due, sometimes a random one
         pick = -1;
+        oldest = -1;
         for (r = 0; r < READS; r = r + 1) begin
-          if (read_valid[r] && read_due[r] <= cycle && (pick < 0 || ($urandom % 4) == 0))
-            pick = r;
+          if (read_valid[r] && read_due[r] <= cycle) begin
+            if (oldest < 0 || read_due[r] < read_due[oldest])
+              oldest = r;
+            if (pick < 0 || ($urandom % 4) == 0)
+              pick = r;
+          end
         end
+        if (($urandom % 4) != 0)
+          pick = oldest;
         if (pick >= 0) begin
+          if (trace)
+            $display("%0d offer %h due %0d", cycle, read_key[pick], read_due[pick]);
           read_valid[pick] = 1'b0;
           fill_valid <= 1'b1;
           fill_key <= read_key[pick];
           fill_data <= memory_line(read_key[pick]);
-          fill_error <= error_armed && read_key[pick] == error_key;
+          fill_error <= (error_armed && read_key[pick] == error_key) || ($urandom % 100) < error_percent;
           if (error_armed && read_key[pick] == error_key)
             error_armed = 1'b0;
         end
@@ -335,6 +357,9 @@ module scb_bank_tb;
 
   // INVARIANTS
   integer run_steps = 0;
+  integer fills_waiting_on_run = 0;
+  integer fills_after_run = 0;
+  integer run_end_cycle = -100;
   integer max_run = 0;
   integer held_cycles = 0;
   integer walk_wait = 0;
@@ -354,6 +379,14 @@ module scb_bank_tb;
         max_run = run_steps;
       if (dut.u_mshr.run && dut.u_mshr.step_count > cfg_limit)
         fail("displacement beyond the limit");
+      if (dut.u_mshr.l1_valid && dut.u_mshr.run)
+        fail("lookup during an insertion run");
+      if (fill_valid && dut.u_mshr.run)
+        fills_waiting_on_run = fills_waiting_on_run + 1;
+      if (dut.u_mshr.run)
+        run_end_cycle = cycle;
+      if (dut.u_mshr.l1_fill && cycle - run_end_cycle <= 2)
+        fills_after_run = fills_after_run + 1;
       if (dut.walk_valid && !dut.walk_send)
         walk_wait = walk_wait + 1;
       else
@@ -381,6 +414,7 @@ module scb_bank_tb;
         if (read_valid[r])
           $display("  read waiting %h due %0d", read_key[r], read_due[r]);
       end
+      $display("FAIL %0s with %0d errors", test_name, errors);
       $finish;
     end
   end
@@ -449,6 +483,8 @@ module scb_bank_tb;
         fail("requests left unanswered");
       if (!empty)
         fail("bank not empty after the drain");
+      if (hits + misses != taken)
+        fail("hit and miss pulses do not add up to the requests taken");
       check_tags;
     end
   endtask
@@ -489,7 +525,6 @@ module scb_bank_tb;
   // TESTS
   integer k;
   integer count_before;
-  reg [8*16-1:0] test_name;
   integer seed;
 
   // Hit latency: take to lane in three cycles
@@ -689,11 +724,57 @@ module scb_bank_tb;
     end
   endtask
 
+  // Mostly misses, with error fills, stray fills and fabric resets
+  reg no_replay = 1'b0;
+
+  task test_stress;
+    input integer count;
+    integer port;
+    begin
+      ar_ready_percent = 80;
+      fill_min = 5;
+      fill_span = 120;
+      error_percent = 5;
+      for (k = 0; k < count; k = k + 1) begin
+        port = $urandom % 16;
+        request(port[3:0], $urandom % 1500, $urandom % 8);
+        if (k % 32 == 31) begin
+          wait_cycles($urandom % 30);
+          count_outstanding;
+          while (outstanding + queued(0) > 300) begin
+            wait_cycles(20);
+            count_outstanding;
+          end
+          if ($urandom % 4 == 0)
+            add_read(32'h8000_0000 + $urandom % 1000, $urandom % 50);
+          if (!no_replay && $urandom % 40 == 0) begin
+            ar_ready_percent = 0;
+            wait_cycles(2 + $urandom % 20);
+            for (r = 0; r < READS; r = r + 1)
+              read_valid[r] = 1'b0;
+            replayed = 1'b1;
+            @(negedge clk);
+            replay = 1'b1;
+            @(negedge clk);
+            replay = 1'b0;
+            ar_ready_percent = 80;
+          end
+        end
+      end
+      drain(400000);
+      $display("stress: %0d cycles, %0d answered, %0d misses, %0d reads, %0d unmatched, %0d error fills, %0d repeated reads, longest run %0d, held %0d cycles, %0d fill cycles waiting on a run, %0d fills right after a run", cycle, answered, misses, ar_count, unmatched, fill_errors, repeated_reads, max_run, held_cycles, fills_waiting_on_run, fills_after_run);
+      if (answered != count)
+        fail("stress run lost responses");
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "random";
     if ($test$plusargs("trace"))
       trace = 1'b1;
+    if ($test$plusargs("noreplay"))
+      no_replay = 1'b1;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     r = $urandom(seed);
@@ -728,6 +809,14 @@ module scb_bank_tb;
         k = 20000;
       test_random(k, 96);
     end
+    else if (test_name == "stress") begin
+      if (!$value$plusargs("limit=%d", k))
+        k = 4;
+      cfg_limit = k[2:0];
+      if (!$value$plusargs("count=%d", k))
+        k = 10000;
+      test_stress(k);
+    end
     else
       fail("unknown test");
     if (errors == 0)
@@ -739,7 +828,7 @@ module scb_bank_tb;
 
   initial begin
     #2000000;
-    $display("FAIL time-out");
+    $display("FAIL %0s time-out", test_name);
     $finish;
   end
 
