@@ -122,9 +122,12 @@ module scb_bank #(
   reg  [4:0]  s3_index1;
 
   // CREDITS
+  // Flags for one and for two credits are kept beside the counts, so the walker and the
+  // arbiter decide from registers.
   reg  [11:0] credit;                  // quadrant q at [3q+2:3q]
-  wire        walk_credit = credit[3 * walk_quadrant +: 3] != 3'd0;
-  wire        walk_send = walk_valid && !s3_hit && walk_credit;
+  reg  [3:0]  credit_some;
+  reg  [3:0]  credit_many;
+  wire        walk_send = walk_valid && !s3_hit && credit_some[walk_quadrant];
   reg  [3:0]  credit_ok;
 
   integer quadrant;
@@ -132,9 +135,9 @@ module scb_bank #(
   always @* begin
     for (quadrant = 0; quadrant < 4; quadrant = quadrant + 1) begin
       if (walk_send && (walk_quadrant == quadrant[1:0]))
-        credit_ok[quadrant] = credit[3 * quadrant +: 3] > 3'd1;
+        credit_ok[quadrant] = credit_many[quadrant];
       else
-        credit_ok[quadrant] = credit[3 * quadrant +: 3] != 3'd0;
+        credit_ok[quadrant] = credit_some[quadrant];
     end
   end
 
@@ -343,18 +346,31 @@ module scb_bank #(
   end
 
   // CREDIT COUNT
-  integer counter;
+  reg  [11:0] credit_next;
+  integer     counter;
+
+  always @* begin
+    for (counter = 0; counter < 4; counter = counter + 1) begin
+      credit_next[3 * counter +: 3] = credit[3 * counter +: 3]
+                                    + {2'd0, credit_return[counter]}
+                                    + {2'd0, s3_miss && (s3_port[3:2] == counter[1:0])}
+                                    - {2'd0, take && (grant == counter[1:0])}
+                                    - {2'd0, walk_send && (walk_quadrant == counter[1:0])};
+    end
+  end
+
+  integer flag;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       credit <= {4{3'd6}};
+      credit_some <= 4'hf;
+      credit_many <= 4'hf;
     end else begin
-      for (counter = 0; counter < 4; counter = counter + 1) begin
-        credit[3 * counter +: 3] <= credit[3 * counter +: 3]
-                                  + {2'd0, credit_return[counter]}
-                                  + {2'd0, s3_miss && (s3_port[3:2] == counter[1:0])}
-                                  - {2'd0, take && (grant == counter[1:0])}
-                                  - {2'd0, walk_send && (walk_quadrant == counter[1:0])};
+      credit <= credit_next;
+      for (flag = 0; flag < 4; flag = flag + 1) begin
+        credit_some[flag] <= credit_next[3 * flag +: 3] != 3'd0;
+        credit_many[flag] <= credit_next[3 * flag +: 3] > 3'd1;
       end
     end
   end

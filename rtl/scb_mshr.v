@@ -151,8 +151,10 @@ module scb_mshr (
   wire [45:0] rdata1;
   reg         write0;
   reg         write1;
-  reg  [4:0]  write_address;
-  reg  [45:0] wdata;
+  wire [4:0]  write_address0;
+  wire [4:0]  write_address1;
+  wire [45:0] wdata0;
+  wire [45:0] wdata1;
 
   scb_rf_mshr u_table0 (
     .clk           (clk),
@@ -160,8 +162,8 @@ module scb_mshr (
     .read_address  (read_address0),
     .rdata         (rdata0),
     .write         (write0),
-    .write_address (write_address),
-    .wdata         (wdata),
+    .write_address (write_address0),
+    .wdata         (wdata0),
     .wmask         ({46{1'b1}})
   );
 
@@ -171,8 +173,8 @@ module scb_mshr (
     .read_address  (read_address1),
     .rdata         (rdata1),
     .write         (write1),
-    .write_address (write_address),
-    .wdata         (wdata),
+    .write_address (write_address1),
+    .wdata         (wdata1),
     .wmask         ({46{1'b1}})
   );
 
@@ -191,8 +193,13 @@ module scb_mshr (
 
   wire        occupied0 = valid0[l1_index0];
   wire        occupied1 = valid1[l1_index1];
-  wire        match0 = occupied0 && (entry0[31:0] == l1_key);
-  wire        match1 = occupied1 && (entry1[31:0] == l1_key);
+  // The key compare against the word being written is done a cycle early, so the
+  // compare of the read data starts straight at the macro outputs.
+  reg         last_key_match;
+  wire        key_equal0 = bypass0 ? last_key_match : (rdata0[31:0] == l1_key);
+  wire        key_equal1 = bypass1 ? last_key_match : (rdata1[31:0] == l1_key);
+  wire        match0 = occupied0 && key_equal0;
+  wire        match1 = occupied1 && key_equal1;
 
   // HELD ENTRY
   // A run that ends with no free slot leaves its last entry here. Fills compare it, a fill
@@ -222,15 +229,19 @@ module scb_mshr (
   wire        new_issued = l1_retry && (held_issued || held_capture);
 
   // MERGE
-  wire [44:0] merge_entry = match0 ? entry0[44:0] : entry1[44:0];
-  wire [1:0]  merge_slots = merge_entry[SLOTS_LSB +: 2];
-  wire [5:0]  merge_row = merge_entry[ROW_LSB +: 6];
+  // A merge keeps the key and the other index, and changes only the first row and its
+  // slot count, which are prepared for both tables before the compare settles.
+  wire [1:0]  slots0 = entry0[SLOTS_LSB +: 2];
+  wire [1:0]  slots1 = entry1[SLOTS_LSB +: 2];
+  wire [5:0]  row0 = entry0[ROW_LSB +: 6];
+  wire [5:0]  row1 = entry1[ROW_LSB +: 6];
+  wire [7:0]  merged0 = (slots0 != 2'd3) ? {slots0 + 2'd1, row0} : {2'd1, free_row};
+  wire [7:0]  merged1 = (slots1 != 2'd3) ? {slots1 + 2'd1, row1} : {2'd1, free_row};
+  wire [1:0]  merge_slots = match0 ? slots0 : slots1;
+  wire [5:0]  merge_row = match0 ? row0 : row1;
   wire        merge_append = merge_slots != 2'd3;
-  wire [1:0]  merge_slots_next = merge_slots + 2'd1;
-  wire [45:0] merged = merge_append ? {1'b0, merge_slots_next, merge_entry[42:0]} : {1'b0, 2'd1, free_row, merge_entry[36:0]};
 
   // DISPLACEMENT STEP
-  wire [4:0]  step_index = step_table ? step_index1 : step_index0;
   wire        step_occupied = step_table ? valid1[step_index1] : valid0[step_index0];
   wire        step_occupant_issued = step_table ? issued1[step_index1] : issued0[step_index0];
   wire [44:0] step_occupant = step_table ? entry1[44:0] : entry0[44:0];
@@ -238,32 +249,30 @@ module scb_mshr (
   wire        step_hold = run && step_occupied && step_last;
   wire        step_continue = run && step_occupied && !step_last;
   wire        step_place = run && !step_hold;
-  wire [4:0]  step_other = step_table ? step_index0 : step_index1;
 
   // WRITE PORT
-  wire [4:0]  merge_index = match0 ? l1_index0 : l1_index1;
+  // Each table is written only at the lookup's own index or at the step's index, so the
+  // addresses and most of the data come from registers and the compare gates the enables.
+  wire [31:0] write_key = run ? step_key : l1_key;
+  wire [7:0]  new_fields = run ? {step_slots, step_row} : {new_slots, new_row};
+  wire [7:0]  fields0 = merge ? merged0 : new_fields;
+  wire [7:0]  fields1 = merge ? merged1 : new_fields;
+
+  assign write_address0 = run ? step_index0 : l1_index0;
+  assign write_address1 = run ? step_index1 : l1_index1;
+  assign wdata0 = {1'b0, fields0, write_address1, write_key};
+  assign wdata1 = {1'b0, fields1, write_address0, write_key};
 
   always @* begin
-    write0 = 1'b0;
-    write1 = 1'b0;
-    write_address = l1_index0;
-    wdata = pack_entry(l1_key, l1_index1, new_row, new_slots);
     if (run) begin
       write0 = step_place && !step_table;
       write1 = step_place && step_table;
-      write_address = step_index;
-      wdata = pack_entry(step_key, step_other, step_row, step_slots);
     end else if (merge) begin
       write0 = match0;
       write1 = !match0;
-      write_address = merge_index;
-      wdata = merged;
-    end else if (place1) begin
-      write1 = 1'b1;
-      write_address = l1_index1;
-      wdata = pack_entry(l1_key, l1_index0, new_row, new_slots);
-    end else if (place0 || run_start) begin
-      write0 = 1'b1;
+    end else begin
+      write0 = place0 || run_start;
+      write1 = place1;
     end
   end
 
@@ -272,21 +281,44 @@ module scb_mshr (
 
   // SUBENTRY WRITE
   // Every miss lookup writes one subentry: into a free slot of the first row, or as slot 0
-  // of a new row linked in front of the chain.
+  // of a new row linked in front of the chain. The write is registered, which is safe
+  // because the walker reads a chain two edges after its last lookup at the earliest.
   wire        sub_new_row = !(merge && merge_append);
-  reg  [63:0] append_mask;
+  reg         sub_write_q;
+  reg  [5:0]  sub_address_q;
+  reg  [14:0] sub_q;
+  reg  [5:0]  sub_next_q;
+  reg         sub_last_q;
+  reg  [1:0]  sub_slot_q;              // 0 for a new row
+  reg  [63:0] sub_mask;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      sub_write_q <= 1'b0;
+    else
+      sub_write_q <= l1_miss;
+  end
+
+  always @(posedge clk) begin
+    sub_address_q <= sub_new_row ? free_row : merge_row;
+    sub_q <= l1_sub;
+    sub_next_q <= merge_row;
+    sub_last_q <= !merge;
+    sub_slot_q <= sub_new_row ? 2'd0 : merge_slots;
+  end
 
   always @* begin
-    case (merge_slots)
-      2'd1:    append_mask = {34'd0, 15'h7fff, 15'd0};
-      default: append_mask = {19'd0, 15'h7fff, 30'd0};
+    case (sub_slot_q)
+      2'd1:    sub_mask = {34'd0, 15'h7fff, 15'd0};
+      2'd2:    sub_mask = {19'd0, 15'h7fff, 30'd0};
+      default: sub_mask = {12'd0, 1'b1, 6'h3f, 30'd0, 15'h7fff};
     endcase
   end
 
-  assign sub_write = l1_miss;
-  assign sub_address = sub_new_row ? free_row : merge_row;
-  assign sub_wdata = {12'd0, !merge, merge_row, l1_sub, l1_sub, l1_sub};
-  assign sub_wmask = sub_new_row ? {12'd0, 1'b1, 6'h3f, 30'd0, 15'h7fff} : append_mask;
+  assign sub_write = sub_write_q;
+  assign sub_address = sub_address_q;
+  assign sub_wdata = {12'd0, sub_last_q, sub_next_q, sub_q, sub_q, sub_q};
+  assign sub_wmask = sub_mask;
   assign row_alloc = l1_miss && sub_new_row;
 
   // FILL DECISION
@@ -407,14 +439,15 @@ module scb_mshr (
       bypass0 <= 1'b0;
       bypass1 <= 1'b0;
     end else begin
-      bypass0 <= write0 && read0 && (write_address == read_address0);
-      bypass1 <= write1 && read1 && (write_address == read_address1);
+      bypass0 <= write0 && read0 && (write_address0 == read_address0);
+      bypass1 <= write1 && read1 && (write_address1 == read_address1);
     end
   end
 
   always @(posedge clk) begin
     if (write_any)
-      last_data <= wdata;
+      last_data <= write0 ? wdata0 : wdata1;
+    last_key_match <= issue_key == write_key;
   end
 
   // VALID AND ISSUED BITS
@@ -426,9 +459,9 @@ module scb_mshr (
       issued1 <= 32'd0;
     end else begin
       if (write0)
-        valid0[write_address] <= 1'b1;
+        valid0[write_address0] <= 1'b1;
       if (write1)
-        valid1[write_address] <= 1'b1;
+        valid1[write_address1] <= 1'b1;
       if (fill_free0)
         valid0[l1_index0] <= 1'b0;
       if (fill_free1)
@@ -438,9 +471,9 @@ module scb_mshr (
         issued1 <= 32'd0;
       end else begin
         if (write0 && !merge)
-          issued0[write_address] <= write_issued;
+          issued0[write_address0] <= write_issued;
         if (write1 && !merge)
-          issued1[write_address] <= write_issued;
+          issued1[write_address1] <= write_issued;
         if (scan_capture && !l1_table)
           issued0[l1_index0] <= 1'b1;
         if (scan_capture && l1_table)

@@ -95,7 +95,7 @@ module scb_bank_tb;
   integer errors = 0;
   reg [8*16-1:0] test_name;
 
-  task fail;
+  task automatic fail;
     input [8*96-1:0] text;
     begin
       errors = errors + 1;
@@ -266,7 +266,6 @@ module scb_bank_tb;
   integer     r;
   integer     pick;
   integer     oldest;
-  integer     free_read;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -275,21 +274,26 @@ module scb_bank_tb;
       ar_ready <= ($urandom % 100) < ar_ready_percent;
   end
 
-  task add_read;
+  // Called from more than one process, so it keeps its own variables
+  task automatic add_read;
     input [31:0] key;
     input integer latency;
+    integer slot_index;
+    integer free_slot;
     begin
-      free_read = -1;
-      for (r = 0; r < READS; r = r + 1) begin
-        if (!read_valid[r] && free_read < 0)
-          free_read = r;
+      free_slot = -1;
+      for (slot_index = 0; slot_index < READS; slot_index = slot_index + 1) begin
+        if (!read_valid[slot_index] && free_slot < 0)
+          free_slot = slot_index;
       end
-      if (free_read < 0) begin
+      if (free_slot < 0) begin
         fail("read table of the testbench full");
       end else begin
-        read_valid[free_read] = 1'b1;
-        read_key[free_read] = key;
-        read_due[free_read] = cycle + latency;
+        read_valid[free_slot] = 1'b1;
+        read_key[free_slot] = key;
+        read_due[free_slot] = cycle + latency;
+        if (trace)
+          $display("%0d add %h slot %0d due %0d", cycle, key, free_slot, read_due[free_slot]);
       end
     end
   endtask
