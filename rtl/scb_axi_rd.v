@@ -3,6 +3,7 @@ module scb_axi_rd #(
   parameter NUM_BANKS = 4
 ) (
   input  wire                     core_clk,
+  input  wire                     core_rst_n,     // the pin, which starts the crossing reset at once
   input  wire                     rst_n,          // internal core reset
   input  wire                     scan_en,
 
@@ -65,19 +66,23 @@ module scb_axi_rd #(
   wire       fabric_sees_core_end;
   wire       fabric_clear;
 
-  wire       core_pend_next = ~rst_n | (core_pend & ~core_ack);
+  // The core side requests from the edge at which the pin is first sampled low, one edge
+  // before the internal reset, so that axi_rready falls within three fabric_clk cycles of it.
+  wire       core_pend_next = ~core_rst_n | ~rst_n | (core_pend & ~core_ack);
   wire       fabric_pend_next = ~fabric_rst_n | (fabric_pend & ~fabric_ack);
+  wire       core_end_rst_next = core_pend_next | core_ack | core_sees_fabric | (core_end_rst & ~core_clear);
+  wire       fabric_end_rst_next = fabric_pend_next | fabric_ack | fabric_sees_core | (fabric_end_rst & ~fabric_clear);
   wire       core_pointer_rst = core_end_rst & core_sees_fabric_end;
   wire       fabric_pointer_rst = fabric_end_rst & fabric_sees_core_end;
 
   always @(posedge core_clk) begin
     core_pend <= core_pend_next;
-    core_end_rst <= core_pend_next | core_ack | core_sees_fabric | (core_end_rst & ~core_clear);
+    core_end_rst <= core_end_rst_next;
   end
 
   always @(posedge fabric_clk) begin
     fabric_pend <= fabric_pend_next;
-    fabric_end_rst <= fabric_pend_next | fabric_ack | fabric_sees_core | (fabric_end_rst & ~fabric_clear);
+    fabric_end_rst <= fabric_end_rst_next;
   end
 
   scb_reset_sync u_core_request_to_fabric (
@@ -118,18 +123,20 @@ module scb_axi_rd #(
 
   // CORE DOMAIN
 
-  // REPLAY AFTER A FABRIC RESET
-  reg        replay_hold;
+  // REPLAY AFTER EITHER RESET
+  // Every stay of the core end in reset ends with one replay pulse, and the banks hand over no
+  // read from the cycle the core end enters reset up to and including that pulse.
+  reg        replay_wait;
   reg        replay_q;
-  wire       replay_go = replay_hold & ~core_end_rst & ~core_sees_fabric_end & ~core_sees_fabric;
-  wire       replay_hold_next = (replay_hold | core_sees_fabric) & ~replay_go;
+  wire       replay_go = replay_wait & ~core_end_rst & ~core_sees_fabric_end & ~core_sees_fabric;
+  wire       replay_wait_next = (replay_wait | core_end_rst) & ~replay_go;
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
-      replay_hold <= 1'b0;
+      replay_wait <= 1'b1;
       replay_q <= 1'b0;
     end else begin
-      replay_hold <= replay_hold_next;
+      replay_wait <= replay_wait_next;
       replay_q <= replay_go;
     end
   end
@@ -161,7 +168,7 @@ module scb_axi_rd #(
       ar_ready_q <= {NUM_BANKS{1'b0}};
     end else begin
       slot_valid <= slot_next;
-      ar_ready_q <= ~slot_next & {NUM_BANKS{~core_end_rst & ~replay_hold_next & ~replay_go}};
+      ar_ready_q <= ~slot_next & {NUM_BANKS{~core_end_rst_next & ~replay_wait_next & ~replay_go}};
     end
   end
 
@@ -274,7 +281,7 @@ module scb_axi_rd #(
       reg  [511:0]  data_q;
 
       always @(posedge core_clk) begin
-        if (!rst_n)
+        if (!rst_n || core_end_rst)
           queue_valid[b] <= 1'b0;
         else if (load)
           queue_valid[b] <= 1'b1;
@@ -369,9 +376,10 @@ module scb_axi_rd #(
 
   // FABRIC DOMAIN
 
-  // OUTSTANDING READS
-  // The count runs through a core reset. After one, no new AR leaves until every read issued
-  // before it has returned its last beat, and those beats are taken and dropped.
+  // OUTSTANDING READS AND DRAIN
+  // The count runs through a core reset and clears at a fabric reset. A drain starts when the
+  // fabric end enters reset outside a fabric reset with a read outstanding or an AR in the
+  // output register, and ends when neither is left.
   reg             ar_out_valid;
   reg  [33:0]     ar_out_word;
   reg  [9:0]      outstanding;
@@ -381,7 +389,8 @@ module scb_axi_rd #(
   wire            ar_handshake = axi_arvalid & axi_arready;
   wire            r_handshake = axi_rvalid & axi_rready;
   wire            last_handshake = r_handshake & axi_rlast;
-  wire            none_outstanding = (outstanding == 10'd0) & ~ar_out_valid;
+  wire            reads_left = (outstanding != 10'd0) | ar_out_valid;
+  wire            fabric_end_enters = fabric_end_rst_next & ~fabric_end_rst;
 
   always @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
@@ -389,7 +398,7 @@ module scb_axi_rd #(
       drain <= 1'b0;
     end else begin
       outstanding <= outstanding + {9'd0, ar_handshake} - {9'd0, last_handshake & (outstanding != 10'd0)};
-      drain <= fabric_sees_core | (drain & ~none_outstanding);
+      drain <= (drain | fabric_end_enters) & reads_left;
     end
   end
 

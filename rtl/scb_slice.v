@@ -257,6 +257,7 @@ module scb_slice #(
   // AXI4 READ SIDE
   scb_axi_rd #(.NUM_BANKS(NUM_BANKS)) u_axi_rd (
     .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .ar_valid     (ar_valid),

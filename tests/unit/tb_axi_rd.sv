@@ -56,6 +56,7 @@ module tb_axi_rd;
 
   scb_axi_rd #(.NUM_BANKS(4)) dut (
     .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
     .rst_n        (rst_n),
     .scan_en      (1'b0),
     .ar_valid     (ar_valid),
@@ -308,10 +309,6 @@ module tb_axi_rd;
         errors = errors + 1;
       end
     end
-    if (axi_rvalid && axi_rready && axi_rlast && !dut.drain && delivered_count < BOOK) begin
-      delivered_line[delivered_count] = axi_rid;
-      delivered_count = delivered_count + 1;
-    end
   end
 
   // ---------------------------------------------------------------------------------------
@@ -349,13 +346,14 @@ module tb_axi_rd;
     end
   endtask
 
-  // Reads handed to the router before the fabric side has seen a core reset are old, and so
-  // is the AR that sat in the output register when it saw the reset.
-  reg        reads_may_be_old = 1'b0;
-  integer    old_state = 0;             // 1 reset at the pin, 2 seen by the fabric side
-  integer    old_wait = 0;
-  reg        old_ar_valid = 1'b0;
-  reg [39:0] old_ar_addr = 40'd0;
+  // A read is old when the router holds it at edge a of a core reset, or when its AR was first
+  // presented no later than eight fabric_clk cycles after edge a. Old reads must never fill.
+  localparam real FABRIC_PERIOD = 1000.0;
+  realtime   edge_a_time = -1.0e9;
+  realtime   marked_time = -1.0e9;
+  realtime   fabric_edge_time = 0.0;
+  realtime   ar_first_time = 0.0;
+  reg        ar_shown = 1'b0;
   reg        ar_is_old;
 
   integer old_outstanding;
@@ -365,10 +363,21 @@ module tb_axi_rd;
   reg [39:0] ar_last_addr = 40'd0;
 
   always @(posedge fabric_clk) begin
+    if (edge_a_time != marked_time) begin
+      for (i = 0; i < out_count; i = i + 1)
+        out_old[i] = 1'b1;
+      marked_time = edge_a_time;
+    end
     old_outstanding = 0;
     for (i = 0; i < out_count; i = i + 1)
       if (out_old[i])
         old_outstanding = old_outstanding + 1;
+
+    // an AR sampled here was presented from the previous edge on
+    if (axi_arvalid && !ar_shown)
+      ar_first_time = fabric_edge_time;
+    ar_shown = axi_arvalid & ~axi_arready;
+    fabric_edge_time = $realtime;
 
     // AR STABILITY
     if (fabric_rst_n && ar_last_valid && (!axi_arvalid || axi_araddr !== ar_last_addr)) begin
@@ -395,9 +404,7 @@ module tb_axi_rd;
           $display("ERROR f%0d: second read of line %h while one is outstanding", fcycle, axi_arid);
           errors = errors + 1;
         end
-      ar_is_old = reads_may_be_old || (old_ar_valid && axi_araddr == old_ar_addr);
-      if (old_ar_valid && axi_araddr == old_ar_addr)
-        old_ar_valid = 1'b0;
+      ar_is_old = ar_first_time <= edge_a_time + 8 * FABRIC_PERIOD;
       if (trace)
         $display("f%0d AR %h old %0d count %0d dut %0d drain %0d", fcycle, axi_arid, ar_is_old, out_count, dut.outstanding, dut.drain);
       if (old_outstanding != 0 && !ar_is_old) begin
@@ -419,6 +426,10 @@ module tb_axi_rd;
       case (r_state)
         1: r_state = 2;
         2: begin
+          if (!out_old[r_index] && delivered_count < BOOK) begin
+            delivered_line[delivered_count] = out_line[r_index];
+            delivered_count = delivered_count + 1;
+          end
           remove_read(r_index);
           r_state = 0;
         end
@@ -489,6 +500,69 @@ module tb_axi_rd;
     end
   end
 
+  // RREADY AND AR AFTER EDGE A
+  // axi_rready is low at every fabric edge more than three cycles after edge a until the core
+  // end leaves reset. ARs presented later than eight cycles after edge a are new, which the AR
+  // check above holds to the old reads.
+  reg     pin_was = 1'b0;
+  reg     core_left = 1'b1;
+
+  always @(posedge fabric_clk) begin
+    if (!core_left && $realtime > edge_a_time + 3 * FABRIC_PERIOD && axi_rready) begin
+      $display("ERROR f%0d: rready high %0.0f ps after edge a of a core reset", fcycle, $realtime - edge_a_time);
+      errors = errors + 1;
+    end
+  end
+
+  // FILL QUEUES, OPEN LINE, AR_READY AND REPLAY AROUND EVERY CROSSING RESET
+  // From the cycle after the core end enters reset, no fill is offered and no line is open.
+  // ar_ready is low from the cycle it enters up to and including the replay pulse, and every
+  // stay in reset ends with exactly one replay after the core end has left.
+  reg     core_end_prev = 1'b1;
+  reg     awaiting_replay = 1'b1;
+  integer core_exits = 0;
+  integer replay_pulses = 0;
+  integer entries_with_fill = 0;
+  integer entries_with_line = 0;
+
+  always @(posedge core_clk) begin
+    if (dut.core_end_rst && !core_end_prev) begin
+      if (fill_valid != 4'd0)
+        entries_with_fill = entries_with_fill + 1;
+      if (dut.line_open)
+        entries_with_line = entries_with_line + 1;
+    end
+    if (dut.core_end_rst && core_end_prev && (fill_valid != 4'd0 || dut.line_open)) begin
+      $display("ERROR c%0d: fill offered (%b) or line open (%0d) with the core end in reset", ccycle, fill_valid, dut.line_open);
+      errors = errors + 1;
+    end
+    if (!dut.core_end_rst && core_end_prev) begin
+      core_exits = core_exits + 1;
+      core_left = 1'b1;
+    end
+    if (!core_rst_n && pin_was) begin
+      edge_a_time = $realtime;
+      core_left = 1'b0;
+    end
+    pin_was = core_rst_n;
+
+    if (dut.core_end_rst)
+      awaiting_replay = 1'b1;
+    if (awaiting_replay && ar_ready != 4'd0) begin
+      $display("ERROR c%0d: ar_ready %b between a crossing reset and its replay", ccycle, ar_ready);
+      errors = errors + 1;
+    end
+    if (replay) begin
+      if (!awaiting_replay || dut.core_end_rst) begin
+        $display("ERROR c%0d: replay without a crossing reset before it, or inside one", ccycle);
+        errors = errors + 1;
+      end
+      awaiting_replay = 1'b0;
+      replay_pulses = replay_pulses + 1;
+    end
+    core_end_prev = dut.core_end_rst;
+  end
+
   // CROSSING RESET ORDER
   // An end may leave reset only after the other end has entered it, and only once neither
   // domain is in reset.
@@ -541,21 +615,6 @@ module tb_axi_rd;
     if (beat_dropped)
       drops = drops + 1;
 
-  // AR_READY BETWEEN A FABRIC RESET AND ITS REPLAY
-  integer fabric_reset_seen = 0;
-  integer since_fabric_reset = 0;
-
-  always @(posedge core_clk) begin
-    if (replay)
-      fabric_reset_seen = 0;
-    if (fabric_reset_seen != 0)
-      since_fabric_reset = since_fabric_reset + 1;
-    if (fabric_reset_seen != 0 && since_fabric_reset > 5 && (ar_valid & ar_ready) != 4'd0) begin
-      $display("ERROR c%0d: AR handed over between a fabric reset and its replay", ccycle);
-      errors = errors + 1;
-    end
-  end
-
   // ---------------------------------------------------------------------------------------
   // SEQUENCES
   // ---------------------------------------------------------------------------------------
@@ -586,48 +645,11 @@ module tb_axi_rd;
       fabric_rst_n = 1'b0;
       if (trace)
         $display("fabric reset of %0d cycles at %0t, core phase %0d ps", length, $time, $time % 833);
-      fabric_reset_seen = 1;
-      since_fabric_reset = 0;
       for (n = 0; n < length; n = n + 1)
         @(negedge fabric_clk);
       fabric_rst_n = 1'b1;
     end
   endtask
-
-  // Marks the reads of an old epoch: once the fabric side has seen the core reset, every read
-  // outstanding at the router is old, and every AR after that must wait for them.
-  always @(posedge fabric_clk) begin
-    case (old_state)
-      1: begin
-        old_wait = old_wait + 1;
-        if (dut.fabric_sees_core) begin
-          for (i = 0; i < out_count; i = i + 1)
-            out_old[i] = 1'b1;
-          old_ar_valid = axi_arvalid && !axi_arready;
-          old_ar_addr = axi_araddr;
-          old_state = 2;
-        end else if (old_wait > 12) begin
-          $display("ERROR f%0d: the fabric side never saw a core reset", fcycle);
-          errors = errors + 1;
-          old_state = 0;
-          reads_may_be_old = 1'b0;
-        end
-      end
-      2: begin
-        if (!dut.fabric_sees_core && !dut.fabric_end_rst) begin
-          old_state = 0;
-          reads_may_be_old = 1'b0;
-        end
-      end
-      default: begin
-        if (!core_rst_n) begin
-          old_state = 1;
-          old_wait = 0;
-          reads_may_be_old = 1'b1;
-        end
-      end
-    endcase
-  end
 
   task settle;
     integer guard;
@@ -651,6 +673,46 @@ module tb_axi_rd;
       end
       core_cycles(200);
       request_percent = 30;
+      if (dut.core_end_rst || awaiting_replay) begin
+        $display("ERROR c%0d: crossing still in reset or waiting for its replay after settling", ccycle);
+        errors = errors + 1;
+      end
+    end
+  endtask
+
+  task expect_no_drops(input integer base, input [8*16-1:0] what);
+    begin
+      if (drops != base) begin
+        $display("ERROR: %0d beats counted as dropped in %0s with a depth-1 router", drops - base, what);
+        errors = errors + 1;
+      end
+    end
+  endtask
+
+  task wait_for_last_beat;
+    integer guard;
+    begin
+      guard = 0;
+      while (r_state != 2 && guard < 5000) begin
+        core_cycles(1);
+        guard = guard + 1;
+      end
+      if (r_state != 2) begin
+        $display("ERROR c%0d: the router has had no last beat to send for 5000 cycles", ccycle);
+        errors = errors + 1;
+      end
+    end
+  endtask
+
+  task quiet_traffic;
+    integer guard;
+    begin
+      request_percent = 0;
+      guard = 0;
+      while (out_count != 0 && guard < 2000) begin
+        core_cycles(1);
+        guard = guard + 1;
+      end
     end
   endtask
 
@@ -658,6 +720,13 @@ module tb_axi_rd;
   integer expected_drops;
   integer base_core;
   integer base_fabric;
+  integer base_exits;
+  integer base_replays;
+  integer base_fill_entries;
+  integer base_line_entries;
+  integer held_reads;
+  integer guard_cycles;
+  reg     ar_held;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -698,11 +767,14 @@ module tb_axi_rd;
     if (test_name == "core_reset" || test_name == "all") begin
       base_core = core_entries;
       base_fabric = fabric_entries;
+      base_exits = core_exits;
+      base_replays = replay_pulses;
+      expected_drops = drops;
       for (round = 0; round < 24; round = round + 1) begin
         arready_percent = (round % 3 == 0) ? 20 : 90;
         core_cycles(150 + round * 7);
         if (round % 2 == 1)
-          wait (r_state == 2);
+          wait_for_last_beat();
         pulse_core_reset(1 + (round % 4 == 3 ? 6 : 0));
       end
       core_cycles(300);
@@ -713,16 +785,27 @@ module tb_axi_rd;
         $display("ERROR: no beat drained or a core reset did not reach the fabric end");
         errors = errors + 1;
       end
+      if (core_exits - base_exits != 24 || replay_pulses - base_replays != 24) begin
+        $display("ERROR: 24 core resets gave %0d exits of the core end and %0d replays",
+                 core_exits - base_exits, replay_pulses - base_replays);
+        errors = errors + 1;
+      end
+      expect_no_drops(expected_drops, "core_reset");
     end
 
     if (test_name == "fabric_reset" || test_name == "all") begin
       base_core = core_entries;
       base_fabric = fabric_entries;
+      base_fill_entries = entries_with_fill;
+      base_line_entries = entries_with_line;
+      expected_drops = drops;
       replays = 0;
+      // banks slow to take fills, so that the crossing reset often finds a line queued
+      take_percent = 10;
       for (round = 0; round < 24; round = round + 1) begin
         core_cycles(150 + round * 7);
         if (round % 2 == 1)
-          wait (r_state == 2);
+          wait_for_last_beat();
         pulse_fabric_reset(1 + (round % 4 == 3 ? 5 : 0));
       end
       core_cycles(300);
@@ -737,9 +820,18 @@ module tb_axi_rd;
         $display("ERROR: %0d replays for 24 fabric resets", replays);
         errors = errors + 1;
       end
+      $display("fabric_reset: the core end entered reset %0d times with a fill queued and %0d with a line open",
+               entries_with_fill - base_fill_entries, entries_with_line - base_line_entries);
+      if (entries_with_fill == base_fill_entries || entries_with_line == base_line_entries) begin
+        $display("ERROR: no crossing reset found a fill queued or a line open");
+        errors = errors + 1;
+      end
+      take_percent = 60;
+      expect_no_drops(expected_drops, "fabric_reset");
     end
 
     if (test_name == "both_resets" || test_name == "all") begin
+      expected_drops = drops;
       for (round = 0; round < 16; round = round + 1) begin
         core_cycles(100 + round * 5);
         fork
@@ -753,6 +845,59 @@ module tb_axi_rd;
       core_cycles(300);
       settle();
       $display("both_resets: %0d ARs, %0d fills, %0d unmatched", ar_total, fills, unmatched);
+      expect_no_drops(expected_drops, "both_resets");
+    end
+
+    if (test_name == "drain" || test_name == "all") begin
+      expected_drops = drops;
+
+      // AR held in the output register with no read outstanding: it still leaves after the
+      // core reset, and its beats are drained
+      settle();
+      arready_percent = 0;
+      quiet_traffic();
+      request_percent = 30;
+      core_cycles(30);
+      request_percent = 0;
+      guard_cycles = 0;
+      while (!axi_arvalid && guard_cycles < 2000) begin
+        core_cycles(1);
+        guard_cycles = guard_cycles + 1;
+      end
+      ar_held = (out_count == 0);
+      pulse_core_reset(1);
+      core_cycles(20);
+      arready_percent = 70;
+      core_cycles(300);
+      settle();
+      if (!ar_held) begin
+        $display("ERROR: drain case 1 found a read outstanding at the reset");
+        errors = errors + 1;
+      end
+
+      // reads outstanding at a core reset, then a fabric reset before they return: the count
+      // clears, the drain ends, and new reads flow
+      arready_percent = 100;
+      quiet_traffic();
+      rvalid_percent = 0;
+      request_percent = 30;
+      core_cycles(60);
+      request_percent = 0;
+      core_cycles(20);
+      held_reads = out_count;
+      pulse_core_reset(1);
+      core_cycles(30);
+      pulse_fabric_reset(1);
+      rvalid_percent = 80;
+      arready_percent = 70;
+      core_cycles(300);
+      settle();
+      $display("drain: AR held alone %0d, %0d reads forgotten by the router", ar_held, held_reads);
+      if (held_reads == 0) begin
+        $display("ERROR: drain case 2 had no read outstanding");
+        errors = errors + 1;
+      end
+      expect_no_drops(expected_drops, "drain");
     end
 
     if (errors == 0)
