@@ -46,7 +46,21 @@ module scb_fifo #(
   end
 
   assign not_empty = (count != {(AW+1){1'b0}});
-  assign head = storage[WIDTH*read_index +: WIDTH];
+
+  // HEAD
+  // The select covers the DEPTH entries alone, because an indexed part-select would also
+  // decode the unused index values up to the next power of two.
+  reg  [WIDTH-1:0] head_word;
+  integer          i;
+
+  always @* begin
+    head_word = {WIDTH{1'b0}};
+    for (i = 0; i < DEPTH; i = i + 1)
+      if (read_index == i)
+        head_word = storage[WIDTH*i +: WIDTH];
+  end
+
+  assign head = head_word;
 
   // STORAGE
   generate
