@@ -132,9 +132,12 @@ module scb_bank #(
 
   integer quadrant;
 
+  // A walker word waiting for the lane keeps the last credit of its quadrant from the arbiter
+  wire        walk_claim = walk_valid && !s3_hit;
+
   always @* begin
     for (quadrant = 0; quadrant < 4; quadrant = quadrant + 1) begin
-      if (walk_send && (walk_quadrant == quadrant[1:0]))
+      if (walk_claim && (walk_quadrant == quadrant[1:0]))
         credit_ok[quadrant] = credit_many[quadrant];
       else
         credit_ok[quadrant] = credit_some[quadrant];

@@ -32,17 +32,25 @@ module scb_subentry (
   localparam LAST_BIT = 51;
 
   // FREE LIST
+  // The lowest free row is also kept one-hot, so an allocation clears its bit without
+  // decoding the row number again.
   reg  [63:0] free_map;
+  reg  [63:0] free_first;
   wire        walk_free;
   wire [5:0]  walk_free_row;
+  wire [63:0] taken_mask = alloc ? free_first : 64'd0;
+  wire [63:0] freed_mask = walk_free ? (64'd1 << walk_free_row) : 64'd0;
 
   integer index;
 
   always @* begin
     free_row = 6'd0;
+    free_first = 64'd0;
     for (index = 63; index >= 0; index = index - 1) begin
-      if (free_map[index])
+      if (free_map[index]) begin
         free_row = index[5:0];
+        free_first = 64'd1 << index;
+      end
     end
   end
 
@@ -51,10 +59,7 @@ module scb_subentry (
       free_map <= {64{1'b1}};
       free_rows <= 7'd64;
     end else begin
-      if (alloc)
-        free_map[free_row] <= 1'b0;
-      if (walk_free)
-        free_map[walk_free_row] <= 1'b1;
+      free_map <= (free_map & ~taken_mask) | freed_mask;
       if (alloc && !walk_free)
         free_rows <= free_rows - 7'd1;
       else if (walk_free && !alloc)
