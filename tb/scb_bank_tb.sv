@@ -419,7 +419,23 @@ module scb_bank_tb;
           $display("  read waiting %h due %0d", read_key[r], read_due[r]);
       end
       $display("FAIL %0s with %0d errors", test_name, errors);
-      $finish;
+      $fatal(1, "bank made no progress");
+    end
+  end
+
+  // No unknown control output after reset, and known data beside every valid
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if ((^{req_take, lane_valid, ar_valid, fill_take, stat_hit, stat_miss, stat_unmatched, stat_fill_error, quiet, empty}) === 1'bx)
+        begin
+          fail("unknown control output");
+          if (errors <= 3)
+            $display("  take %b lane %b read %b fill %b status %b%b%b%b quiet %b empty %b", req_take, lane_valid, ar_valid, fill_take, stat_hit, stat_miss, stat_unmatched, stat_fill_error, quiet, empty);
+        end
+      if (lane_valid && (^{lane_port, lane_id, lane_data}) === 1'bx)
+        fail("unknown response");
+      if (ar_valid && (^ar_key) === 1'bx)
+        fail("unknown read key");
     end
   end
 
@@ -823,17 +839,19 @@ module scb_bank_tb;
     end
     else
       fail("unknown test");
-    if (errors == 0)
+    if (errors == 0) begin
       $display("PASS %0s", test_name);
-    else
+      $finish;
+    end else begin
       $display("FAIL %0s with %0d errors", test_name, errors);
-    $finish;
+      $fatal(1, "bank test failed");
+    end
   end
 
   initial begin
     #2000000;
     $display("FAIL %0s time-out", test_name);
-    $finish;
+    $fatal(1, "bank test timed out");
   end
 
 endmodule
