@@ -58,16 +58,6 @@ module scb_bank #(
   // {key[31:0], word[2:0], port[3:0], id[7:0]}; key = {tag[24:0], set[6:0]}
   localparam QUEUE_WIDTH = 57;         // {key, port, id, word, index0, index1}
 
-  // CREDIT RETURN
-  reg  [3:0]  credit_return;
-
-  always @(posedge clk) begin
-    if (!rst_n)
-      credit_return <= 4'd0;
-    else
-      credit_return <= lane_credit;
-  end
-
   // FILL LINE
   reg  [511:0] line_data;
   reg  [31:0]  line_key;
@@ -355,7 +345,7 @@ module scb_bank #(
   always @* begin
     for (counter = 0; counter < 4; counter = counter + 1) begin
       credit_next[3 * counter +: 3] = credit[3 * counter +: 3]
-                                    + {2'd0, credit_return[counter]}
+                                    + {2'd0, lane_credit[counter]}
                                     + {2'd0, s3_miss && (s3_port[3:2] == counter[1:0])}
                                     - {2'd0, take && (grant == counter[1:0])}
                                     - {2'd0, walk_send && (walk_quadrant == counter[1:0])};
