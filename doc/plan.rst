@@ -1,0 +1,475 @@
+Fairway-SCB slice
+=================
+
+The slice is a shared, read-only, non-blocking cache between sixteen graph and sparse engines and the fabric router of one accelerator cluster.
+The SoC carries sixteen slices.
+Each slice has sixteen request ports, four banks of 16 KB (256 lines of 64 bytes, two-way set-associative), a cuckoo-hashed miss unit in every bank, and one AXI4 read channel for misses.
+It is built in ASAP7 at 1.2 GHz as one flat block, ``scb_slice``, in a long outline of about 4.35 to 1.
+There are two revisions from one floorplan: A0 (base) and B0, which adds a four-entry stash to each bank's miss unit.
+
+This note is the specification.
+The ports, the configuration window and what is seen at the ports in every case are in doc/interface.rst, and the SoC's side is in doc/integration.rst.
+The miss handling follows "Non-blocking caches and MSHRs" (section 3, MSHR organization and same-line merging) and "Cuckoo-hashed MSHRs for FPGA accelerators" (section 3, cuckoo hashing and chained subentries).
+
+Data flow
+---------
+
+A request enters at its port on the north edge, crosses to the bank of its address over the request crossbar, looks up the bank's tags, and on a hit reads one 64-bit word from a data SRAM.
+The word travels back along the length on the bank's response lane to the requesting port's quadrant and leaves through the port's output register.
+A miss leaves the hit pipeline into the bank's miss queue.
+The miss unit merges it into a pending entry or inserts a new entry and issues an AXI4 read.
+The line returns as two 256-bit beats, crosses into the core clock domain, and is installed.
+The bank's chain walker then returns the word of every waiting request over the same lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Copies
+     - Job
+   * - ``scb_req_port``
+     - 16
+     - Input register, two-entry skid buffer, registered ready gated by the core reset pin, configuration decode on port 0
+   * - ``scb_req_xbar``
+     - 1
+     - Per quadrant and bank a round-robin arbiter into a quadrant register, credit-based channels to FIFOs at the bank end
+   * - ``scb_bank``
+     - 4
+     - Bank arbiter, tag and data arrays, hit pipeline, miss queue, fill handling, chain walker, response credits
+   * - ``scb_mshr``
+     - 4
+     - Two cuckoo-hashed tables of 32 entries, valid bits, insertion with displacement, held entry
+   * - ``scb_subentry``
+     - 4
+     - 64 rows of three waiting requests, free list, chains
+   * - ``scb_resp_xbar``
+     - 1
+     - One lane per bank along the length, lane FIFOs at every quadrant, round-robin pick per port, credits back to the banks, configuration lane into port 0
+   * - ``scb_cfg``
+     - 1
+     - Configuration registers and counters at the west end, broadcast over registered paths
+   * - ``scb_axi_rd``
+     - 1
+     - AR arbitration, asynchronous FIFOs for AR and R, line assembly, one-line fill queue per bank, reset handshake, outstanding-read drain, replay
+   * - wrappers
+     - 
+     - ``scb_sram_tag`` (fakeram7_128x64), ``scb_sram_data`` (fakeram7_256x256), ``scb_rf_mshr`` (fakeregfile_32x46), ``scb_rf_sub`` (fakeregfile_64x64), ``scb_icg``, ``scb_sync``, ``scb_reset_sync``
+
+Each bank has six macros: a tag SRAM, two data SRAMs, two miss tables and a subentry store, so four banks give 24 macros.
+The kit has no views that match these pins, so the simulation models of the four macros are our own (models/).
+
+Request path
+------------
+
+Each port has an input register and a two-entry skid buffer.
+``req_ready`` comes from a register that is high while the buffer will hold at most two requests after the next edge, and it is gated at the port by ``core_rst_n`` so that no request is taken in a cycle in which the reset is asserted.
+Ports 1 to 15 also hold ready low while ``CTRL.enable`` is 0.
+Port 0 sends configuration accesses to ``scb_cfg`` instead of the crossbar and accepts nothing more until their response has been issued.
+
+The sixteen ports form four quadrants of four ports.
+In every quadrant a round-robin arbiter for each bank picks one of the port heads that target that bank and loads the quadrant register (edge 1).
+From there a request crosses the length to a small FIFO at the bank end of its channel, which is bypassed when empty, so the bank's arbiter sees the new request in cycle 1.
+No grant crosses the length in one cycle, because the quadrant arbiter spends a channel credit when it sends and the bank end returns it through a register.
+
+The credit loop of a channel is three cycles (send in cycle c, taken at the bank in c+1, credit pulse registered in c+2, counted at the quadrant in c+3), so each channel has three credits and a three-entry bank-end FIFO.
+A channel then carries one request a cycle, so a quadrant can keep a bank busy on its own.
+
+Bank pipeline
+-------------
+
+A request accepted at edge 0 meets these registers when it meets no contention.
+The engine samples ``resp_valid`` at edge 7, so the hit latency is 7 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Place
+   * - 0
+     - Port input register
+     - North edge, at the port
+   * - 1
+     - Quadrant register, after the quadrant arbiter
+     - North band over the quadrant
+   * - 2
+     - Tag SRAM address, hash indices (bank arbiter and hashes in cycle 1)
+     - Bank
+   * - 3
+     - Data SRAM address ``{set, way}``, miss flag (tag compare and way select in cycle 2)
+     - Bank channel
+   * - 4
+     - 64-bit word register (one 256-bit half read in cycle 3, word selected)
+     - Bank channel
+   * - 5
+     - Lane register over the target quadrant
+     - North band
+   * - 6
+     - Port output register, ``resp_valid`` high
+     - North edge
+
+Tag compare and the way select share cycle 2, because only the way bit of the data address waits for the compare.
+
+Response path and credits
+-------------------------
+
+Each bank drives one response lane along the length.
+At each quadrant the lane ends in a lane register and a FIFO, one per bank, which is bypassed when empty.
+Each port picks one lane head a cycle among those that target it, round robin over the four banks and, on port 0, the configuration lane.
+Two hits for one port that reach its quadrant in the same cycle from two banks therefore wait in their own lanes and never collide.
+
+A bank grants a request only while it holds a response credit for the request's quadrant, and spends it at the grant.
+A request that misses returns its credit at the tag stage.
+A word that leaves a lane at a quadrant sends a credit pulse back to its bank through a register at the quadrant.
+Fill words of the chain walker spend and return credits in the same way.
+
+The credit loop is six cycles: a grant in cycle 1 reaches the lane at edge 5, leaves it at edge 6 at the earliest, and its credit is counted at the bank at edge 7 and used in cycle 7.
+Each bank therefore has six credits for each quadrant, and every lane FIFO holds six words (a lane register and six entries, 74 bits each: port within the quadrant, ID and data).
+With fewer credits a quadrant that uses a single bank would get fewer than one grant a cycle, which review finding S1 showed for two credits (0.4 a cycle).
+The lane FIFOs are the largest storage outside the banks (16 x 6 x 74 bits), and their storage is clock gated.
+
+The chain walker sends one fill word a cycle when the word register stage is free and it holds a credit for the word's quadrant.
+It counts every cycle in which it cannot send, for any reason.
+After eight such cycles the bank grants no request until the word has been sent, so that credits come back to the walker and a pipeline slot opens three cycles later.
+
+Miss unit
+---------
+
+A miss leaves the hit pipeline at edge 3 into a four-entry miss queue, so hits behind it keep their fixed latency.
+The bank stops granting while the queue could overflow.
+The key of a miss is its 32-bit line address within the bank, ``{addr[39:15], addr[14:8]}``.
+
+Each bank has two tables of 32 entries, one 32x46 register file each, with the valid bits in flip-flops.
+An entry holds the key, the entry's index in the other table (so that a displaced entry needs no second hash), the first row of its chain of waiting requests and the number of subentries used in that row.
+The two indices of a key come from two different functions, so that keys that collide in one table are spread in the other.
+Both mix the key with its own seed and fold it to five bits.
+
+.. code-block:: text
+
+   hash0(key, seed0):
+     m = key ^ ({key[15:0], key[31:16]} & {seed0, seed0})
+     index0 = m[4:0] ^ m[9:5] ^ m[14:10] ^ m[19:15] ^ m[24:20] ^ m[29:25] ^ {3'b000, m[31:30]}
+
+   hash1(key, seed1):
+     m = key ^ ({key[7:0], key[31:8]} & {seed1, seed1})
+     index1 = m[4:0] ^ {m[8:5], m[9]} ^ {m[12:10], m[14:13]} ^ {m[16:15], m[19:17]}
+              ^ {m[20], m[24:21]} ^ m[29:25] ^ {2'b00, m[31:30], 1'b0}
+
+The second function rotates each five-bit group by its position in the key.
+A seed bit of 1 adds a rotated key bit into the fold, so a seed changes which keys collide and not only where they land.
+
+One controller owns the table ports and serves misses and fills one at a time.
+Nothing else is issued while an insertion run goes on, and a run lasts at most limit + 1 cycles.
+Between runs the ports serve, in this order, a fill lookup, a retry of the held entry, the read scan, and a miss lookup.
+A waiting fill is therefore taken before the next miss lookup but never inside a run.
+Every lookup, for a miss or a fill, compares the key with both table entries, the entry written at the same edge as the read (from a last-write register, whose key compare is done a cycle early) and the held entry, and reads the valid bits at compare time.
+No lookup overlaps a run, so the step register needs no comparator, and the protocol model passes without that compare.
+
+- A miss whose line is pending merges: its subentry (port, ID and word, 15 bits) is appended to the chain's last row, or to a new row from the free list.
+- A miss to a new line inserts. It takes the free slot of either table, else it writes table 0 and moves the displaced entry to the step register. Each displacement step, from one table's registered read data to the other table's read address, takes one cycle, and so does the merge compare against the entry being written in that cycle. Neither can be pipelined, and both are among the longest paths of the bank.
+- After ``LIMIT`` displacements the entry left over stays in the held-entry register, which every lookup and fill compares. The bank then takes no request and starts no miss lookup until a fill frees a slot and the held entry is placed there without a new run. This is stricter than the protocol model, which lets merges go on, and it cannot deadlock because fills keep their priority.
+- An insertion that finds both slots full cancels the table operation issued in the same cycle, which costs that operation one cycle.
+- Each valid entry has an issued bit, which moves with the entry when it is displaced. A scanner sends one AR for every valid entry whose bit is clear, so reads of entries that were inserted while the fabric side was in reset leave once it is back, and a replay clears every bit.
+
+Subentry store
+~~~~~~~~~~~~~~
+
+Waiting requests sit in a 64x64 register file, three subentries to a row (bits 14:0, 29:15 and 44:30), with the next row's number in bits 50:45 and a last-row flag in bit 51.
+A table entry holds the key in bits 31:0, the index in the other table in 36:32, the first row of the chain in 42:37 and the number of slots used in that row in 44:43.
+New rows are linked in front of the chain, so only the first row is ever partly filled, and appending one subentry is a masked write.
+The walker returns the newest row first, which the interface allows.
+Free rows are kept as a 64-bit map with a priority encoder, and a miss lookup waits while no row is left for it.
+A bank holds up to 64 pending lines and 192 waiting requests, and a merge waits while no row is free.
+
+Fills
+-----
+
+Beats are paired by ``axi_rid`` and ``axi_rlast`` in the core domain after the crossing.
+A first beat opens a line and drops any partial one, and a last beat that does not match the open line is dropped and counted.
+A complete line goes to a one-line fill queue of its bank (bank from ``rid[1:0]``), so one bank's chain walk never holds another bank's fills.
+
+A fill is first looked up by its key.
+A fill that matches no entry is dropped, counted and not installed.
+Otherwise the entry is freed and the fill takes two slots of the bank pipeline.
+The first reads the set's tags and picks the victim way, and the second writes the tag word and both data halves, unless the line is already present.
+Because these slots are in pipeline order, hits granted before the fill read the old line and hits granted after it read the new one.
+The walker then returns the words of the chain from the line buffer, one a cycle, and frees each row after its last subentry.
+
+A miss that saw the tag before a fill's write and reaches the miss unit after that fill freed its entry allocates again.
+Its own fill later finds the line present, returns its words and installs nothing, so a line is never held in two ways.
+A fill with an error response returns its words but is not installed, and is counted.
+
+Configuration
+-------------
+
+``scb_cfg`` sits at the west end beside port 0 and holds the registers and counters of doc/interface.rst.
+Enable goes to the ports, and the seeds, the limit and (in B0) the stash enable go to the banks, over registered paths.
+Hit, miss, unmatched-fill and fill-error pulses come back from the banks and the dropped-beat pulse from the AXI side, each from a register.
+
+Port 0 accepts nothing while a configuration access is open.
+A ``CTRL`` write is answered once the new enable has reached every port.
+A guarded write (seeds and limit) is refused at once while enable is 1.
+Otherwise ``scb_cfg`` waits until every port buffer, the request crossbar, every bank pipeline and every miss queue has been empty for eight consecutive cycles, and then applies the write only if every bank also reports its tables, held entry and fill path empty and every fill queue is empty.
+Review finding S2 showed why the wait is needed: a read of an uncached line accepted just before the write would otherwise carry indices from the old seed into a table that is looked up with the new one.
+
+Measured from the accepting edge ``t`` of the access, the response is sampled by the engine at ``t+4`` for a read or a refusal, ``t+6`` for a ``CTRL`` write, and ``t+16`` for a guarded write to an idle slice.
+
+Clock crossing
+--------------
+
+``fabric_clk`` drives only the AXI side: the AR output register, the R input register, the write end of the R FIFO, the read end of the AR FIFO and the count of outstanding reads.
+The AR FIFO holds four 34-bit keys and the R FIFO eight 292-bit beats, enough to cover the pointer round trip at one beat a fabric cycle.
+Pointers cross in Gray code through two-flop synchronizers (``scb_sync``), and FIFO words are read only after their pointer has crossed.
+
+Each crossing FIFO is reset as a whole.
+A reset of either domain, however short, raises a request that its own domain holds until the other end acknowledges that it is in reset.
+An end clears its pointers only while the other end is also in reset and leaves reset only after both resets are released, so neither side ever reads a pointer that jumped (review finding S4).
+When the core end enters reset, for either reset, the open line and the fill queues are emptied.
+
+Resets and modes
+----------------
+
+Both resets are synchronous.
+``core_rst_n`` passes two registers before it reaches the core logic, and ``req_ready`` and ``resp_valid`` are gated by the pin itself, so no port takes or gives anything in a reset cycle.
+The ready registers need four consecutive high samples of the pin, so the first accepting edge after a reset is ``r+4``, where ``r`` is the first edge at which the pin is sampled high.
+
+After a core reset alone the fabric side keeps its count of outstanding reads, which runs from the AR handshake to the handshake of the last beat.
+While that count is nonzero or an AR still waits in its output register, the fabric side drains: ``axi_rready`` is high, every beat is dropped uncounted, and no new AR leaves (review finding S5).
+A fabric reset clears the count, because the router forgets its reads.
+
+After either reset, once the core end of the crossing has left reset, every bank runs a replay scan that marks each pending entry, and every marked entry sends one read.
+No read leaves a bank while the core end is in reset or the scan is running, and no insertion run starts during the scan (review finding R5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - Clocks
+     - Resets
+   * - ``func``
+     - 0
+     - ``core_clk`` 833.3 ps, ``fabric_clk`` 1 ns
+     - In use
+   * - ``shift``
+     - 1
+     - Both 10 ns
+     - Held high
+
+Every flip-flop is a scan flip-flop after layout.
+Chains are stitched by location after the first placement, within one clock domain each, 32 on ``core_clk`` and 4 on ``fabric_clk``, of at most 1,000 flip-flops, and none ends on a synchronizer's first stage.
+Clock gates (ICG cells with their test enable on ``scan_en``) gate only inner wide storage: the lane FIFOs, the fill queues, the first half of an assembling line, the R FIFO entries and the line buffers.
+Registers on port paths (skid buffers, port output registers, the AXI input and output registers) are never gated, so the port registers share one ungated tree (review finding R8).
+
+Floorplan
+---------
+
+The outline is long and narrow, wedged between the engine row to the north and the fabric router row to the south.
+Its size follows from the base netlist at 53% utilization (standard cells, counted at their scan area, and macros over the core), with the aspect held near 4.35 to 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan estimate
+     - First full netlist (runs/synth-1.rst, runs/place-1.rst)
+   * - Macro area
+     - 25,540 um2
+     - 25,542 um2
+   * - Standard cells at scan area
+     - 9,000 to 11,000 um2
+     - 18,391 um2
+   * - Core area at 53%
+     - about 67,000 um2
+     - 82,893 um2
+   * - Core
+     - about 540 x 124 um
+     - 599.67 x 138.24 um (4.34 to 1)
+
+The outline is fixed at RTL freeze from the base netlist of that commit, and is not yet frozen.
+
+- The 24 SRAMs stand in one row flush with the south core edge: two mirrored bank pairs, pair 0/1 at the west edge and pair 2/3 at the east, with the AXI gap between them (130.79 um on the first full netlist, at least 77.7 um for the 384 AXI pins at 0.192 um).
+- In each bank the two data SRAMs (33.25 x 84 um) face one 24 um channel that holds the 512-bit fill and read datapath.
+- The tag SRAM, both miss tables and the subentry store stack into one column 83.2 um high beside the data pair, and the columns of a pair face each other across a 20 um logic strip that holds both banks' control.
+- Gaps beside a macro hold rows of at least 14 um, so every row has taps (review finding R10).
+- The band above the macros holds the port registers along the north edge, the quadrant arbiters, the lane FIFOs and the bank pipeline control.
+- Request and response pins stand on the north edge in port order, port 0 at the west end, one 37.48 um slot a port. AXI pins stand on the south edge in the gap, and clocks, resets and scan on the west edge.
+
+flow/README.rst gives the coordinates, orientations and pin layers.
+
+Power grid
+----------
+
+Signals route on M1 to M7, and M8 and M9 carry only the power mesh.
+Power enters at bumps on a 50 um grid for each rail, assumed over the slice, and each bump is given to sign-off as points along the M9 straps under its pad (signoff/scb_slice.power.toml, made by scripts/bump_sources).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch of a pair (um)
+     - Where
+   * - M1, M2
+     - rails
+     - 0.54
+     - Every row
+   * - M5
+     - 0.12
+     - 5.4, and 2.7 over each macro
+     - Reaches the macros' M4 rails
+   * - M6
+     - 0.288
+     - 5.4
+     - Whole core
+   * - M7
+     - 0.544
+     - 10.8
+     - Whole core
+   * - M8
+     - 1.6
+     - 10.8 over the macro row, 21.6 above it
+     - Whole core
+   * - M9
+     - 1.6
+     - 50 for each rail
+     - Under every bump column
+
+The macro row draws most of the power (6 mW for each data SRAM and 2 mW for each other macro, 64 mW in all), so M8 is twice as dense over it.
+Review finding R9 estimated 3.1% of drop with one source point a bump, over the 3% limit, which is why the bumps are spread along their straps.
+
+Clock trees
+-----------
+
+``core_clk`` enters at the west edge.
+A trunk runs to the die centre on M6 and M7 with a double-width rule, then splits into a balanced tree to the four bank centres, and the tree builder finishes each bank.
+The SRAM clock pins join the register tree after it is built, so that the macros are not clocked early on a tree of their own.
+Core skew must stay within 60 ps, and the port registers within the sign-off window (5% of the period) along the whole north edge.
+``fabric_clk`` runs from the west edge to the fabric logic in the AXI gap alone.
+
+Timing budget
+-------------
+
+The core period is 833 ps, with 25 ps of setup uncertainty and 5% derates on cells and wires.
+The macros have 218 ps clock-to-output and 50 ps setup and hold in a typical-only view, derated by 10%.
+
+- Cycle 1 crosses up to 500 um of wire from a quadrant register to the far bank, with the bank arbiter and both hashes.
+- Cycle 2 is the tag read, the compare and the data address (about 600 ps by estimate).
+- Cycle 4 crosses the length again on the lane.
+- The displacement step and the merge bypass are one cycle each by requirement.
+
+Port budgets are 330 ps outside the block on the engine ports and 450 ps on the AXI ports, counted from the mean clock arrival at the port registers.
+The reset pins gate ports along the whole north edge, so their budgets are what that path leaves: 833.3 - 330 - 25 - 343 = 135 ps for ``core_rst_n``, kept at 120 ps, and 180 ps for ``fabric_rst_n`` (runs/reset-probe.rst).
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Reason
+   * - Banks (``NUM_BANKS``)
+     - 4
+     - Each bank takes one request a cycle, and the slice must accept four
+   * - Skid buffer
+     - 2 entries a port
+     - Registered ready
+   * - Request channel credits and bank-end FIFO
+     - 3
+     - Three-cycle credit loop
+   * - Response credits and lane FIFO
+     - 6
+     - Six-cycle credit loop
+   * - Miss queue
+     - 4
+     - Misses leave the hit pipeline without stalling it
+   * - Miss tables
+     - 2 x 32 entries
+     - Requirement
+   * - Subentry rows
+     - 64 x 3
+     - Requirement
+   * - Fill queue
+     - 1 line a bank
+     - One bank's walk never holds another bank's fills (review finding R11)
+   * - R FIFO
+     - 8 beats
+     - Pointer round trip at one beat a fabric cycle
+   * - AR FIFO
+     - 4 keys
+     - 
+   * - Scan chains
+     - 32 core, 4 fabric
+     - At most 1,000 flip-flops a chain
+
+``NUM_BANKS`` was kept at 4 after the first synthesis gave 108,527 cells against the estimate of 74,000.
+Two or three banks would come nearer the estimate, but could not accept four requests a cycle, which is a goal of the specification.
+Most of the excess is storage outside the banks that the review added or sized (lane FIFOs 9,745 flip-flops with their registers, AXI side 5,505, request crossbar 3,272).
+
+Bank stalls
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stall
+     - Condition
+   * - No grant for quadrant q
+     - No response credit for q
+   * - No grant at all
+     - The miss queue, the request in stage 2 and the miss in stage 3 could make five; a held entry exists; the walker has waited eight cycles; one of a fill's two pipeline slots
+   * - No miss lookup
+     - A held entry exists; the replay scan runs; no subentry row is left for it
+   * - No fill lookup
+     - The line buffer, the install slots or the walker are busy
+
+A fill is taken from the fill queue (``fill_take``) two cycles after its lookup starts.
+``quiet`` and ``empty`` lag the bank by one cycle, which the eight-cycle wait of a guarded write covers.
+
+Verification
+------------
+
+The reference model (tb/scb_ref.sv) and the self-checking testbench (tb/scb_tb.sv, tb/scb_fabric.sv) are written from doc/interface.rst and this note.
+Every response is checked for data, ID and exactly-once delivery, and the fabric model answers reads out of order with random latency and checks every AR.
+The runs are the ``plusargs`` of design.json and all pass on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - Sustained hits from all ports, every bank requested every cycle; prints ``FIGURE accepts_per_cycle`` and gives the activity for power
+   * - ``quadrant``
+     - Each quadrant requests a single bank; four accepted a cycle (review finding S1)
+   * - ``latency``
+     - Isolated hits on every port and bank, ``FIGURE hit_latency_cycles``; two banks answer one port in one cycle (R1, R2)
+   * - ``miss``
+     - Misses and merges, a merge in the cycle before the fill's lookup, a long chain on one bank while the other banks' fills arrive (R3, R11)
+   * - ``displace``
+     - Displacement to the limit and a held entry, fills for displaced lines during the run, limits 0 and 1 (R4)
+   * - ``core_reset``
+     - Core reset in mid-traffic with valid held across the asserting edge, one-cycle resets at several phases, a reset between the beats of a fill, memory changed across the reset, an access in the first accepting cycle (R6, R7, S4, S5)
+   * - ``fabric_reset``
+     - Fabric reset in mid-traffic with misses pending and displacement active, likewise (R5, R6, R7, S4)
+   * - ``config``
+     - Enable, guarded writes accepted and refused, a seed write right after a port-0 read of an uncached line, counters, refusals (S2)
+   * - ``axi``
+     - Out-of-order fills, error responses, an unmatched line, a stray last beat
+   * - ``starve``
+     - Continuous hits from one quadrant to one bank while its fill words wait for the same quadrant (S3)
+   * - ``random`` (two seeds)
+     - Mixed traffic over all ports with a small footprint
+
+The units also have benches of their own (tb/scb_bank_tb.sv for the bank, tests/unit/ for the ports, crossbars, configuration and AXI side).
+Two Murphi models check the message protocol and one bank's miss unit cycle by cycle before the RTL (doc/models.rst, ``make model``, outside CI).
+
+Revisions
+---------
+
+A0 is the base.
+B0 adds a four-entry, fully associative stash to each bank's miss unit, which takes the entry left over when displacement reaches its limit, so the bank stalls only when the stash is full.
+Every miss lookup and every fill also compares the stash, and ``CTRL.stash_enable`` turns it on.
+B0 is a patch in eco/ applied to a copy of the frozen A0 RTL, with the same outline, pins and macro placement, and a sign-off configuration of its own with the same limits and a ``[frozen]`` table.
