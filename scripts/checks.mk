@@ -73,6 +73,7 @@ check-scan: $(CELL_MODELS)/stamp $(call own_files,$(SCAN_NETLIST))
 XPROP_RTL ?= $(MODEL_FILES) $(RTL_FILES)
 XPROP_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 XPROP_DIR ?= $(CHECKS_DIR)/xprop
+xprop_log = $(XPROP_DIR)/$(subst /,-,$(1)).log
 
 check-xprop: $(CELL_MODELS)/stamp $(call own_files,$(XPROP_NETLIST))
 	$(need_simulator)
@@ -82,10 +83,10 @@ check-xprop: $(CELL_MODELS)/stamp $(call own_files,$(XPROP_NETLIST))
 	$(call expect_pass,$(XPROP_DIR)/rtl.log,XPROP)
 	tail -n 1 $(XPROP_DIR)/rtl.log
 	$(foreach netlist,$(XPROP_NETLIST),\
-	  $(call sim_check,tb/xprop_tb.sv $(call gate_files,$(netlist)),xprop_tb,$(XPROP_DIR)/$(notdir $(netlist)).log,) \
-	    || { tail -n 20 $(XPROP_DIR)/$(notdir $(netlist)).log; exit 1; }; \
-	  grep -q '^XPROP PASS' $(XPROP_DIR)/$(notdir $(netlist)).log || exit 1; \
-	  echo "$(netlist): $$(tail -n 1 $(XPROP_DIR)/$(notdir $(netlist)).log)";)
+	  $(call sim_check,tb/xprop_tb.sv $(call gate_files,$(netlist)),xprop_tb,$(call xprop_log,$(netlist)),) \
+	    || { tail -n 20 $(call xprop_log,$(netlist)); exit 1; }; \
+	  grep -q '^XPROP PASS' $(call xprop_log,$(netlist)) || exit 1; \
+	  echo "$(netlist): $$(tail -n 1 $(call xprop_log,$(netlist)))";)
 
 # THRESHOLD-VOLTAGE SHARE
 VT_NETLIST ?= $(SYNTH_DIR)/$(TOP).v $(LAYOUT_CHECK_NETLIST)
