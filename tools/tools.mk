@@ -62,3 +62,7 @@ $(BENCH_DIR)/pass: $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES)
 	  [ $$status -eq 0 ] || { tail -n 20 $(BENCH_DIR)/run$$run.log; exit 1; }; \
 	done < $(BENCH_DIR)/runs.txt
 	touch $@
+
+# CHECK BENCHES
+# Four states from X, cell timing off: $(call sim_check,FILES,TOP,LOG,PLUSARGS)
+sim_check = poppy sim $(1) --top $(2) --threads $(CHECK_THREADS) --seed 1 -nospecify $(4) > $(3) 2>&1
