@@ -25,6 +25,7 @@ all: synth eqcheck bench
 
 include tools/tools.mk
 -include flow/flow.mk
+include scripts/checks.mk
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).sdc
