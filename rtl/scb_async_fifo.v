@@ -28,6 +28,7 @@ module scb_async_fifo #(
 
   localparam DEPTH = 1 << AW;
   localparam [AW:0] ONE = 1;
+  localparam [DEPTH-1:0] FIRST = 1;
 
   function [AW:0] to_gray;
     input [AW:0] value;
@@ -46,8 +47,10 @@ module scb_async_fifo #(
 
   reg  [AW:0]      write_bin;
   reg  [AW:0]      write_gray;
+  reg  [DEPTH-1:0] write_select;     // one-hot copy of the write address
   reg  [AW:0]      read_bin;
   reg  [AW:0]      read_gray;
+  reg  [DEPTH-1:0] read_select;      // one-hot copy of the read address
   wire [AW:0]      read_gray_w;
   wire [AW:0]      write_gray_r;
 
@@ -58,9 +61,11 @@ module scb_async_fifo #(
     if (wrst) begin
       write_bin <= {(AW+1){1'b0}};
       write_gray <= {(AW+1){1'b0}};
+      write_select <= FIRST;
     end else if (wen) begin
       write_bin <= write_bin_next;
       write_gray <= to_gray(write_bin_next);
+      write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
     end
   end
 
@@ -81,25 +86,28 @@ module scb_async_fifo #(
 
   generate
     for (e = 0; e < DEPTH; e = e + 1) begin : g_entry
-      wire write_here = wen & (write_bin[AW-1:0] == e);
-      wire entry_clk;
+      wire             write_here = wen & write_select[e];
+      reg  [WIDTH-1:0] word;
 
+      // A gated entry has no enable of its own, so the wide word sees write_here only at the
+      // clock gate.
       if (GATE != 0) begin : g_gated
+        wire entry_clk;
+
         scb_icg u_icg (
           .clk     (wclk),
           .en      (write_here),
           .test_en (scan_en),
           .gclk    (entry_clk)
         );
-      end else begin : g_free
-        assign entry_clk = wclk;
-      end
 
-      reg  [WIDTH-1:0] word;
-
-      always @(posedge entry_clk) begin
-        if (write_here)
+        always @(posedge entry_clk)
           word <= wdata;
+      end else begin : g_free
+        always @(posedge wclk) begin
+          if (write_here)
+            word <= wdata;
+        end
       end
 
       assign storage[WIDTH*e +: WIDTH] = word;
@@ -113,9 +121,11 @@ module scb_async_fifo #(
     if (rrst) begin
       read_bin <= {(AW+1){1'b0}};
       read_gray <= {(AW+1){1'b0}};
+      read_select <= FIRST;
     end else if (ren) begin
       read_bin <= read_bin_next;
       read_gray <= to_gray(read_bin_next);
+      read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
     end
   end
 
@@ -127,6 +137,15 @@ module scb_async_fifo #(
 
   assign rempty = (read_gray == write_gray_r);
   assign rclear = (read_gray == {(AW+1){1'b0}}) & (write_gray_r == {(AW+1){1'b0}});
-  assign rdata = storage[WIDTH*read_bin[AW-1:0] +: WIDTH];
+  reg  [WIDTH-1:0] read_word;
+  integer          i;
+
+  always @* begin
+    read_word = {WIDTH{1'b0}};
+    for (i = 0; i < DEPTH; i = i + 1)
+      read_word = read_word | ({WIDTH{read_select[i]}} & storage[WIDTH*i +: WIDTH]);
+  end
+
+  assign rdata = read_word;
 
 endmodule

@@ -196,9 +196,36 @@ module scb_axi_rd #(
     end
   end
 
-  // R BEATS AND LINE ASSEMBLY
-  wire [RW-1:0]   beat;
+  // BEAT REGISTER
+  // A beat leaves the R FIFO into a register, so the crossing ends on a flip-flop and the line
+  // assembly starts from one.
+  wire [RW-1:0]   fifo_beat;
   wire            beat_empty;
+  reg             beat_valid;
+  reg  [RW-1:0]   beat;
+  wire            beat_used;
+  wire            beat_load = ~beat_valid | beat_used;
+  wire            fifo_read = beat_load & ~beat_empty & ~core_end_rst;
+  wire            beat_clk;
+
+  always @(posedge core_clk) begin
+    if (!rst_n || core_end_rst)
+      beat_valid <= 1'b0;
+    else if (beat_load)
+      beat_valid <= ~beat_empty;
+  end
+
+  scb_icg u_beat_icg (
+    .clk     (core_clk),
+    .en      (fifo_read),
+    .test_en (scan_en),
+    .gclk    (beat_clk)
+  );
+
+  always @(posedge beat_clk)
+    beat <= fifo_beat;
+
+  // LINE ASSEMBLY
   wire [33:0]     beat_id = beat[291:258];
   wire            beat_error = beat[257];
   wire            beat_last = beat[256];
@@ -221,12 +248,13 @@ module scb_axi_rd #(
     end
   end
 
-  wire            beat_avail = ~beat_empty & ~core_end_rst;
+  wire            beat_avail = beat_valid & ~core_end_rst;
   wire            line_match = line_open & (beat_id == line_id);
   wire            take_first = beat_avail & ~beat_last;
   wire            complete = beat_avail & beat_last & line_match & queue_free;
   wire            drop_last = beat_avail & beat_last & ~line_match;
-  wire            beat_pop = take_first | complete | drop_last;
+
+  assign beat_used = take_first | complete | drop_last;
 
   always @(posedge core_clk) begin
     if (!rst_n || core_end_rst)
@@ -253,10 +281,8 @@ module scb_axi_rd #(
     .gclk    (first_clk)
   );
 
-  always @(posedge first_clk) begin
-    if (take_first)
-      line_first <= beat_data;
-  end
+  always @(posedge first_clk)
+    line_first <= beat_data;
 
   reg             dropped_q;
 
@@ -296,12 +322,11 @@ module scb_axi_rd #(
         .gclk    (queue_clk)
       );
 
+      // Loaded through the clock gate alone, so that load does not fan out to 545 enables.
       always @(posedge queue_clk) begin
-        if (load) begin
-          key_q <= beat_id[33:2];
-          error_q <= line_error | beat_error;
-          data_q <= {beat_data, line_first};
-        end
+        key_q <= beat_id[33:2];
+        error_q <= line_error | beat_error;
+        data_q <= {beat_data, line_first};
       end
 
       assign fill_valid[b] = queue_valid[b];
@@ -364,8 +389,8 @@ module scb_axi_rd #(
     .wclear  (r_fabric_clear),
     .rclk    (core_clk),
     .rrst    (core_pointer_rst),
-    .ren     (beat_pop),
-    .rdata   (beat),
+    .ren     (fifo_read),
+    .rdata   (fifo_beat),
     .rempty  (beat_empty),
     .rclear  (r_core_clear)
   );
@@ -375,21 +400,46 @@ module scb_axi_rd #(
   /* verilator lint_on PINCONNECTEMPTY */
 
   // FABRIC DOMAIN
-
-  // OUTSTANDING READS AND DRAIN
-  // The count runs through a core reset and clears at a fabric reset. A drain starts when the
-  // fabric end enters reset outside a fabric reset with a read outstanding or an AR in the
-  // output register, and ends when neither is left.
   reg             ar_out_valid;
   reg  [33:0]     ar_out_word;
   reg  [9:0]      outstanding;
   reg             drain;
   reg             rready_q;
 
-  wire            ar_handshake = axi_arvalid & axi_arready;
-  wire            r_handshake = axi_rvalid & axi_rready;
-  wire            last_handshake = r_handshake & axi_rlast;
-  wire            reads_left = (outstanding != 10'd0) | ar_out_valid;
+  // AXI INPUT REGISTERS
+  // Every AXI input is registered before it is decoded. r_in_ready holds the axi_rready of the
+  // same cycle, so a beat is taken exactly when it was presented with axi_rready high.
+  reg             r_in_valid;
+  reg             r_in_ready;
+  reg             r_in_drop;
+  reg             ar_taken;          // AR handshake of the cycle before
+
+  always @(posedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      r_in_valid <= 1'b0;
+      r_in_ready <= 1'b0;
+      ar_taken <= 1'b0;
+    end else begin
+      r_in_valid <= axi_rvalid;
+      r_in_ready <= axi_rready;
+      ar_taken <= axi_arvalid & axi_arready;
+    end
+  end
+
+  always @(posedge fabric_clk) begin
+    r_in_drop <= drain;
+    r_in_beat <= {axi_rid, axi_rresp[1], axi_rlast, axi_rdata};
+  end
+
+  wire            r_taken = r_in_valid & r_in_ready;
+  wire            last_taken = r_taken & r_in_beat[256];
+
+  // OUTSTANDING READS AND DRAIN
+  // The count runs through a core reset and clears at a fabric reset. A drain starts when the
+  // fabric end enters reset outside a fabric reset with a read outstanding or an AR in the
+  // output register, and ends when neither is left. The count follows the handshakes a cycle
+  // late, so an AR taken in the cycle before still counts as outstanding.
+  wire            reads_left = (outstanding != 10'd0) | ar_taken | ar_out_valid;
   wire            fabric_end_enters = fabric_end_rst_next & ~fabric_end_rst;
 
   always @(posedge fabric_clk) begin
@@ -397,25 +447,28 @@ module scb_axi_rd #(
       outstanding <= 10'd0;
       drain <= 1'b0;
     end else begin
-      outstanding <= outstanding + {9'd0, ar_handshake} - {9'd0, last_handshake & (outstanding != 10'd0)};
+      outstanding <= outstanding + {9'd0, ar_taken} - {9'd0, last_taken & (outstanding != 10'd0)};
       drain <= (drain | fabric_end_enters) & reads_left;
     end
   end
 
   // AR OUTPUT REGISTER
-  assign ar_pop = ~fabric_end_rst & ~fabric_sees_core & ~drain & ~ar_empty & (~ar_out_valid | axi_arready);
+  // The word register follows the FIFO head whenever it is free, also when no AR may leave, so
+  // axi_arready reaches the 34 word enables through one gate.
+  wire            ar_may_leave = ~fabric_end_rst & ~fabric_sees_core & ~drain & ~ar_empty;
+  wire            ar_out_free = ~ar_out_valid | axi_arready;
+
+  assign ar_pop = ar_may_leave & ar_out_free;
 
   always @(posedge fabric_clk) begin
     if (!fabric_rst_n)
       ar_out_valid <= 1'b0;
-    else if (ar_pop)
-      ar_out_valid <= 1'b1;
-    else if (axi_arready)
-      ar_out_valid <= 1'b0;
+    else if (ar_out_free)
+      ar_out_valid <= ar_may_leave;
   end
 
   always @(posedge fabric_clk) begin
-    if (ar_pop)
+    if (ar_out_free)
       ar_out_word <= ar_head;
   end
 
@@ -426,28 +479,19 @@ module scb_axi_rd #(
   assign axi_arsize = 3'd5;
   assign axi_arburst = 2'b01;
 
-  // R INPUT REGISTER
-  reg             r_in_valid;
-  reg             r_in_drop;
-  wire [R_AW+1:0] r_committed = {1'b0, r_count} + {{(R_AW+1){1'b0}}, r_in_valid} + {{(R_AW+1){1'b0}}, rready_q};
+  // R READY
+  // Room is counted for the beat in the input register and the one that may be taken now.
+  wire [R_AW+1:0] r_committed = {1'b0, r_count} + {{(R_AW+1){1'b0}}, r_taken} + {{(R_AW+1){1'b0}}, rready_q};
   wire            r_room = (r_committed < R_DEPTH);
 
   always @(posedge fabric_clk) begin
-    if (!fabric_rst_n || fabric_end_rst) begin
-      r_in_valid <= 1'b0;
+    if (!fabric_rst_n || fabric_end_rst)
       rready_q <= 1'b0;
-    end else begin
-      r_in_valid <= r_handshake;
+    else
       rready_q <= ~fabric_sees_core_end & (drain | r_room);
-    end
   end
 
-  always @(posedge fabric_clk) begin
-    r_in_drop <= drain;
-    r_in_beat <= {axi_rid, axi_rresp[1], axi_rlast, axi_rdata};
-  end
-
-  assign r_write = r_in_valid & ~r_in_drop & ~fabric_end_rst;
+  assign r_write = r_taken & ~r_in_drop & ~fabric_end_rst;
   assign axi_rready = rready_q & fabric_rst_n;
 
 endmodule

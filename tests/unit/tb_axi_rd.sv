@@ -363,6 +363,9 @@ module tb_axi_rd;
   reg [39:0] ar_last_addr = 40'd0;
 
   always @(posedge fabric_clk) begin
+    // Lines delivered before a crossing reset can no longer fill once both ends are in it.
+    if (dut.fabric_end_rst && dut.core_end_rst)
+      delivered_count = 0;
     if (edge_a_time != marked_time) begin
       for (i = 0; i < out_count; i = i + 1)
         out_old[i] = 1'b1;
@@ -423,6 +426,9 @@ module tb_axi_rd;
 
     // R
     if (axi_rvalid && axi_rready) begin
+      if (trace)
+        $display("f%0d R %h last %0d state %0d old %0d drain %0d", fcycle, axi_rid, axi_rlast, r_state,
+                 (r_state == 1 || r_state == 2) ? out_old[r_index] : 1'b0, dut.drain);
       case (r_state)
         1: r_state = 2;
         2: begin
@@ -866,7 +872,12 @@ module tb_axi_rd;
       end
       ar_held = (out_count == 0);
       pulse_core_reset(1);
-      core_cycles(20);
+      guard_cycles = 0;
+      while ((dut.core_end_rst || dut.fabric_end_rst) && guard_cycles < 200) begin
+        core_cycles(1);
+        guard_cycles = guard_cycles + 1;
+      end
+      core_cycles(5);
       arready_percent = 70;
       core_cycles(300);
       settle();
