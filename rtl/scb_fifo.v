@@ -1,4 +1,4 @@
-// Small synchronous FIFO whose storage can sit behind one clock gate.
+// Small synchronous FIFO with one-hot pointers whose storage can sit behind one clock gate.
 module scb_fifo #(
   parameter WIDTH = 8,
   parameter DEPTH = 4,
@@ -9,65 +9,51 @@ module scb_fifo #(
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire             scan_en,      // used only with GATE set
   /* verilator lint_on UNUSEDSIGNAL */
-  input  wire             push,
+  input  wire             write,        // store push_data in the free entry at the tail
   input  wire [WIDTH-1:0] push_data,
+  input  wire             push,         // keep the entry written in this cycle
   input  wire             pop,
-  output wire             not_empty,
+  output wire             not_empty,    // from a register
   output wire [WIDTH-1:0] head
 );
 
-  localparam AW = (DEPTH > 1) ? $clog2(DEPTH) : 1;
-  localparam [AW-1:0] LAST = DEPTH - 1;
-  localparam [AW-1:0] STEP = 1;
+  // A word is written into the free tail entry before the caller knows whether it is kept, so
+  // the storage enables come from registers and the late push and pop move only the pointers.
 
-  wire [WIDTH*DEPTH-1:0] storage;
-  reg [AW-1:0]    read_index;
-  reg [AW-1:0]    write_index;
-  reg [AW:0]      count;
+  localparam [DEPTH-1:0] FIRST = 1;
 
-  wire            storage_clk;
+  reg  [DEPTH-1:0] write_select;
+  reg  [DEPTH-1:0] read_select;
+  reg  [DEPTH-1:0] held;             // bit i set while more than i entries are held
 
   // POINTERS
   always @(posedge clk) begin
     if (!rst_n) begin
-      read_index <= {AW{1'b0}};
-      write_index <= {AW{1'b0}};
-      count <= {(AW+1){1'b0}};
+      write_select <= FIRST;
+      read_select <= FIRST;
+      held <= {DEPTH{1'b0}};
     end else begin
       if (push)
-        write_index <= (write_index == LAST) ? {AW{1'b0}} : write_index + STEP;
+        write_select <= (write_select << 1) | (write_select >> (DEPTH - 1));
       if (pop)
-        read_index <= (read_index == LAST) ? {AW{1'b0}} : read_index + STEP;
+        read_select <= (read_select << 1) | (read_select >> (DEPTH - 1));
       if (push && !pop)
-        count <= count + 1'b1;
+        held <= (held << 1) | FIRST;
       else if (pop && !push)
-        count <= count - 1'b1;
+        held <= held >> 1;
     end
   end
 
-  assign not_empty = (count != {(AW+1){1'b0}});
-
-  // HEAD
-  // The select covers the DEPTH entries alone, because an indexed part-select would also
-  // decode the unused index values up to the next power of two.
-  reg  [WIDTH-1:0] head_word;
-  integer          i;
-
-  always @* begin
-    head_word = {WIDTH{1'b0}};
-    for (i = 0; i < DEPTH; i = i + 1)
-      if (read_index == i)
-        head_word = storage[WIDTH*i +: WIDTH];
-  end
-
-  assign head = head_word;
+  assign not_empty = held[0];
 
   // STORAGE
+  wire storage_clk;
+
   generate
     if (GATE != 0) begin : g_gated
       scb_icg u_icg (
         .clk     (clk),
-        .en      (push),
+        .en      (write),
         .test_en (scan_en),
         .gclk    (storage_clk)
       );
@@ -76,6 +62,8 @@ module scb_fifo #(
     end
   endgenerate
 
+  wire [WIDTH*DEPTH-1:0] storage;
+
   genvar e;
 
   generate
@@ -83,12 +71,24 @@ module scb_fifo #(
       reg [WIDTH-1:0] word;
 
       always @(posedge storage_clk) begin
-        if (push && write_index == e)
+        if (write && write_select[e])
           word <= push_data;
       end
 
       assign storage[WIDTH*e +: WIDTH] = word;
     end
   endgenerate
+
+  // HEAD
+  reg  [WIDTH-1:0] head_word;
+  integer          i;
+
+  always @* begin
+    head_word = {WIDTH{1'b0}};
+    for (i = 0; i < DEPTH; i = i + 1)
+      head_word = head_word | ({WIDTH{read_select[i]}} & storage[WIDTH*i +: WIDTH]);
+  end
+
+  assign head = head_word;
 
 endmodule

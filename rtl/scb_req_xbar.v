@@ -3,7 +3,7 @@ module scb_req_xbar #(
   parameter NUM_BANKS = 4
 ) (
   input  wire                      clk,
-  input  wire                      rst_n,
+  input  wire [3:0]                rst_n,          // one copy per column, bank c under quadrant c
   input  wire                      scan_en,
 
   // PORT HEADS
@@ -57,7 +57,7 @@ module scb_req_xbar #(
 
         scb_rr_arb #(.N(4)) u_arb (
           .clk     (clk),
-          .rst_n   (rst_n),
+          .rst_n   (rst_n[q]),
           .req     (request),
           .advance (use_grant),
           .grant   (grant)
@@ -74,7 +74,7 @@ module scb_req_xbar #(
         reg  [DW-1:0] quad_reg_data;
 
         always @(posedge clk) begin
-          if (!rst_n)
+          if (!rst_n[q])
             quad_reg_valid <= 1'b0;
           else
             quad_reg_valid <= use_grant;
@@ -90,15 +90,20 @@ module scb_req_xbar #(
         reg           credit_pulse;     // at the bank end
 
         always @(posedge clk) begin
-          if (!rst_n) begin
+          if (!rst_n[q]) begin
             credits <= CREDITS;
             credit_return <= 1'b0;
-            credit_pulse <= 1'b0;
           end else begin
             credits <= credits - {1'b0, use_grant} + {1'b0, credit_return};
             credit_return <= credit_pulse;
-            credit_pulse <= take & bank_req_valid[4*b+q];
           end
+        end
+
+        always @(posedge clk) begin
+          if (!rst_n[b])
+            credit_pulse <= 1'b0;
+          else
+            credit_pulse <= take & bank_req_valid[4*b+q];
         end
 
         // BANK-END FIFO, BYPASSED WHEN EMPTY
@@ -107,10 +112,11 @@ module scb_req_xbar #(
 
         scb_fifo #(.WIDTH(DW), .DEPTH(3), .GATE(0)) u_channel (
           .clk       (clk),
-          .rst_n     (rst_n),
+          .rst_n     (rst_n[b]),
           .scan_en   (scan_en),
-          .push      (quad_reg_valid & ~(take & ~stored)),
+          .write     (quad_reg_valid),
           .push_data (quad_reg_data),
+          .push      (quad_reg_valid & ~(take & ~stored)),
           .pop       (take & stored),
           .not_empty (stored),
           .head      (stored_head)
@@ -142,7 +148,7 @@ module scb_req_xbar #(
         assign quad_regs[b] = quad_valid[4*b+q];
       end
       always @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_n[q])
           quad_busy[q] <= 1'b0;
         else
           quad_busy[q] <= (|port_busy[4*q+3:4*q]) | (|quad_regs);
@@ -150,7 +156,7 @@ module scb_req_xbar #(
     end
     for (b = 0; b < NUM_BANKS; b = b + 1) begin : g_bank_busy
       always @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_n[b])
           bank_end_busy[b] <= 1'b0;
         else
           bank_end_busy[b] <= |channel_stored[4*b+3:4*b];

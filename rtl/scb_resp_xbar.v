@@ -3,7 +3,7 @@ module scb_resp_xbar #(
   parameter NUM_BANKS = 4
 ) (
   input  wire                     clk,
-  input  wire                     rst_n,
+  input  wire [3:0]               rst_n,          // one copy per column, quadrant c over bank c
   input  wire                     scan_en,
   input  wire                     core_rst_n,     // the pin, which gates resp_valid at once
 
@@ -26,8 +26,8 @@ module scb_resp_xbar #(
   output wire [1023:0]            resp_data
 );
 
-  // Lane word: {port within the quadrant, id, data}
-  localparam LW = 74;
+  // Lane word: {port within the quadrant, one-hot, id, data}
+  localparam LW = 76;
 
   // Six entries: a bank holds six credits for each quadrant, and every word at the quadrant
   // holds one of them until it leaves.
@@ -52,14 +52,17 @@ module scb_resp_xbar #(
         reg  [LW-1:0] lane_reg_word;
 
         always @(posedge clk) begin
-          if (!rst_n)
+          if (!rst_n[q])
             lane_reg_valid <= 1'b0;
           else
             lane_reg_valid <= lane_valid[b] & (lane_port[4*b+3:4*b+2] == QUAD);
         end
 
+        // The port is decoded on the way in, so that a pick compares no field.
+        wire [3:0]    target = 4'b0001 << lane_port[4*b +: 2];
+
         always @(posedge clk)
-          lane_reg_word <= {lane_port[4*b+1:4*b], lane_id[8*b +: 8], lane_data[64*b +: 64]};
+          lane_reg_word <= {target, lane_id[8*b +: 8], lane_data[64*b +: 64]};
 
         // LANE FIFO, BYPASSED WHEN EMPTY
         wire          taken = |pick_by_port[4*b+3:4*b];
@@ -68,10 +71,11 @@ module scb_resp_xbar #(
 
         scb_fifo #(.WIDTH(LW), .DEPTH(LANE_DEPTH), .GATE(1)) u_lane_fifo (
           .clk       (clk),
-          .rst_n     (rst_n),
+          .rst_n     (rst_n[q]),
           .scan_en   (scan_en),
-          .push      (lane_reg_valid & ~(taken & ~stored)),
+          .write     (lane_reg_valid),
           .push_data (lane_reg_word),
+          .push      (lane_reg_valid & ~(taken & ~stored)),
           .pop       (taken & stored),
           .not_empty (stored),
           .head      (stored_word)
@@ -84,7 +88,7 @@ module scb_resp_xbar #(
         reg           credit_q;
 
         always @(posedge clk) begin
-          if (!rst_n)
+          if (!rst_n[q])
             credit_q <= 1'b0;
           else
             credit_q <= taken;
@@ -95,7 +99,6 @@ module scb_resp_xbar #(
 
       for (j = 0; j < 4; j = j + 1) begin : g_port
         localparam       PORT = 4 * q + j;
-        localparam [1:0] LOCAL = j;
         localparam       HAS_CFG = (PORT == 0) ? 1 : 0;
         localparam       N = NUM_BANKS + HAS_CFG;
 
@@ -104,13 +107,13 @@ module scb_resp_xbar #(
         wire [LW*N-1:0]  candidate_word;
 
         for (b = 0; b < NUM_BANKS; b = b + 1) begin : g_cand
-          assign candidate[b] = head_valid[b] & (head_word[LW*b+LW-1:LW*b+LW-2] == LOCAL);
+          assign candidate[b] = head_valid[b] & head_word[LW*b+72+j];
           assign candidate_word[LW*b +: LW] = head_word[LW*b +: LW];
         end
 
         if (HAS_CFG != 0) begin : g_cfg
           assign candidate[N-1] = cfg_valid;
-          assign candidate_word[LW*(N-1) +: LW] = {2'b00, cfg_id, cfg_data};
+          assign candidate_word[LW*(N-1) +: LW] = {4'b0000, cfg_id, cfg_data};
         end
 
         // PICK
@@ -119,7 +122,7 @@ module scb_resp_xbar #(
 
         scb_rr_arb #(.N(N)) u_pick (
           .clk     (clk),
-          .rst_n   (rst_n),
+          .rst_n   (rst_n[q]),
           .req     (candidate),
           .advance (any),
           .grant   (grant)
@@ -146,13 +149,19 @@ module scb_resp_xbar #(
         reg              out_valid;
         reg  [7:0]       out_id;
         reg  [63:0]      out_data;
-        reg  [1:0]       pin_history;
+        reg              pin_before;     // the pin at the edge before
+
+        // The internal reset reaches this register two edges after the pin, so the pin and its
+        // sample of the edge before keep it clear in between. Only the pin itself then gates
+        // resp_valid after the register.
+        always @(posedge clk)
+          pin_before <= core_rst_n;
 
         always @(posedge clk) begin
-          if (!rst_n)
+          if (!rst_n[q])
             out_valid <= 1'b0;
           else
-            out_valid <= any;
+            out_valid <= any & core_rst_n & pin_before;
         end
 
         always @(posedge clk) begin
@@ -160,12 +169,7 @@ module scb_resp_xbar #(
           out_data <= chosen[63:0];
         end
 
-        // The internal reset reaches this register two edges after the pin, so the pin and its
-        // two samples hold resp_valid low in between.
-        always @(posedge clk)
-          pin_history <= {pin_history[0], core_rst_n};
-
-        assign resp_valid[PORT] = out_valid & core_rst_n & (&pin_history);
+        assign resp_valid[PORT] = out_valid & core_rst_n;
         assign resp_id[8*PORT +: 8] = out_id;
         assign resp_data[64*PORT +: 64] = out_data;
       end

@@ -44,12 +44,18 @@ module scb_slice #(
   assign scan_out = 36'd0;
 
   // CORE RESET TREE
-  reg rst_stage;
-  reg rst_n;
+  // The pin is sampled once and then copied into a register for each region along the length,
+  // so that no single flip-flop drives the synchronous resets of the whole slice.
+  reg       rst_stage;
+  reg [3:0] rst_n_column;            // bank c, quadrant c and its ports
+  reg       rst_n_cfg;
+  reg       rst_n_axi;
 
   always @(posedge core_clk) begin
     rst_stage <= core_rst_n;
-    rst_n <= rst_stage;
+    rst_n_column <= {4{rst_stage}};
+    rst_n_cfg <= rst_stage;
+    rst_n_axi <= rst_stage;
   end
 
   // REQUEST PORTS
@@ -71,7 +77,7 @@ module scb_slice #(
       if (p == 0) begin : g_port0
         scb_req_port #(.PORT(0)) u_port (
           .clk        (core_clk),
-          .rst_n      (rst_n),
+          .rst_n      (rst_n_column[p/4]),
           .core_rst_n (core_rst_n),
           .req_valid  (req_valid[0]),
           .req_ready  (req_ready[0]),
@@ -92,7 +98,7 @@ module scb_slice #(
         /* verilator lint_off PINCONNECTEMPTY */
         scb_req_port #(.PORT(p)) u_port (
           .clk        (core_clk),
-          .rst_n      (rst_n),
+          .rst_n      (rst_n_column[p/4]),
           .core_rst_n (core_rst_n),
           .req_valid  (req_valid[p]),
           .req_ready  (req_ready[p]),
@@ -122,7 +128,7 @@ module scb_slice #(
 
   scb_req_xbar #(.NUM_BANKS(NUM_BANKS)) u_req_xbar (
     .clk            (core_clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_n_column),
     .scan_en        (scan_en),
     .head_valid     (head_valid),
     .head_bank      (head_bank),
@@ -167,7 +173,7 @@ module scb_slice #(
     for (b = 0; b < NUM_BANKS; b = b + 1) begin : g_bank
       scb_bank #(.BANK(b)) u_bank (
         .clk             (core_clk),
-        .rst_n           (rst_n),
+        .rst_n           (rst_n_column[b]),
         .scan_en         (scan_en),
         .req_valid       (bank_req_valid[4*b +: 4]),
         .req_data        (bank_req_data[188*b +: 188]),
@@ -207,7 +213,7 @@ module scb_slice #(
 
   scb_resp_xbar #(.NUM_BANKS(NUM_BANKS)) u_resp_xbar (
     .clk         (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_n_column),
     .scan_en     (scan_en),
     .core_rst_n  (core_rst_n),
     .lane_valid  (lane_valid),
@@ -230,7 +236,7 @@ module scb_slice #(
 
   scb_cfg #(.NUM_BANKS(NUM_BANKS)) u_cfg (
     .clk             (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_n_cfg),
     .acc_valid       (cfg_valid),
     .acc_addr        (cfg_addr),
     .acc_id          (cfg_id),
@@ -258,7 +264,7 @@ module scb_slice #(
   scb_axi_rd #(.NUM_BANKS(NUM_BANKS)) u_axi_rd (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
-    .rst_n        (rst_n),
+    .rst_n        (rst_n_axi),
     .scan_en      (scan_en),
     .ar_valid     (ar_valid),
     .ar_key       (ar_key),

@@ -327,7 +327,8 @@ module tb_slice;
   endfunction
 
   function [1:0] lane_head_port(input integer quad, input integer bank);
-    reg [295:0] words;
+    reg [303:0] words;
+    reg [3:0]   target;
     begin
       case (quad)
         0: words = dut.u_resp_xbar.g_quad[0].head_word;
@@ -335,7 +336,8 @@ module tb_slice;
         2: words = dut.u_resp_xbar.g_quad[2].head_word;
         default: words = dut.u_resp_xbar.g_quad[3].head_word;
       endcase
-      lane_head_port = words[74*bank+72 +: 2];
+      target = words[76*bank+72 +: 4];
+      lane_head_port = target[3] ? 2'd3 : target[2] ? 2'd2 : target[1] ? 2'd1 : 2'd0;
     end
   endfunction
 
@@ -497,6 +499,14 @@ module tb_slice;
 
   task test_quadrant;
     begin
+`ifdef REAL_BANK
+      // Every line of the pool is brought in first, so that the windows below see hits only.
+      mode = MODE_RANDOM;
+      load_percent = 100;
+      engine_on = 16'hFFFF;
+      wait_cycles(4000);
+      drain();
+`endif
       for (shift = 0; shift < 4; shift = shift + 1) begin
         mode = MODE_QUADRANT;
         load_percent = 100;
@@ -792,7 +802,7 @@ module tb_slice;
 
 
   always @(posedge core_clk) begin
-    if (!dut.rst_n) begin
+    if (!dut.rst_n_cfg) begin
       hit_total[0] = 0;
       hit_total[1] = 0;
       hit_total[2] = 0;
