@@ -38,11 +38,11 @@ module scb_req_port #(
   localparam EW = 46;
 
   reg  [EW-1:0] entry0;              // head, the edge-0 register of the pipeline
-  reg  [EW-1:0] entry1;
-  reg  [EW-1:0] entry2;
-  reg           valid0;
-  reg           valid1;
-  reg           valid2;
+  reg  [EW-1:0] skid0;
+  reg  [EW-1:0] skid1;
+  reg  [2:0]    held;                // bit i set while more than i words are held, head first
+  reg  [1:0]    skid_write;          // one-hot tail of the skid buffer
+  reg  [1:0]    skid_read;           // one-hot head of the skid buffer
   reg           ready_q;
   reg           cfg_wait;
   reg  [2:0]    pin_history;
@@ -56,6 +56,8 @@ module scb_req_port #(
 
   // HEAD
   wire          head_is_cfg = entry0[EW-1];
+  wire          valid0 = held[0];
+  wire          skid_any = held[1];
   wire          pop = valid0 & (head_is_cfg ? 1'b1 : head_pop);
 
   assign head_valid = valid0 & ~head_is_cfg;
@@ -64,40 +66,53 @@ module scb_req_port #(
   assign cfg_valid = valid0 & head_is_cfg;
   assign cfg_addr = entry0[40:8];
   assign cfg_id = entry0[7:0];
-  assign busy = valid0 | valid1 | valid2;
+  assign busy = valid0 | skid_any;
 
-  // QUEUE AFTER THE POP
-  wire          kept_valid0 = pop ? valid1 : valid0;
-  wire          kept_valid1 = pop ? valid2 : valid1;
-  wire          kept_valid2 = pop ? 1'b0 : valid2;
+  // The head refills from the skid buffer, or from the port when the buffer is empty. pop,
+  // which arrives late from the arbiter, then selects only between the head and its refill.
+  wire          refill = pop | ~valid0;
+  wire [EW-1:0] skid_head = skid_read[0] ? skid0 : skid1;
+  wire [EW-1:0] refill_word = skid_any ? skid_head : in_entry;
 
-  wire          load0 = push & ~kept_valid0;
-  wire          load1 = push & kept_valid0 & ~kept_valid1;
-  wire          load2 = push & kept_valid1;
+  wire [2:0]    held_next = (push && !pop) ? {held[1:0], 1'b1} :
+                            (pop && !push) ? {1'b0, held[2:1]} : held;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      held <= 3'd0;
+    else
+      held <= held_next;
+  end
+
+  always @(posedge clk) begin
+    if (refill)
+      entry0 <= refill_word;
+  end
+
+  // SKID BUFFER
+  // The free entry at the tail takes the port's word in every cycle, and push keeps it, so that
+  // the entry enables come from registers alone.
+  wire          skid_push = push & (skid_any | ~refill);
+  wire          skid_pop = refill & skid_any;
+  wire          skid_open = ~held[2];
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      valid0 <= 1'b0;
-      valid1 <= 1'b0;
-      valid2 <= 1'b0;
+      skid_write <= 2'b01;
+      skid_read <= 2'b01;
     end else begin
-      valid0 <= kept_valid0 | load0;
-      valid1 <= kept_valid1 | load1;
-      valid2 <= kept_valid2 | load2;
+      if (skid_push)
+        skid_write <= {skid_write[0], skid_write[1]};
+      if (skid_pop)
+        skid_read <= {skid_read[0], skid_read[1]};
     end
   end
 
   always @(posedge clk) begin
-    if (load0)
-      entry0 <= in_entry;
-    else if (pop)
-      entry0 <= entry1;
-    if (load1)
-      entry1 <= in_entry;
-    else if (pop)
-      entry1 <= entry2;
-    if (load2)
-      entry2 <= in_entry;
+    if (skid_open && skid_write[0])
+      skid0 <= in_entry;
+    if (skid_open && skid_write[1])
+      skid1 <= in_entry;
   end
 
   // CONFIGURATION BLOCK ON PORT 0
@@ -133,7 +148,7 @@ module scb_req_port #(
     pin_history <= {pin_history[1:0], core_rst_n};
 
   wire          pin_settled = core_rst_n & (&pin_history);
-  wire          room = ~(kept_valid2 | load2);
+  wire          room = ~held_next[2];
 
   always @(posedge clk) begin
     if (!rst_n)
