@@ -96,25 +96,51 @@ module scb_cfg #(
     end
   end
 
-  // COUNTERS
-  reg  [32*NUM_BANKS-1:0] hits;
-  reg  [32*NUM_BANKS-1:0] misses;
+  // HITS AND MISSES
+  // Each counter counts in bytes, and each byte keeps a flag that it holds all ones. The carry
+  // into a byte is then an AND of registered flags instead of a ripple through the bytes below.
+  wire [2*NUM_BANKS-1:0]  events = {miss_in, hit_in};
+  wire [64*NUM_BANKS-1:0] counts;         // hits of bank b at [32b+31:32b], misses above all hits
+  wire [32*NUM_BANKS-1:0] hits = counts[32*NUM_BANKS-1:0];
+  wire [32*NUM_BANKS-1:0] misses = counts[64*NUM_BANKS-1:32*NUM_BANKS];
   reg  [15:0]             unmatched_count;
   reg  [15:0]             dropped_count;
   reg  [15:0]             fill_error_count;
 
   genvar b;
+  genvar c;
+  genvar y;
 
   generate
-    for (b = 0; b < NUM_BANKS; b = b + 1) begin : g_count
-      always @(posedge clk) begin
-        if (!rst_n) begin
-          hits[32*b +: 32] <= 32'd0;
-          misses[32*b +: 32] <= 32'd0;
-        end else begin
-          hits[32*b +: 32] <= hits[32*b +: 32] + {31'd0, hit_in[b]};
-          misses[32*b +: 32] <= misses[32*b +: 32] + {31'd0, miss_in[b]};
+    for (c = 0; c < 2 * NUM_BANKS; c = c + 1) begin : g_counter
+      wire [3:0] carry;
+
+      assign carry[0] = events[c];
+
+      for (y = 0; y < 4; y = y + 1) begin : g_byte
+        reg  [7:0] value;
+
+        always @(posedge clk) begin
+          if (!rst_n)
+            value <= 8'd0;
+          else if (carry[y])
+            value <= value + 8'd1;
         end
+
+        if (y < 3) begin : g_carry
+          reg all_ones;
+
+          always @(posedge clk) begin
+            if (!rst_n)
+              all_ones <= 1'b0;
+            else if (carry[y])
+              all_ones <= (value == 8'hFE);
+          end
+
+          assign carry[y+1] = carry[y] & all_ones;
+        end
+
+        assign counts[32*c+8*y +: 8] = value;
       end
     end
   endgenerate
@@ -132,15 +158,23 @@ module scb_cfg #(
     end
   end
 
+  // The sums over the banks are registered before they are added.
+  reg  [2:0]        unmatched_add;
+  reg  [2:0]        fill_error_add;
+
   always @(posedge clk) begin
     if (!rst_n) begin
+      unmatched_add <= 3'd0;
+      fill_error_add <= 3'd0;
       unmatched_count <= 16'd0;
       dropped_count <= 16'd0;
       fill_error_count <= 16'd0;
     end else begin
-      unmatched_count <= unmatched_count + {13'd0, unmatched_sum};
+      unmatched_add <= unmatched_sum;
+      fill_error_add <= fill_error_sum;
+      unmatched_count <= unmatched_count + {13'd0, unmatched_add};
       dropped_count <= dropped_count + {15'd0, dropped_in};
-      fill_error_count <= fill_error_count + {13'd0, fill_error_sum};
+      fill_error_count <= fill_error_count + {13'd0, fill_error_add};
     end
   end
 
