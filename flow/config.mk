@@ -38,6 +38,7 @@ export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X   = $(SCB_MACRO_HALO)
 export MACRO_ROWS_HALO_Y   = $(SCB_MACRO_HALO)
+export SCB_MOUTH_DEPTH     = 5
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 
 # POWER GRID
@@ -59,6 +60,34 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.60
+
+# CLOCK TREE
+# Trunk buffers stand at most SCB_TRUNK_STEP um apart. SDC_FILE is unset by the time
+# of the tree, so the constraints are passed again under a name of our own.
+export SCB_TRUNK_STEP    = 80
+export SCB_TRUNK_CELL    = BUFx16f_ASAP7_75t_L
+export SCB_CTS_MAX_SKEW  = 30
+export SCB_BALANCE_TOLERANCE = 8
+export SCB_BALANCE_ROUNDS    = 12
+export SCB_GATE_DELAY_CELL   = BUFx4f_ASAP7_75t_L
+export SCB_MACRO_CLOCK_CELL  = BUFx4f_ASAP7_75t_L
+export SCB_EARLY_CLOCK_MACROS = fakeram7_256x256
+export SCB_CONSTRAINTS   = $(LAYOUT_SDC)
+export SCB_TOOL_HOOKS    = $(abspath $(FLOW_DIR)/../tools/hooks)
+
+export LAYER_PARASITICS_FILE  = $(FLOW_DIR)/wire_rc.tcl
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_trunk.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10
+
+# GLOBAL ROUTE
+# More rounds than the stock 30 for the last few overflowing edges after each repair
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+
+# DETAILED ROUTE
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

@@ -4,10 +4,11 @@ FLOW_HOME      ?= /opt/orfs/flow
 LAYOUT_NETLIST ?= build/synth/scb_slice.v
 LAYOUT_SDC     ?= build/synth/scb_slice.sdc
 LAYOUT_WORK    ?= build/layout
-LAYOUT_THREADS ?= 4
+LAYOUT_THREADS ?= 8
 
 LAYOUT_ROOT    := $(abspath $(LAYOUT_WORK))
 LAYOUT_RESULTS := $(LAYOUT_ROOT)/results/asap7/scb_slice/base
+LAYOUT_REPORTS := $(LAYOUT_ROOT)/reports/asap7/scb_slice/base
 LAYOUT_STAMPS  := $(LAYOUT_ROOT)/stamps
 
 # The netlist is copied in by hand and held with -o, so that make never reruns synthesis here
@@ -26,7 +27,8 @@ $(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 # RESTART POINTS
-# A changed hook removes the database of its stage, and the flow redoes that stage and all after it.
+# A changed hook, or a changed part of config.mk, removes the database of its stage,
+# and the flow redoes that stage and all after it.
 define restart_from
 $(LAYOUT_STAMPS)/$(1): $(2)
 	mkdir -p $(LAYOUT_STAMPS)
@@ -34,13 +36,34 @@ $(LAYOUT_STAMPS)/$(1): $(2)
 	touch $$@
 LAYOUT_RESTARTS += $(LAYOUT_STAMPS)/$(1)
 endef
-$(eval $(call restart_from,2_1_floorplan,flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl))
+
+# The part of config.mk from one heading to the next. Its copy is rewritten only when
+# it changes, so that a setting of a late stage leaves the earlier ones alone.
+define settings_part
+$(LAYOUT_STAMPS)/settings-$(1): flow/config.mk
+	mkdir -p $(LAYOUT_STAMPS)
+	awk -v from='$(2)' -v to='$(3)' 'BEGIN { on = (from == "") } \
+	  $$$$0 == "# " from { on = 1 } $$$$0 == "# " to { on = 0 } on' $$< > $$@.new
+	cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+$(eval $(call settings_part,place,,CLOCK TREE))
+$(eval $(call settings_part,cts,CLOCK TREE,GLOBAL ROUTE))
+$(eval $(call settings_part,grt,GLOBAL ROUTE,DETAILED ROUTE))
+$(eval $(call settings_part,route,DETAILED ROUTE,FINAL REPORT))
+$(eval $(call settings_part,final,FINAL REPORT,))
+
+$(eval $(call restart_from,2_1_floorplan,$(LAYOUT_STAMPS)/settings-place flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl))
 $(eval $(call restart_from,2_2_floorplan_macro,flow/macros.tcl))
 $(eval $(call restart_from,2_4_floorplan_pdn,flow/pdn.tcl))
 $(eval $(call restart_from,3_1_place_gp_skip_io,flow/scan_stitch.tcl))
+$(eval $(call restart_from,4_1_cts,$(LAYOUT_STAMPS)/settings-cts flow/clock_trunk.tcl flow/clock_balance.tcl flow/post_cts.tcl))
+$(eval $(call restart_from,5_1_grt,$(LAYOUT_STAMPS)/settings-grt flow/pre_global_route.tcl))
+$(eval $(call restart_from,5_2_route,$(LAYOUT_STAMPS)/settings-route))
+$(eval $(call restart_from,6_1_fill,$(LAYOUT_STAMPS)/settings-final flow/layer_rc.tcl))
 
 # STAGES
-.PHONY: layout-floorplan layout-place layout-report layout-power-sources layout-check layout-images
+.PHONY: layout-floorplan layout-place layout-report layout-cts layout-grt layout-route layout-final handoff layout-skew layout-power-sources layout-check layout-images
 # Sign-off and the open tools read DEF, because they can't read the router's database
 define write_def
 	test $(LAYOUT_RESULTS)/$(1).def -nt $(LAYOUT_RESULTS)/$(1).odb \
@@ -55,6 +78,62 @@ layout-place: layout-floorplan
 	$(ORFS) place
 	$(call write_def,3_place)
 
+layout-cts: layout-place
+	$(ORFS) cts
+	$(call write_def,4_cts)
+
+layout-grt: layout-cts
+	$(ORFS) grt
+
+layout-route: layout-grt
+	$(ORFS) route
+	$(call write_def,5_route)
+
+# Fill cells are part of the route stage. The final report extracts the wires, writes
+# 6_final.odb, .def, .v and .spef, and the GDS is merged from the DEF.
+layout-final: layout-route
+	$(ORFS) finish
+
+# HAND-OFF
+# GDS, netlist and constraints as closed, the abstract, and for each corner the SPEF and
+# a timing view, written by flow/write_views.tcl in a session with that corner alone.
+HANDOFF_DIR := $(abspath build/handoff)
+
+define views_at
+HANDOFF_DIR=$(HANDOFF_DIR) $(ORFS) run CORNERS= CORNER=$(1) RUN_SCRIPT=$(abspath flow/write_views.tcl) \
+	  RUN_LOG_NAME_STEM=views_$(2)
+endef
+
+handoff: layout-final
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(LAYOUT_RESULTS)/6_final.gds $(HANDOFF_DIR)/scb_slice.gds
+	cp $(LAYOUT_RESULTS)/6_final.v $(HANDOFF_DIR)/scb_slice.v
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(HANDOFF_DIR)/scb_slice.sdc
+	$(call views_at,WC,slow)
+	$(call views_at,BC,fast)
+	ls -l $(HANDOFF_DIR)
+
+# CLOCK SKEW
+# One corner a session, as sign-off times them. Limits: core skew, and the port
+# registers' window around their clock's mean, the tighter of a share of the period and a time.
+SKEW_STAGE ?= 4_cts
+SKEW_SPEF_slow ?=
+SKEW_SPEF_fast ?=
+define skew_at
+SCB_CORE_SKEW_LIMIT=60 SCB_PORT_WINDOW_PCT=5 SCB_PORT_WINDOW_PS=30 SKEW_STAGE=$(SKEW_STAGE) \
+	  SKEW_SPEF=$(SKEW_SPEF_$(2)) SKEW_REPORT=$(LAYOUT_REPORTS)/$(SKEW_STAGE)_skew_$(2).rpt \
+	  $(ORFS) run CORNERS= CORNER=$(1) RUN_SCRIPT=$(abspath scripts/clock_skew) \
+	  RUN_LOG_NAME_STEM=$(SKEW_STAGE)_skew_$(2) > /dev/null
+endef
+
+layout-skew:
+	status=0; \
+	$(call skew_at,WC,slow) || status=1; \
+	$(call skew_at,BC,fast) || status=1; \
+	cat $(LAYOUT_REPORTS)/$(SKEW_STAGE)_skew_slow.rpt $(LAYOUT_REPORTS)/$(SKEW_STAGE)_skew_fast.rpt; \
+	exit $$status
+
 layout-report: layout-place
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_place.tcl) RUN_LOG_NAME_STEM=3_place_report
 
@@ -67,9 +146,9 @@ layout-check: layout-place
 	python3 tests/cases/floorplan_faults.py $(LAYOUT_RESULTS)/3_place.def --work $(LAYOUT_ROOT)/faults
 
 # PICTURES
+LAYOUT_MACRO_LEFS = $(foreach m,fakeram7_256x256 fakeram7_128x64 fakeregfile_32x46 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(m).lef)
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-  $(foreach m,fakeram7_256x256 fakeram7_128x64 fakeregfile_32x46 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(m).lef)
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(LAYOUT_MACRO_LEFS)
 LAYOUT_IMAGES = $(LAYOUT_ROOT)/images
 
 # Cells are under a pixel at the final size, so each picture is drawn large and scaled down
@@ -84,3 +163,6 @@ layout-images:
 	$(call draw,2_floorplan,floorplan,)
 	$(call draw,2_floorplan,grid,SHOW_POWER=1 AREA="100 0 160 40")
 	$(if $(wildcard $(LAYOUT_RESULTS)/3_place.def),$(call draw,3_place,place,))
+	$(if $(wildcard $(LAYOUT_RESULTS)/6_final.def),$(call draw,6_final,route,))
+	$(if $(wildcard $(LAYOUT_RESULTS)/route.guide),scripts/congestion_map $(LAYOUT_RESULTS)/route.guide \
+	  $(LAYOUT_RESULTS)/4_cts.def $(LAYOUT_IMAGES)/congestion-route.png $(addprefix --macro-lef ,$(LAYOUT_MACRO_LEFS)))

@@ -1,0 +1,106 @@
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+# MACRO CLOCK PINS
+# Each macro gets a buffer of its own on the net above the leaf of the nearest ungated
+# register, so that it is clocked with the registers around it. A macro clock pin is
+# 25 fF, as much as a whole leaf of registers, and hung on a leaf it made that leaf
+# late by up to 150 ps at the slow corner. The data SRAMs hang one level higher still:
+# their inputs need 50 ps of hold, which took four or five buffers a pin in the
+# channels, and their read data has over 200 ps to spare.
+set block [ord::get_db_block]
+
+proc clock_source { net } {
+  if { [info exists ::scb_net_source([$net getName])] } {
+    return $::scb_net_source([$net getName])
+  }
+  set source ""
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] == "INPUT" } {
+      set source [$bterm getName]
+    }
+  }
+  if { $source == "" } {
+    set driver [driver_of $net]
+    if { $driver != "NULL" && [regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]] } {
+      set source [clock_source [[$driver findITerm A] getNet]]
+    } elseif { $driver != "NULL" } {
+      set source "gated"
+    }
+  }
+  set ::scb_net_source([$net getName]) $source
+  return $source
+}
+
+proc pin_xy { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if { ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  if { $net != "NULL" } {
+    dict lappend leaves [clock_source $net] [list {*}[pin_xy $clock_pin] $net]
+  }
+}
+
+set macro_pins [dict create]
+foreach entry $::scb_macro_clock_pins {
+  lassign $entry inst_name pin_name source
+  dict lappend macro_pins $inst_name [list $pin_name $source]
+}
+set count 0
+dict for { inst_name pins } $macro_pins {
+  set inst [$block findInst $inst_name]
+  lassign [lindex $pins 0] pin_name source
+  lassign [pin_xy [$inst findITerm $pin_name]] x y
+  set best ""
+  set best_distance 0
+  foreach leaf [dict get $leaves $source] {
+    lassign $leaf leaf_x leaf_y net
+    set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+    if { $best == "" || $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set parent [[[driver_of $best] findITerm A] getNet]
+  if { [lsearch -exact $::env(SCB_EARLY_CLOCK_MACROS) [[$inst getMaster] getName]] >= 0 } {
+    set parent [[[driver_of $parent] findITerm A] getNet]
+  }
+  set name "clock_macro_$count"
+  incr count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCB_MACRO_CLOCK_CELL)] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    [$inst findITerm [lindex $pin 0]] connect $net
+  }
+  $buffer setLocation [expr { round($x) }] [expr { round($y) }]
+  $buffer setPlacementStatus PLACED
+  set_dont_touch $name
+}
+utl::info FLW 940 "Joined $count macros to the register tree."
+
+# TIMING WITH THE TREE
+# Port budgets count from the mean register arrival, which exists only now
+set ::clock_tree_built 1
+source $::env(SCB_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+repair_timing_helper
+
+# Legalize the repair buffers
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
