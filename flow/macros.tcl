@@ -104,3 +104,40 @@ foreach { west east x0 } [list 0 1 $core_lx 2 3 [expr { $core_ux - $pair_width }
 
 puts [format "Macro row: pairs %.3f um wide, AXI gap %.3f um" $pair_width \
   [expr { $core_ux - $core_lx - 2 * $pair_width }]]
+
+# CHANNEL MOUTHS
+# Global placement keeps out of a strip of the band just above each channel and logic strip,
+# where their wiring turns into the band. Filled with cells, these were among the tightest
+# places of the first global route. The blockages are soft, so detailed placement may still
+# use them. The gaps are taken just above the highest macro bottom, which is that of the tag
+# SRAMs at the top of the columns.
+set bottoms {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend bottoms [[$inst getBBox] yMin]
+  }
+}
+set probe [expr { [tcl::mathfunc::max {*}$bottoms] + $dbu / 2 }]
+set spans {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if { [[$inst getMaster] isBlock] && [$box yMin] < $probe && [$box yMax] > $probe } {
+    lappend spans [list [$box xMin] [$box xMax] [$box yMax]]
+  }
+}
+set spans [lsort -integer -index 0 $spans]
+set depth [expr { round($::env(SCB_MOUTH_DEPTH) * $dbu) }]
+set widest [expr { round(($channel + 1) * $dbu) }]
+set mouths 0
+foreach left [lrange $spans 0 end-1] right [lrange $spans 1 end] {
+  lassign $left left_x0 left_x1 left_top
+  lassign $right right_x0 right_x1 right_top
+  if { $right_x0 <= $left_x1 || $right_x0 - $left_x1 > $widest } {
+    continue
+  }
+  set top [expr { min($left_top, $right_top) }]
+  set blockage [odb::dbBlockage_create $block $left_x1 $top $right_x0 [expr { $top + $depth }]]
+  $blockage setSoft
+  incr mouths
+}
+puts "Soft blockages over $mouths channel and strip mouths"
