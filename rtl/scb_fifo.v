@@ -14,6 +14,7 @@ module scb_fifo #(
   input  wire             push,         // keep the entry written in this cycle
   input  wire             pop,
   output wire             not_empty,    // from a register
+  output wire             not_empty_next,
   output wire [WIDTH-1:0] head
 );
 
@@ -25,6 +26,8 @@ module scb_fifo #(
   reg  [DEPTH-1:0] write_select;
   reg  [DEPTH-1:0] read_select;
   reg  [DEPTH-1:0] held;             // bit i set while more than i entries are held
+  wire [DEPTH-1:0] held_next = (push && !pop) ? ((held << 1) | FIRST) :
+                               (pop && !push) ? (held >> 1) : held;
 
   // POINTERS
   always @(posedge clk) begin
@@ -37,14 +40,12 @@ module scb_fifo #(
         write_select <= (write_select << 1) | (write_select >> (DEPTH - 1));
       if (pop)
         read_select <= (read_select << 1) | (read_select >> (DEPTH - 1));
-      if (push && !pop)
-        held <= (held << 1) | FIRST;
-      else if (pop && !push)
-        held <= held >> 1;
+      held <= held_next;
     end
   end
 
   assign not_empty = held[0];
+  assign not_empty_next = held_next[0];
 
   // STORAGE
   wire storage_clk;

@@ -108,22 +108,34 @@ module scb_req_xbar #(
 
         // BANK-END FIFO, BYPASSED WHEN EMPTY
         wire          stored;
+        wire          stored_next;
         wire [DW-1:0] stored_head;
+        reg           channel_valid;    // a word waits at the bank end
 
         scb_fifo #(.WIDTH(DW), .DEPTH(3), .GATE(0)) u_channel (
-          .clk       (clk),
-          .rst_n     (rst_n[b]),
-          .scan_en   (scan_en),
-          .write     (quad_reg_valid),
-          .push_data (quad_reg_data),
-          .push      (quad_reg_valid & ~(take & ~stored)),
-          .pop       (take & stored),
-          .not_empty (stored),
-          .head      (stored_head)
+          .clk            (clk),
+          .rst_n          (rst_n[b]),
+          .scan_en        (scan_en),
+          .write          (quad_reg_valid),
+          .push_data      (quad_reg_data),
+          .push           (quad_reg_valid & ~(take & ~stored)),
+          .pop            (take & stored),
+          .not_empty      (stored),
+          .not_empty_next (stored_next),
+          .head           (stored_head)
         );
 
+        // The bank reads its request valid straight from a register, which holds what the FIFO
+        // and the quadrant register will offer after the edge.
+        always @(posedge clk) begin
+          if (!rst_n[b])
+            channel_valid <= 1'b0;
+          else
+            channel_valid <= stored_next | use_grant;
+        end
+
         assign channel_stored[4*b+q] = stored;
-        assign bank_req_valid[4*b+q] = stored | quad_reg_valid;
+        assign bank_req_valid[4*b+q] = channel_valid;
         assign bank_req_data[188*b+DW*q +: DW] = stored ? stored_head : quad_reg_data;
       end
     end

@@ -69,17 +69,20 @@ module scb_resp_xbar #(
         wire          stored;
         wire [LW-1:0] stored_word;
 
+        /* verilator lint_off PINCONNECTEMPTY */
         scb_fifo #(.WIDTH(LW), .DEPTH(LANE_DEPTH), .GATE(1)) u_lane_fifo (
-          .clk       (clk),
-          .rst_n     (rst_n[q]),
-          .scan_en   (scan_en),
-          .write     (lane_reg_valid),
-          .push_data (lane_reg_word),
-          .push      (lane_reg_valid & ~(taken & ~stored)),
-          .pop       (taken & stored),
-          .not_empty (stored),
-          .head      (stored_word)
+          .clk            (clk),
+          .rst_n          (rst_n[q]),
+          .scan_en        (scan_en),
+          .write          (lane_reg_valid),
+          .push_data      (lane_reg_word),
+          .push           (lane_reg_valid & ~(taken & ~stored)),
+          .pop            (taken & stored),
+          .not_empty      (stored),
+          .not_empty_next (),
+          .head           (stored_word)
         );
+        /* verilator lint_on PINCONNECTEMPTY */
 
         assign head_valid[b] = stored | lane_reg_valid;
         assign head_word[LW*b +: LW] = stored ? stored_word : lane_reg_word;
