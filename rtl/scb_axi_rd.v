@@ -235,7 +235,8 @@ module scb_axi_rd #(
   reg             line_open;
   reg  [33:0]     line_id;
   reg             line_error;
-  reg  [255:0]    line_first;
+  reg  [255:0]    line_first_west;   // first beat for the fill queues of banks 0 and 1
+  reg  [255:0]    line_first_east;   // and for banks 2 and 3
   reg  [NUM_BANKS-1:0] queue_valid;
   reg             queue_free;
   integer         k;
@@ -281,8 +282,11 @@ module scb_axi_rd #(
     .gclk    (first_clk)
   );
 
-  always @(posedge first_clk)
-    line_first <= beat_data;
+  // The first beat is kept twice, so that no copy drives fill queues at both ends of the slice.
+  always @(posedge first_clk) begin
+    line_first_west <= beat_data;
+    line_first_east <= beat_data;
+  end
 
   reg             dropped_q;
 
@@ -326,7 +330,7 @@ module scb_axi_rd #(
       always @(posedge queue_clk) begin
         key_q <= beat_id[33:2];
         error_q <= line_error | beat_error;
-        data_q <= {beat_data, line_first};
+        data_q <= {beat_data, (b < NUM_BANKS / 2) ? line_first_west : line_first_east};
       end
 
       assign fill_valid[b] = queue_valid[b];
