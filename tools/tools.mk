@@ -53,7 +53,7 @@ $(BENCH_DIR)/pass: $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES)
 	run=0; while IFS= read -r plusargs; do \
 	  run=$$((run + 1)); \
 	  echo "run $$run: $$plusargs"; \
-	  poppy sim $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) --threads $(THREADS) --seed 1 \
+	  poppy sim $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) --timescale 1ns/1ps --threads $(THREADS) --seed 1 \
 	    $$plusargs +period_ns=$(CORE_PERIOD_NS) > $(BENCH_DIR)/run$$run.log 2>&1; \
 	  status=$$?; \
 	  grep -q 'BENCH FAIL' $(BENCH_DIR)/run$$run.log && status=1; \
