@@ -37,9 +37,11 @@ package scb_fabric_pkg;
     bit          hold_new;            // every AR taken is held until released
     bit          hold_line [logic [33:0]];
     int unsigned gap_line [logic [33:0]];
+    bit          park_last [logic [33:0]];  // last beat waits for release_last
     logic [63:0] error_pattern [logic [33:0]];
     int unsigned error_beat [logic [33:0]];   // 0, 1, or 2 for both
-    realtime     old_window_ns;
+    int unsigned old_window_edges;
+    int unsigned rready_lag_edges;
 
     // STATE
     bit          enabled;
@@ -47,6 +49,7 @@ package scb_fabric_pkg;
     read_t       reads [$];
     int          outstanding [logic [33:0]];
     int          ar_count [logic [33:0]];
+    int          ar_since_reset [logic [33:0]];  // since the last fabric reset
     bit          active;
     read_t       active_read;
     bit          active_error;
@@ -55,10 +58,14 @@ package scb_fabric_pkg;
     int unsigned burst_gap;
     beat_t       inject [$];
     int          old_count;
-    realtime     old_window_end;
-    realtime     reset_fell_at;
-    realtime     latest_old_ar_ns;
+    bit          core_low;            // core_rst_n as sampled at the last core edge
+    bit          core_reset_seen;
+    int unsigned since_core_reset;    // fabric edges after edge a
+    int unsigned latest_old_ar;
+    int unsigned latest_rready;       // fabric edge after edge a at which axi_rready was first seen low
+    bit          rready_fell;
     int unsigned prev_epoch;
+    bit          in_fabric_reset;
     bit          ar_waiting;
     bit          ar_old;
     int unsigned ar_epoch;
@@ -68,6 +75,7 @@ package scb_fabric_pkg;
     int          errors;
     int          ar_total;
     int          lines_total;
+    int          fabric_resets;
 
     // OUTPUTS
     bit          arready;
@@ -80,7 +88,8 @@ package scb_fabric_pkg;
       arready_percent = 70;
       latency_min = 4;
       latency_max = 40;
-      old_window_ns = 8.0;
+      old_window_edges = 8;
+      rready_lag_edges = 3;
       hold_all = 0;
       hold_new = 0;
       enabled = 0;
@@ -88,7 +97,13 @@ package scb_fabric_pkg;
       errors = 0;
       ar_total = 0;
       lines_total = 0;
-      latest_old_ar_ns = 0;
+      fabric_resets = 0;
+      in_fabric_reset = 0;
+      latest_old_ar = 0;
+      latest_rready = 0;
+      core_low = 0;
+      core_reset_seen = 0;
+      rready_fell = 0;
       forget();
     endfunction
 
@@ -104,8 +119,8 @@ package scb_fabric_pkg;
       inject.delete();
       active = 0;
       old_count = 0;
-      old_window_end = 0;
       ar_waiting = 0;
+      ar_since_reset.delete();
       arready = 0;
       rvalid = 0;
       beat = '{data: '0, id: '0, resp: 2'd0, last: 1'b0};
@@ -119,8 +134,13 @@ package scb_fabric_pkg;
       if (hold_line.exists(line)) hold_line.delete(line);
     endfunction
 
+    function void release_last(logic [33:0] line);
+      if (park_last.exists(line)) park_last.delete(line);
+    endfunction
+
     function void release_all();
       hold_line.delete();
+      park_last.delete();
       hold_all = 0;
       hold_new = 0;
     endfunction
@@ -137,13 +157,15 @@ package scb_fabric_pkg;
       return n;
     endfunction
 
-    // A core reset makes every read issued so far stale. ARs that the core
-    // side had already queued reach the pins a few cycles later, through its
-    // synchronizer, and are counted with them.
-    function void core_reset_fell(realtime now);
+    // Called at edge a. Every read issued so far is stale, and so is an AR
+    // that the core side had already queued, which may reach the pins within
+    // old_window_edges fabric cycles.
+    function void core_reset_fell();
       prev_epoch = ref_model.epoch;
-      old_window_end = now + old_window_ns;
-      reset_fell_at = now;
+      core_low = 1;
+      core_reset_seen = 1;
+      since_core_reset = 0;
+      rready_fell = 0;
       old_count = 0;
       foreach (reads[i]) begin
         reads[i].old = 1;
@@ -158,6 +180,10 @@ package scb_fabric_pkg;
         ar_epoch = prev_epoch;
         old_count++;
       end
+    endfunction
+
+    function void core_reset_rose();
+      core_low = 0;
     endfunction
 
     // INJECTED BEATS
@@ -177,29 +203,41 @@ package scb_fabric_pkg;
     // ONE FABRIC EDGE
     function void edge_sample(bit rst_n, bit arvalid, logic [39:0] araddr, logic [33:0] arid,
                               logic [7:0] arlen, logic [2:0] arsize, logic [1:0] arburst,
-                              bit rready, realtime now);
+                              bit rready);
       cycle++;
       if (!enabled) begin
         arready = 0;
         rvalid = 0;
         return;
       end
+      if (core_reset_seen) since_core_reset++;
 
       if (!rst_n) begin
         if (arvalid) fail("axi_arvalid is high in a cycle of fabric reset");
         if (rready) fail("axi_rready is high in a cycle of fabric reset");
+        if (!in_fabric_reset) fabric_resets++;
+        in_fabric_reset = 1;
         forget();
         return;
       end
+      in_fabric_reset = 0;
 
-      sample_ar(arvalid, araddr, arid, arlen, arsize, arburst, now);
+      // axi_rready after a core reset
+      if (core_reset_seen && !rready_fell && !rready) begin
+        rready_fell = 1;
+        if (since_core_reset > latest_rready) latest_rready = since_core_reset;
+      end
+      if (core_reset_seen && rready && since_core_reset > rready_lag_edges && (core_low || since_core_reset == rready_lag_edges + 1))
+        fail($sformatf("axi_rready is high %0d fabric cycles after edge a of a core reset", since_core_reset));
+
+      sample_ar(arvalid, araddr, arid, arlen, arsize, arburst);
       sample_r(rready);
       arready = rng.percent(arready_percent);
       next_beat();
     endfunction
 
     function void sample_ar(bit arvalid, logic [39:0] araddr, logic [33:0] arid,
-                            logic [7:0] arlen, logic [2:0] arsize, logic [1:0] arburst, realtime now);
+                            logic [7:0] arlen, logic [2:0] arsize, logic [1:0] arburst);
       if (!arvalid) begin
         if (ar_waiting) fail($sformatf("axi_arvalid fell without a handshake (line %h)", ar_id));
         ar_waiting = 0;
@@ -218,8 +256,8 @@ package scb_fabric_pkg;
           fail($sformatf("AR fields arlen %0d arsize %0d arburst %0d", arlen, arsize, arburst));
         if (araddr[5:0] !== 6'd0) fail($sformatf("axi_araddr %h is not line aligned", araddr));
         if (arid !== araddr[39:6]) fail($sformatf("axi_arid %h differs from axi_araddr[39:6] %h", arid, araddr[39:6]));
-        if (now < old_window_end) begin
-          if (now - reset_fell_at > latest_old_ar_ns) latest_old_ar_ns = now - reset_fell_at;
+        if (core_reset_seen && since_core_reset <= old_window_edges) begin
+          if (since_core_reset > latest_old_ar) latest_old_ar = since_core_reset;
           ar_old = 1;
           ar_epoch = prev_epoch;
           old_count++;
@@ -229,6 +267,8 @@ package scb_fabric_pkg;
                            araddr[39:6], old_count));
           if (!ref_model.line_waited(araddr[39:6]))
             fail($sformatf("AR for line %h, on which no request waits", araddr[39:6]));
+          if (read_pending(araddr[39:6]))
+            fail($sformatf("AR for line %h presented while a read of it is outstanding", araddr[39:6]));
         end
       end
 
@@ -241,6 +281,8 @@ package scb_fabric_pkg;
         else outstanding[ar_addr[39:6]] = 1;
         if (ar_count.exists(ar_addr[39:6])) ar_count[ar_addr[39:6]] += 1;
         else ar_count[ar_addr[39:6]] = 1;
+        if (ar_since_reset.exists(ar_addr[39:6])) ar_since_reset[ar_addr[39:6]] += 1;
+        else ar_since_reset[ar_addr[39:6]] = 1;
         if (hold_new && !ar_old) hold_line[ar_addr[39:6]] = 1;
         ar_total++;
         ar_waiting = 0;
@@ -276,6 +318,10 @@ package scb_fabric_pkg;
       if (rvalid) return;
 
       if (burst.size() != 0) begin
+        if (park_last.exists(burst[0].id)) begin
+          idle_beat();
+          return;
+        end
         if (burst_gap > 0) begin
           burst_gap--;
           idle_beat();

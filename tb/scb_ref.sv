@@ -65,24 +65,20 @@ package scb_ref_pkg;
   endfunction
 
   // MISS TABLE HASHES
-  // Two different functions of the 32-bit line key, each folded to a slot of
-  // 32. Lines chosen to collide in both tables are searched with these, so
-  // they must match the miss unit for the displacement run to reach its limit.
-  // HASHES_KNOWN enables the checks that rely on that match.
-  localparam bit HASHES_KNOWN = 1'b0;
+  // Lines are placed on chosen slots with these, so the stall and displacement
+  // checks that HASHES_KNOWN enables hold only while they match the miss unit.
+  localparam bit HASHES_KNOWN = 1'b1;
   function automatic logic [4:0] hash0(logic [31:0] key, logic [15:0] seed);
-    logic [31:0] x;
-    x = key ^ {seed, seed};
-    x = x ^ (x >> 16);
-    x = x ^ (x >> 8);
-    return x[4:0] ^ x[9:5];
+    logic [31:0] m;
+    m = key ^ ({key[15:0], key[31:16]} & {seed, seed});
+    return m[4:0] ^ m[9:5] ^ m[14:10] ^ m[19:15] ^ m[24:20] ^ m[29:25] ^ {3'b000, m[31:30]};
   endfunction
 
   function automatic logic [4:0] hash1(logic [31:0] key, logic [15:0] seed);
-    logic [31:0] x;
-    x = {key[15:0], key[31:16]} + {seed, 16'h0} + 32'(seed);
-    x = x * 32'h2C1B3C6D;
-    return x[31:27];
+    logic [31:0] m;
+    m = key ^ ({key[7:0], key[31:8]} & {seed, seed});
+    return m[4:0] ^ {m[8:5], m[9]} ^ {m[12:10], m[14:13]} ^ {m[16:15], m[19:17]}
+           ^ {m[20], m[24:21]} ^ m[29:25] ^ {2'b00, m[31:30], 1'b0};
   endfunction
 
   // PSEUDO-RANDOM SOURCE
@@ -213,7 +209,7 @@ package scb_ref_pkg;
           done = !refused;
         end
         REG_SEED0, REG_SEED1, REG_LIMIT: begin
-          if (write && !refused && guard_open && !(number == REG_LIMIT && data > 16'd4)) begin
+          if (write && !refused && !enable && guard_open && !(number == REG_LIMIT && data > 16'd4)) begin
             if (number == REG_SEED0) seed0 = data;
             else if (number == REG_SEED1) seed1 = data;
             else limit = data[2:0];

@@ -75,10 +75,13 @@ module scb_tb;
   longint      fabric_cycle = 0;
   int          errors = 0;
   bit          checks_on = 1'b0;
+  bit          hung = 1'b0;              // a wait timed out, the run ends at the next edge
   bit          in_reset = 1'b0;
   longint      reset_edge_r = -100;
   event        core_tick;
   event        fabric_tick;
+  event        core_reset_edge;
+  int          core_resets = 0;
 
   localparam int ERROR_LIMIT = 10;
 
@@ -119,15 +122,22 @@ module scb_tb;
   entry_t      board [PORTS][256];
   int          outstanding = 0;
   longint      accepted_total = 0;
+  longint      accepted_port [PORTS];
+  longint      window_start [PORTS];
+  real         window_share [PORTS];     // accepted per cycle in the last window
   longint      accept_at [int];
   longint      answer_at [int];
   logic [39:0] serial_addr [int];
   int          serial_port [int];
   logic [63:0] config_data [int];
   logic [127:0] snap_answered [int];
+  bit          cfg_alone [int];          // port 0 had nothing else outstanding
+  bit          cfg_idle [int];           // the whole slice was idle
+  int          last_cfg;
   logic [31:0] answered_bank [BANKS];
   longint      first_beat_at [logic [33:0]];
   longint      fill_at [logic [33:0]];
+  bit          used_line [logic [33:0]];
   bit          cfg_pending = 1'b0;
   bit          ports_disabled = 1'b0;
 
@@ -161,6 +171,7 @@ module scb_tb;
       if (in_reset) begin
         in_reset = 0;
         reset_edge_r = cycle;
+        mem.core_reset_rose();
       end
       take_responses();
       if (checks_on) check_ready();
@@ -171,13 +182,19 @@ module scb_tb;
       errors += mem.errors;
       mem.errors = 0;
     end
-    if (errors >= ERROR_LIMIT) finish_run();
+    if (hung) report_outstanding();
+    if (hung || errors >= ERROR_LIMIT) finish_run();
     -> core_tick;
   end
 
   // Requests accepted before the asserting edge may be answered or dropped.
+  // Memory changes at edge a, so any word fetched before it is stale.
   function automatic void enter_core_reset();
     in_reset = 1;
+    core_resets++;
+    if (mem.enabled) mem.core_reset_fell();
+    ref_model.epoch++;
+    -> core_reset_edge;
     for (int p = 0; p < PORTS; p++)
       for (int i = 0; i < 256; i++)
         board[p][i].busy = 0;
@@ -257,6 +274,8 @@ module scb_tb;
       serial_port[head[p].serial] = p;
       if (is_cfg) begin
         cfg_pending = 1;
+        cfg_alone[head[p].serial] = port0_quiet();
+        cfg_idle[head[p].serial] = outstanding == 0 && !mem.busy();
         snap_answered[head[p].serial] = {answered_bank[3], answered_bank[2], answered_bank[1], answered_bank[0]};
         if (addr[35] && addr[9:3] == REG_CTRL && addr[16] && addr[34:32] == 3'd0 && addr[15:10] == 6'd0)
           ports_disabled = 0;
@@ -265,8 +284,15 @@ module scb_tb;
       end
       outstanding++;
       accepted_total++;
+      accepted_port[p]++;
       head_valid[p] = 0;
     end
+  endfunction
+
+  function automatic bit port0_quiet();
+    for (int i = 0; i < 256; i++)
+      if (board[0][i].busy) return 0;
+    return 1;
   endfunction
 
   function automatic void take_fabric_events();
@@ -341,7 +367,7 @@ module scb_tb;
     fabric_cycle++;
     if (mem != null)
       mem.edge_sample(fabric_rst_n, axi_arvalid, axi_araddr, axi_arid, axi_arlen, axi_arsize, axi_arburst,
-                      axi_rready, $realtime);
+                      axi_rready);
     -> fabric_tick;
   end
 
@@ -398,8 +424,7 @@ module scb_tb;
       waited++;
       if (waited > limit) begin
         fail($sformatf("slice not idle after %0d cycles", limit));
-        report_outstanding();
-        finish_run();
+        hung = 1;
       end
     end
   endtask
@@ -413,8 +438,7 @@ module scb_tb;
       if (waited > limit) begin
         fail($sformatf("request %0d (address %h) not answered after %0d cycles", serial,
                        serial_addr.exists(serial) ? serial_addr[serial] : 40'd0, limit));
-        report_outstanding();
-        finish_run();
+        hung = 1;
       end
     end
   endtask
@@ -427,7 +451,7 @@ module scb_tb;
       waited++;
       if (waited > limit) begin
         fail($sformatf("requests still waiting at the ports after %0d cycles", limit));
-        finish_run();
+        hung = 1;
       end
     end
   endtask
@@ -479,6 +503,7 @@ module scb_tb;
     wait_answered(s);
     value = config_data[s][31:0];
     done = config_data[s][32];
+    last_cfg = s;
   endtask
 
   // Checks one access against the model; guard_open says whether a guarded
@@ -489,11 +514,29 @@ module scb_tb;
     logic [31:0] expected;
     bit          expected_done;
     bit          known;
+    bit          guarded;
+    bit          waits;
+    int          took;
+    guarded = addr[35] && addr[34:32] == 3'd0 && addr[15:10] == 6'd0 &&
+              (addr[9:3] == REG_SEED0 || addr[9:3] == REG_SEED1 || addr[9:3] == REG_LIMIT);
+    waits = guarded && !ref_model.enable;
     cfg_access(addr, value, done);
     ref_model.expect_access(addr, guard_open, expected, expected_done, known);
     if (done !== expected_done || (known && value !== expected))
       fail($sformatf("%s: response value %h done %0d, expected value %h done %0d", what, value, done,
                      known ? expected : value, expected_done));
+
+    // Response time, where no other response of port 0 competes
+    if (!cfg_alone[last_cfg]) return;
+    took = latency(last_cfg);
+    if (waits) begin
+      if (done && took < 16 || done && cfg_idle[last_cfg] && took != 16)
+        fail($sformatf("%s: applied %0d cycles after it was accepted, expected 16 on an idle slice", what, took));
+    end else if (addr[35] && addr[9:3] == REG_CTRL && expected_done) begin
+      if (took != 6) fail($sformatf("%s: answered %0d cycles after it was accepted, expected 6", what, took));
+    end else if (took != 4) begin
+      fail($sformatf("%s: answered %0d cycles after it was accepted, expected 4", what, took));
+    end
   endtask
 
   task automatic cfg_read(logic [6:0] number, output logic [31:0] value);
@@ -535,8 +578,6 @@ module scb_tb;
   // RESETS
   task automatic core_reset_pulse(int cycles);
     @(negedge core_clk);
-    mem.core_reset_fell($realtime);
-    ref_model.epoch++;
     core_rst_n = 0;
     repeat (cycles) @(negedge core_clk);
     core_rst_n = 1;
@@ -600,8 +641,10 @@ module scb_tb;
     tick(warmup);
     a0 = accepted_total;
     c0 = cycle;
+    foreach (window_start[p]) window_start[p] = accepted_port[p];
     tick(window);
     ratio = real'(accepted_total - a0) / real'(cycle - c0);
+    foreach (window_share[p]) window_share[p] = real'(accepted_port[p] - window_start[p]) / real'(cycle - c0);
   endtask
 
   // TESTS
@@ -631,12 +674,48 @@ module scb_tb;
       $display("quadrant to bank rotation %0d: %0.6f accepted per cycle", rotate, ratio);
       if (ratio < 4.0) fail($sformatf("each quadrant on one bank (rotation %0d) accepts %0.6f a cycle, 4.0 required",
                                       rotate, ratio));
+      // The quadrant arbiters are round robin, so each port gets a quarter
+      foreach (window_share[p])
+        if (window_share[p] < 0.24)
+          fail($sformatf("port %0d accepts %0.3f a cycle beside three ports on the same bank, 0.25 expected",
+                         p, window_share[p]));
       if (ratio < lowest) lowest = ratio;
       generators_off();
       wait_idle();
     end
     $display("FIGURE quadrant_accepts_per_cycle %0.6f", lowest);
     check_counters();
+  endtask
+
+  // Lines that differ from a cached line in one set or tag bit must miss, and
+  // both ways of a set must then hit.
+  task automatic decode_sweep();
+    logic [39:0] first [$];
+    logic [39:0] second [$];
+    logic [24:0] tag;
+    tag = 25'h0A5A5A5;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      first.push_back(make_addr(bank, 0, tag, 0));
+      first.push_back(make_addr(bank, 127, tag, 0));
+      for (int k = 0; k < 7; k++) begin
+        second.push_back(make_addr(bank, 1 << k, tag, 0));
+        second.push_back(make_addr(bank, 127 ^ (1 << k), tag, 0));
+      end
+      for (int k = 0; k < 25; k++) begin
+        first.push_back(make_addr(bank, 65 + k, tag, 0));
+        second.push_back(make_addr(bank, 65 + k, tag ^ (25'd1 << k), 0));
+      end
+    end
+    foreach (first[i]) void'(issue(1 + i % 15, with_word(first[i])));
+    wait_idle();
+    foreach (second[i]) void'(issue(1 + i % 15, with_word(second[i])));
+    wait_idle();
+    foreach (second[i]) check_reads(second[i], 1);
+    foreach (first[i]) void'(issue(1 + (i + 7) % 15, with_word(first[i])));
+    foreach (second[i]) void'(issue(1 + (i + 3) % 15, with_word(second[i])));
+    wait_idle();
+    foreach (first[i]) check_reads(first[i], 1);
+    foreach (second[i]) check_reads(second[i], 1);
   endtask
 
   task automatic test_latency();
@@ -683,6 +762,7 @@ module scb_tb;
       end
     $display("two-bank collision on port 5 formed in %0d of 16 trials", formed);
     if (formed == 0) fail("the two-bank collision on port 5 never formed");
+    decode_sweep();
     check_counters();
   endtask
 
@@ -690,12 +770,18 @@ module scb_tb;
     logic [39:0] lines [$];
     logic [39:0] chain;
     logic [39:0] others [$];
+    logic [39:0] held [$];
     int          serials [$];
     int          other_serials [$];
-    int          first;
-    int          second;
+    int          first [3];
+    int          late;
+    int          pair [2];
     int          second_reads;
+    int          hit;
     logic [39:0] x;
+
+    build_pool(2, 25'h0000280);
+    warm_pool();
 
     // Merges while the read is outstanding
     mem.latency_min = 4;
@@ -717,25 +803,64 @@ module scb_tb;
       if (mem.ar_count[line_of(lines[i])] != 1)
         fail($sformatf("line %h read again after its fill", line_of(lines[i])));
 
-    // A merge swept across the cycles around the fill's lookup
+    // Two misses of one line reach the miss unit a cycle apart
+    for (int k = 0; k < 12; k++) begin
+      x = fresh_line(k % 4);
+      pair[0] = issue(1 + k % 4, with_word(x));
+      pair[1] = issue(8 + k % 4, with_word(x), k / 4);
+      wait_answered(pair[0]);
+      wait_answered(pair[1]);
+      if (mem.ar_count[line_of(x)] != 1)
+        fail($sformatf("line %h: two misses %0d cycles apart gave %0d reads", line_of(x), k / 4, mem.ar_count[line_of(x)]));
+    end
+    wait_idle();
+
+    // A fourth waiter swept across the fill's lookup. The first three fill a
+    // row, so the fourth links a new one or, once the entry is gone,
+    // allocates again and the second fill finds the line present.
     mem.latency_min = 1;
     mem.latency_max = 1;
     second_reads = 0;
     for (int k = 0; k < 24; k++) begin
       x = fresh_line(k % 4);
       mem.hold_line[line_of(x)] = 1;
-      first = issue(1 + k % 15, with_word(x));
+      foreach (first[i]) first[i] = issue(1 + (k + 5 * i) % 15, with_word(x));
       while (!mem.ar_count.exists(line_of(x))) tick();
       tick(10);
       mem.release_line(line_of(x));
-      second = issue(15 - k % 15, with_word(x), k);
-      wait_answered(first);
-      wait_answered(second);
+      late = issue(15 - k % 15, with_word(x), k);
+      foreach (first[i]) wait_answered(first[i]);
+      wait_answered(late);
       wait_idle();
       if (mem.ar_count[line_of(x)] > 2) fail($sformatf("line %h read %0d times", line_of(x), mem.ar_count[line_of(x)]));
       if (mem.ar_count[line_of(x)] == 2) second_reads++;
+      hit = issue(k % 16, with_word(x));
+      wait_answered(hit);
+      if (latency(hit) != 7)
+        fail($sformatf("line %h not installed after its fills: hit latency %0d", line_of(x), latency(hit)));
     end
     $display("merge sweep: %0d of 24 late misses allocated a second read", second_reads);
+    if (second_reads == 0 || second_reads == 24)
+      fail($sformatf("merge sweep: %0d of 24 late misses allocated again, the sweep missed the fill lookup", second_reads));
+
+    // 192 waiting requests in one bank, six on each of 32 lines in distinct
+    // table 0 slots, one line after the other so that every row is full when
+    // the next is taken. A row lost in the sweep above would leave the last
+    // three in the miss queue and stall the bank.
+    for (int i = 0; i < 32; i++) begin
+      held.push_back(line_at(3, i, -1, 25'h1100000));
+      mem.hold_line[line_of(held[i])] = 1;
+    end
+    for (int i = 0; i < 192; i++) void'(issue(1 + i % 15, with_word(held[i / 6]), 12 * (i / 6)));
+    wait_accepted();
+    tick(80);
+    hit = issue(0, with_word(pool[3][0]));
+    wait_answered(hit);
+    if (latency(hit) != 7)
+      fail($sformatf("bank 3 with 192 requests waiting answered a hit in %0d cycles, expected 7", latency(hit)));
+    if (mem.reads_for_bank(3) != 32) fail($sformatf("bank 3 has %0d reads outstanding, expected 32", mem.reads_for_bank(3)));
+    mem.release_all();
+    wait_idle();
 
     // A long chain on bank 0 while fills for the other banks arrive
     mem.latency_min = 2;
@@ -785,6 +910,159 @@ module scb_tb;
     end
   endfunction
 
+  // An unused line of a bank at the given table slots (-1 for any)
+  function automatic logic [39:0] line_at(int bank, int slot0, int slot1, logic [24:0] tag_base);
+    logic [39:0] candidate;
+    for (int n = 0; n < 2000000; n++) begin
+      candidate = make_addr(bank, n % 128, tag_base + 25'(n / 128), 0);
+      if (used_line.exists(line_of(candidate))) continue;
+      if (slot0 >= 0 && hash0(key_of(candidate), ref_model.seed0) != 5'(slot0)) continue;
+      if (slot1 >= 0 && hash1(key_of(candidate), ref_model.seed1) != 5'(slot1)) continue;
+      used_line[line_of(candidate)] = 1;
+      return candidate;
+    end
+    $fatal(1, "bench: no line of bank %0d at slots %0d and %0d", bank, slot0, slot1);
+    return 40'd0;
+  endfunction
+
+  task automatic wait_read(logic [39:0] line_addr, int limit = 1000);
+    int waited;
+    waited = 0;
+    while (!mem.ar_since_reset.exists(line_of(line_addr))) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no read of line %h after %0d cycles", line_of(line_addr), limit));
+        hung = 1;
+      end
+    end
+  endtask
+
+  task automatic wait_line_answered(logic [39:0] line_addr, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (ref_model.line_waited(line_of(line_addr))) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("requests for line %h not answered after %0d cycles", line_of(line_addr), limit));
+        hung = 1;
+      end
+    end
+  endtask
+
+  // A missing line whose read is held until released
+  task automatic place_line(logic [39:0] line_addr, int port, int waiters = 1);
+    mem.hold_line[line_of(line_addr)] = 1;
+    for (int i = 0; i < waiters; i++) void'(issue((port + 4 * i) % PORTS, with_word(line_addr)));
+    wait_read(line_addr);
+  endtask
+
+  // Two lines on the same pair of slots fill both, whichever table the miss
+  // unit tries first.
+  task automatic block_slots(int bank, int slot0, int slot1, output logic [39:0] lines [$]);
+    lines.delete();
+    for (int i = 0; i < 2; i++) lines.push_back(line_at(bank, slot0, slot1, 25'h1200000));
+    foreach (lines[i]) place_line(lines[i], 13 + i);
+  endtask
+
+  task automatic unblock(logic [39:0] lines [$]);
+    foreach (lines[i]) mem.release_line(line_of(lines[i]));
+    foreach (lines[i]) wait_line_answered(lines[i]);
+  endtask
+
+  // B in its table 0 slot and C in its table 1 slot, both pending. A line on
+  // B's table 0 slot and C's table 1 slot then finds both full.
+  task automatic place_pair(int bank, logic [39:0] b, logic [39:0] c, int free0, int free1);
+    logic [39:0] block [$];
+    block_slots(bank, free0, hash1(key_of(b), ref_model.seed1), block);
+    place_line(b, 1, 2);
+    unblock(block);
+    block_slots(bank, hash0(key_of(c), ref_model.seed0), free1, block);
+    place_line(c, 2, 2);
+    unblock(block);
+  endtask
+
+  function automatic void check_reads(logic [39:0] line_addr, int expected);
+    int reads;
+    reads = mem.ar_count.exists(line_of(line_addr)) ? mem.ar_count[line_of(line_addr)] : 0;
+    if (reads != expected)
+      fail($sformatf("line %h read %0d times, expected %0d", line_of(line_addr), reads, expected));
+  endfunction
+
+  // A moves B from table 0 to its free table 1 slot, and B's fill is
+  // released at a different point of that run in each trial.
+  task automatic displaced_fill(int trials);
+    logic [39:0] a;
+    logic [39:0] b;
+    logic [39:0] c;
+    int          offset;
+    int          bank;
+    for (int k = 0; k < trials * BANKS; k++) begin
+      bank = k % BANKS;
+      b = line_at(bank, 3, 20, 25'h1200000);
+      c = line_at(bank, 12, 7, 25'h1200000);
+      a = line_at(bank, 3, 7, 25'h1200000);
+      place_pair(bank, b, c, 25, 28);
+      mem.hold_line[line_of(a)] = 1;
+      offset = k / BANKS - trials / 2;
+      if (offset < 0) begin
+        mem.release_line(line_of(b));
+        tick(-offset);
+        void'(issue(5, with_word(a)));
+      end else begin
+        void'(issue(5, with_word(a)));
+        tick(offset);
+        mem.release_line(line_of(b));
+      end
+      wait_line_answered(b);
+      mem.release_all();
+      wait_idle();
+      check_reads(a, 1);
+      check_reads(b, 1);
+      check_reads(c, 1);
+    end
+  endtask
+
+  // Limit 0: A finds both of its slots full and an entry is held. A second
+  // request for A is already behind it. The bank starts no miss lookup while
+  // an entry is held, so when A's own fill frees it the second request may
+  // allocate again and read A once more. In the other variants the fill of B
+  // or C frees a slot in table 0 or table 1, and the held entry takes it.
+  task automatic held_fill(int bank, int variant, logic [39:0] hit_line);
+    logic [39:0] a;
+    logic [39:0] b;
+    logic [39:0] c;
+    logic [39:0] freed;
+    int          first;
+    int          second;
+    int          hit;
+    b = line_at(bank, 9, 22, 25'h1200000);
+    c = line_at(bank, 17, 5, 25'h1200000);
+    a = line_at(bank, 9, 5, 25'h1200000);
+    hit = issue(12, with_word(hit_line));
+    wait_answered(hit);
+    place_pair(bank, b, c, 26, 30);
+    mem.hold_line[line_of(a)] = 1;
+    first = issue(4, with_word(a));
+    second = issue(9, with_word(a));
+    tick(40);
+    hit = issue(12, with_word(hit_line));
+    tick(60);
+    if (ref_model.revision == 0 && answer_at.exists(hit))
+      fail($sformatf("limit 0: bank %0d answered a hit while an entry was held", bank));
+    freed = (variant == 0) ? a : (variant == 1) ? b : c;
+    mem.release_line(line_of(freed));
+    wait_line_answered(freed);
+    wait_answered(hit, 100);
+    mem.release_all();
+    wait_idle();
+    if (mem.ar_count[line_of(a)] > (variant == 0 ? 2 : 1))
+      fail($sformatf("line %h read %0d times around a held entry", line_of(a), mem.ar_count[line_of(a)]));
+    check_reads(b, 1);
+    check_reads(c, 1);
+  endtask
+
   task automatic set_limit(logic [2:0] limit);
     logic [1:0] ctrl;
     ctrl = {ref_model.stash_enable, 1'b1};
@@ -798,6 +1076,7 @@ module scb_tb;
   task automatic test_displace();
     logic [39:0] group [$];
     logic [39:0] hit_line;
+    logic [39:0] hit_lines [BANKS];
     logic [39:0] flood [$];
     int          hit;
     int          limits [3] = '{4, 1, 0};
@@ -807,6 +1086,7 @@ module scb_tb;
     build_pool(4, 25'h0000400);
     warm_pool();
     hit_line = pool[1][0];
+    foreach (hit_lines[b]) hit_lines[b] = pool[b][1];
 
     // Flood bank 3 with new lines while no fill returns, until an insertion
     // finds no place and the bank stops; then return the fills in random order
@@ -832,10 +1112,11 @@ module scb_tb;
     foreach (limits[l]) begin
       if (3'(limits[l]) != ref_model.limit) set_limit(3'(limits[l]));
 
-      // Three lines on two slots. Where the model's hashes match the miss
-      // unit, the third insertion displaces to the limit and leaves a held
-      // entry, which stalls bank 1 until a fill.
+      // Three lines on two slots: the third insertion displaces to the limit
+      // and leaves a held entry, which stalls bank 1 until a fill.
       colliding_lines(1, 6, 25'h0800000 + 25'(l * 4096), group);
+      hit = issue(4, with_word(hit_line));
+      wait_answered(hit);
       mem.hold_new = 1;
       for (int i = 0; i < 3; i++) void'(issue(1 + i, with_word(group[i])));
       wait_accepted();
@@ -845,9 +1126,19 @@ module scb_tb;
       if (HASHES_KNOWN && ref_model.revision == 0 && answer_at.exists(hit))
         fail($sformatf("limit %0d: bank 1 answered a hit while an entry found no place", limits[l]));
       mem.release_line(line_of(group[1]));
+      wait_answered(hit);
+      if (ref_model.revision == 0 && answer_at[hit] < fill_at[line_of(group[1])])
+        fail($sformatf("limit %0d: bank 1 answered a hit before the fill that frees a slot", limits[l]));
       tick(20);
       mem.release_all();
       wait_idle();
+
+      // Fills of displaced lines during the run
+      if (limits[l] > 0) displaced_fill(limits[l] == 4 ? 20 : 8);
+      else begin
+        for (int variant = 0; variant < 3; variant++)
+          for (int b = 0; b < BANKS; b++) held_fill(b, variant, hit_lines[b]);
+      end
 
       // Fills of displaced lines arrive during insertion runs
       mem.latency_min = 1;
@@ -865,11 +1156,66 @@ module scb_tb;
     check_counters();
   endtask
 
-  task automatic test_core_reset();
-    logic [39:0] x;
-    int          probe;
-    longint      edge_r;
+  task automatic check_drop_counters();
+    cfg_check("FILL_UNMATCHED", ref_model.cfg_addr(0, REG_FILL_UNMATCHED));
+    cfg_check("BEAT_DROPPED", ref_model.cfg_addr(0, REG_BEAT_DROPPED));
+  endtask
 
+  // A request presented from edge r is accepted at r+4 and gets the word of
+  // memory as changed across the reset.
+  task automatic probe_after_reset(logic [39:0] x, bit all_ports);
+    int     probe;
+    longint edge_r;
+    edge_r = cycle;
+    probe = issue(6, with_word(x));
+    if (all_ports)
+      for (int p = 0; p < PORTS; p++) if (p != 6) void'(issue(p, with_word(pool[p % 4][0])));
+    wait_answered(probe);
+    if (accept_at[probe] != edge_r + 4)
+      fail($sformatf("request presented from edge r was accepted at r+%0d, expected r+4", accept_at[probe] - edge_r));
+  endtask
+
+  // The router holds the last beat of X and presents it a given number of
+  // fabric cycles after edge a of a one-cycle core reset.
+  task automatic core_reset_between_beats(int present_after);
+    logic [39:0] x;
+    logic [33:0] parked;
+    x = fresh_line(2);
+    parked = line_of(x);
+    mem.park_last[parked] = 1;
+    void'(issue(3, with_word(x)));
+    while (!first_beat_at.exists(parked)) tick();
+    tick(2);
+    fork
+      begin
+        @(core_reset_edge);
+        repeat (present_after) @(fabric_tick);
+        mem.release_last(parked);
+      end
+    join_none
+    core_reset_pulse(1);
+    probe_after_reset(x, present_after == 0);
+    wait_idle();
+    check_reads(x, 2);
+    check_drop_counters();
+  endtask
+
+  task automatic core_reset_before_beats();
+    logic [39:0] x;
+    x = fresh_line(1);
+    mem.hold_line[line_of(x)] = 1;
+    void'(issue(3, with_word(x)));
+    wait_read(x);
+    tick(3);
+    core_reset_pulse(1);
+    mem.release_line(line_of(x));
+    probe_after_reset(x, 0);
+    wait_idle();
+    check_reads(x, 2);
+    check_drop_counters();
+  endtask
+
+  task automatic test_core_reset();
     build_pool(8, 25'h0000500);
     warm_pool();
 
@@ -879,17 +1225,20 @@ module scb_tb;
     map_all(4'b1111);
     generators(100, 20);
     tick(200);
+    check_drop_counters();
     core_reset_pulse(3);
     tick(200);
 
     // One-cycle resets at every phase of fabric_clk (six core cycles span five fabric cycles)
     for (int phase = 0; phase < 6; phase++) begin
+      check_drop_counters();
       while (cycle % 6 != longint'(phase)) tick();
       core_reset_pulse(1);
       tick(150);
     end
     generators_off();
     wait_idle();
+    check_drop_counters();
 
     // Registers return to their reset values
     cfg_write_ctrl(2'b00);
@@ -899,24 +1248,15 @@ module scb_tb;
     cfg_check("LIMIT write", ref_model.cfg_addr(1, REG_LIMIT, 16'd2), 1);
     cfg_write_ctrl(2'b01);
 
-    // Reset between the two beats of a fill, then a read of that line in the
-    // first accepting cycle
-    x = fresh_line(2);
-    mem.gap_line[line_of(x)] = 40;
-    void'(issue(3, with_word(x)));
-    while (!first_beat_at.exists(line_of(x))) tick();
-    tick(2);
-    core_reset_pulse(2);
-    edge_r = cycle;
-    probe = issue(6, with_word(x));
-    for (int p = 0; p < PORTS; p++) if (p != 6) void'(issue(p, with_word(pool[p % 4][0])));
-    wait_answered(probe);
-    if (accept_at[probe] != edge_r + 4)
-      fail($sformatf("request presented from edge r was accepted at r+%0d, expected r+4", accept_at[probe] - edge_r));
-    wait_idle();
-    if (mem.ar_count[line_of(x)] != 2) fail($sformatf("line %h read %0d times, expected 2", line_of(x), mem.ar_count[line_of(x)]));
+    // Reset between the two beats of a fill, and before either beat
+    for (int k = 0; k < 6; k++) core_reset_between_beats(k);
+    core_reset_before_beats();
 
-    $display("latest AR from before a core reset presented %0.3f ns after the reset fell", mem.latest_old_ar_ns);
+    // Reset with lines backed up behind a busy fill queue
+    for (int lines = 1; lines <= 6; lines++) jammed_fifo_reset(lines, 1);
+
+    $display("latest AR from before a core reset presented %0d fabric cycles after edge a", mem.latest_old_ar);
+    $display("axi_rready seen low at most %0d fabric cycles after edge a", mem.latest_rready);
     cfg_check("CTRL after reset", ref_model.cfg_addr(0, REG_CTRL));
     cfg_check("SEED0 after reset", ref_model.cfg_addr(0, REG_SEED0));
     cfg_check("SEED1 after reset", ref_model.cfg_addr(0, REG_SEED1));
@@ -924,11 +1264,157 @@ module scb_tb;
     check_counters();
   endtask
 
+  // Bank 1's walker returns a long chain to a port that also takes hits while
+  // more lines of bank 1 arrive, so complete lines back up into the R FIFO.
+  // The reset finds a different number of beats behind the fill queue each
+  // time.
+  task automatic jammed_fifo_reset(int lines, bit core);
+    logic [39:0] w;
+    logic [39:0] x [$];
+    w = fresh_line(1);
+    mem.hold_line[line_of(w)] = 1;
+    for (int i = 0; i < 16; i++) void'(issue(5, with_word(w)));
+    for (int i = 0; i < lines; i++) begin
+      x.push_back(fresh_line(1));
+      mem.hold_line[line_of(x[i])] = 1;
+      void'(issue(9 + i % 7, with_word(x[i])));
+    end
+    wait_read(w);
+    foreach (x[i]) wait_read(x[i]);
+    map_all(4'b0000);
+    gen_banks[5] = 4'b1101;
+    generators(100, 0);
+    tick(20);
+    mem.release_line(line_of(w));
+    while (!fill_at.exists(line_of(w))) tick();
+    foreach (x[i]) mem.release_line(line_of(x[i]));
+    tick(8 + 2 * lines);
+    if (core) core_reset_pulse(1);
+    else fabric_reset_pulse(1);
+    tick(20);
+    generators_off();
+    wait_idle();
+    check_drop_counters();
+  endtask
+
+  task automatic fabric_reset_during_miss();
+    logic [39:0] x;
+    int          s;
+    x = fresh_line(2);
+    fork
+      fabric_reset_pulse(20);
+      begin
+        tick(4);
+        s = issue(9, with_word(x));
+      end
+    join
+    wait_answered(s);
+    wait_idle();
+    check_reads(x, 1);
+  endtask
+
+  // Line X completes while the walker of its bank returns eight words to a
+  // port that also takes hits, so X waits in the fill queue at the reset.
+  task automatic fabric_reset_queued_line(int delay, inout int formed);
+    logic [39:0] w;
+    logic [39:0] x;
+    logic [39:0] other;
+    int          waiters [$];
+    int          first;
+    int          again;
+    int          s;
+    longint      reset_at;
+    longint      walk_end;
+    w = fresh_line(1);
+    x = fresh_line(1);
+    mem.hold_line[line_of(w)] = 1;
+    mem.hold_line[line_of(x)] = 1;
+    for (int i = 0; i < 8; i++) waiters.push_back(issue(5, with_word(w)));
+    first = issue(9, with_word(x));
+    wait_read(w);
+    wait_read(x);
+    map_all(4'b0000);
+    gen_banks[5] = 4'b1101;
+    generators(100, 0);
+    tick(20);
+    mem.release_line(line_of(w));
+    while (!fill_at.exists(line_of(w))) tick();
+    mem.release_line(line_of(x));
+    while (!fill_at.exists(line_of(x))) tick();
+    tick(delay);
+    mem.hold_line[line_of(x)] = 1;
+    reset_at = cycle;
+    fabric_reset_pulse(1);
+    foreach (waiters[i]) wait_answered(waiters[i]);
+    walk_end = 0;
+    foreach (waiters[i]) if (answer_at[waiters[i]] > walk_end) walk_end = answer_at[waiters[i]];
+    generators_off();
+
+    // Two other lines of X's set, then X again while its replayed read waits
+    for (int i = 0; i < 2; i++) begin
+      fresh_count++;
+      other = make_addr(1, set_of(x), 25'h0400000 + 25'(fresh_count), 0);
+      s = issue(13, with_word(other));
+      wait_answered(s);
+    end
+    again = issue(2, with_word(x));
+    tick(30);
+    if (walk_end > reset_at + 6) begin
+      formed++;
+      if (!mem.ar_since_reset.exists(line_of(x)) || mem.ar_since_reset[line_of(x)] != 1)
+        fail($sformatf("line %h completed before a fabric reset but not handed to its bank was not read again",
+                       line_of(x)));
+    end
+    mem.release_line(line_of(x));
+    wait_answered(first);
+    wait_answered(again);
+    wait_idle();
+  endtask
+
+  // Y sits in table 1 at slot 31 with its table 0 slot 0 empty, and Z in
+  // table 0 on Y's table 1 slot. A, on Z's slots, would move Z onto Y and Y
+  // to table 0, behind the scan; it arrives at a different point of the scan
+  // in each trial.
+  task automatic fabric_reset_insert_in_scan(int delay);
+    logic [39:0] v [2];
+    logic [39:0] y;
+    logic [39:0] z;
+    logic [39:0] a;
+    foreach (v[i]) v[i] = line_at(2, 0, 20, 25'h1300000);
+    y = line_at(2, 0, 31, 25'h1300000);
+    z = line_at(2, 5, 31, 25'h1300000);
+    a = line_at(2, 5, 31, 25'h1300000);
+    foreach (v[i]) place_line(v[i], 1 + i);
+    place_line(y, 3, 2);
+    foreach (v[i]) mem.release_line(line_of(v[i]));
+    foreach (v[i]) wait_line_answered(v[i]);
+    place_line(z, 6, 2);
+    mem.hold_line[line_of(a)] = 1;
+    fork
+      fabric_reset_pulse(1);
+      begin
+        tick(delay);
+        void'(issue(10, with_word(a)));
+      end
+    join
+    wait_read(y);
+    wait_read(z);
+    wait_read(a);
+    tick(20);
+    foreach (mem.ar_since_reset[line])
+      if ((line == line_of(y) || line == line_of(z) || line == line_of(a)) && mem.ar_since_reset[line] != 1)
+        fail($sformatf("line %h read %0d times after a fabric reset", line, mem.ar_since_reset[line]));
+    mem.release_all();
+    wait_idle();
+  endtask
+
   task automatic test_fabric_reset();
     logic [39:0] x;
     longint      start;
     longint      stop;
     int          slow;
+    int          s;
+    int          formed;
 
     build_pool(8, 25'h0000600);
     warm_pool();
@@ -951,9 +1437,9 @@ module scb_tb;
     stop = cycle;
     tick(60);
     slow = 0;
-    foreach (accept_at[s])
-      if (accept_at[s] >= start && accept_at[s] <= stop && serial_port[s] < 4 && answer_at.exists(s) &&
-          answer_at[s] - accept_at[s] > 24)
+    foreach (accept_at[i])
+      if (accept_at[i] >= start && accept_at[i] <= stop && serial_port[i] < 4 && answer_at.exists(i) &&
+          answer_at[i] - accept_at[i] > 24)
         slow++;
     if (slow != 0) fail($sformatf("%0d hits on bank 0 took more than 24 cycles during a fabric reset", slow));
     tick(200);
@@ -978,8 +1464,42 @@ module scb_tb;
     mem.latency_min = 4;
     mem.latency_max = 40;
     wait_idle();
-    if (mem.ar_count[line_of(x)] != 2)
-      fail($sformatf("line %h read %0d times across a fabric reset, expected 2", line_of(x), mem.ar_count[line_of(x)]));
+    check_reads(x, 2);
+    check_drop_counters();
+
+    // Directed cases on a quiet slice
+    build_pool(4, 25'h0000680);
+    warm_pool();
+    fabric_reset_during_miss();
+    formed = 0;
+    for (int delay = 0; delay < 6; delay += 2) fabric_reset_queued_line(delay, formed);
+    $display("line held in the fill queue at a fabric reset in %0d of 3 trials", formed);
+    if (formed == 0) fail("a complete line never waited in its fill queue at a fabric reset");
+    for (int delay = 0; delay < 90; delay += 6) fabric_reset_insert_in_scan(delay);
+    for (int lines = 1; lines <= 6; lines++) jammed_fifo_reset(lines, 0);
+
+    // AR waiting and a last beat presented across the asserting edge
+    x = fresh_line(3);
+    mem.arready_percent = 0;
+    s = issue(9, with_word(x));
+    while (!mem.ar_waiting) tick();
+    tick(2);
+    fabric_reset_pulse(1);
+    mem.arready_percent = 100;
+    wait_answered(s);
+    mem.arready_percent = 70;
+    check_reads(x, 1);
+    x = fresh_line(3);
+    mem.park_last[line_of(x)] = 1;
+    s = issue(9, with_word(x));
+    while (!first_beat_at.exists(line_of(x))) tick();
+    @(fabric_tick);
+    mem.release_last(line_of(x));
+    @(fabric_tick);
+    fabric_reset_pulse(1);
+    wait_answered(s);
+    wait_idle();
+    check_reads(x, 2);
     check_counters();
   endtask
 
@@ -1017,7 +1537,7 @@ module scb_tb;
     cfg_check("CTRL in traffic", ref_model.cfg_addr(0, REG_CTRL));
     cfg_check("INFO in traffic", ref_model.cfg_addr(0, REG_INFO));
 
-    // A guarded write while enabled is refused
+    // Guarded writes while enabled are refused at once, in traffic and idle
     fork
       begin
         tick(100);
@@ -1025,7 +1545,13 @@ module scb_tb;
       end
     join_none
     cfg_check("SEED0 write while enabled", ref_model.cfg_addr(1, REG_SEED0, 16'h1111), 0);
+    cfg_check("LIMIT write while enabled", ref_model.cfg_addr(1, REG_LIMIT, 16'd1), 0);
     while (gen_on[1]) tick();
+    wait_idle();
+    tick(20);
+    cfg_check("SEED1 write while enabled and idle", ref_model.cfg_addr(1, REG_SEED1, 16'h1111), 1);
+    cfg_check("LIMIT write while enabled and idle", ref_model.cfg_addr(1, REG_LIMIT, 16'd3), 1);
+    cfg_check("SEED1 unchanged", ref_model.cfg_addr(0, REG_SEED1));
 
     // Disable: ports 1 to 15 stop, port 0 goes on
     generators(60, 10);
@@ -1075,18 +1601,34 @@ module scb_tb;
     cfg_check("LIMIT write 2", ref_model.cfg_addr(1, REG_LIMIT, 16'd2), 1);
     cfg_check("LIMIT write 5", ref_model.cfg_addr(1, REG_LIMIT, 16'd5), 1);
     cfg_check("LIMIT write 7", ref_model.cfg_addr(1, REG_LIMIT, 16'd7), 1);
+    cfg_check("LIMIT write 8", ref_model.cfg_addr(1, REG_LIMIT, 16'h0008), 1);
+    cfg_check("LIMIT write 0x8003", ref_model.cfg_addr(1, REG_LIMIT, 16'h8003), 1);
+    cfg_check("LIMIT write 0", ref_model.cfg_addr(1, REG_LIMIT, 16'd0), 1);
     cfg_check("LIMIT write 4", ref_model.cfg_addr(1, REG_LIMIT, 16'd4), 1);
+    cfg_check("SEED1 write 0xFFFF", ref_model.cfg_addr(1, REG_SEED1, 16'hFFFF), 1);
+    cfg_check("SEED1 write 0x2468", ref_model.cfg_addr(1, REG_SEED1, 16'h2468), 1);
 
     // Refused accesses
     cfg_check("register 0x05", ref_model.cfg_addr(0, 7'h05));
     cfg_check("register 0x13", ref_model.cfg_addr(0, 7'h13));
     cfg_check("register 0x7F", ref_model.cfg_addr(1, 7'h7F, 16'hFFFF));
+    cfg_check("register 0x07", ref_model.cfg_addr(0, 7'h07));
+    cfg_check("register 0x0B write", ref_model.cfg_addr(1, 7'h0B, 16'h0001));
     cfg_check("INFO write", ref_model.cfg_addr(1, REG_INFO, 16'h00FF));
     cfg_check("FILL_ERROR write", ref_model.cfg_addr(1, REG_FILL_ERROR, 16'h0001));
+    cfg_check("FILL_UNMATCHED write", ref_model.cfg_addr(1, REG_FILL_UNMATCHED, 16'h0001));
+    cfg_check("BEAT_DROPPED write", ref_model.cfg_addr(1, REG_BEAT_DROPPED, 16'h0001));
+    for (int b = 0; b < BANKS; b++) begin
+      check_refused_counter(REG_HITS + 7'(b));
+      check_refused_counter(REG_MISSES + 7'(b));
+    end
     check_reserved(ref_model.cfg_addr(0, REG_SEED0, 16'd0, 3'd1, 6'd0), {16'd0, ref_model.seed0}, "SEED0 read, bit 32 set");
     check_reserved(ref_model.cfg_addr(0, REG_SEED0, 16'd0, 3'd0, 6'd8), {16'd0, ref_model.seed0}, "SEED0 read, bit 13 set");
     check_reserved(ref_model.cfg_addr(1, REG_SEED1, 16'h5555, 3'd4, 6'd0), {16'd0, ref_model.seed1}, "SEED1 write, bit 34 set");
     check_reserved(ref_model.cfg_addr(1, REG_CTRL, 16'h0001, 3'd0, 6'h20), ref_model.ctrl_value(), "CTRL write, bit 15 set");
+    check_reserved(ref_model.cfg_addr(0, REG_INFO, 16'd0, 3'd2, 6'd0), ref_model.info_value(), "INFO read, bit 33 set");
+    check_reserved(ref_model.cfg_addr(0, 7'h05, 16'd0, 3'd0, 6'd1), 32'd0, "register 0x05 read, bit 10 set");
+    check_reserved(ref_model.cfg_addr(1, REG_LIMIT, 16'd1, 3'd0, 6'h10), {29'd0, ref_model.limit}, "LIMIT write, bit 14 set");
     cfg_check("SEED1 unchanged", ref_model.cfg_addr(0, REG_SEED1));
     cfg_check("CTRL unchanged", ref_model.cfg_addr(0, REG_CTRL));
     if (ports_disabled == 0) fail("bench: ports should be disabled here");
@@ -1132,21 +1674,34 @@ module scb_tb;
     for (int p = 1; p < PORTS; p++) void'(issue(p, make_addr(p % 4, p, 25'h1E00000 + 25'(p), p % 8)));
     wait_idle();
 
-    // Stash enable: written in B0, ignored in A0
+    // Stash enable: written in B0, ignored in A0. Bits above CTRL's width are ignored.
+    cfg_check("CTRL write 0xFFFD", ref_model.cfg_addr(1, REG_CTRL, 16'hFFFD));
     cfg_write_ctrl(2'b11);
     cfg_write_ctrl(2'b01);
     cfg_write_ctrl(ref_model.revision == 1 ? 2'b11 : 2'b01);
     check_counters();
   endtask
 
-  // A refused access may return either zero or the register's value.
+  // A refused access returns the register's current value.
   task automatic check_reserved(logic [39:0] addr, logic [31:0] register_value, string what);
     logic [31:0] value;
     bit          done;
     cfg_access(addr, value, done);
     if (done) fail($sformatf("%s: access with a reserved field set was done", what));
-    if (value !== 32'd0 && value !== register_value)
-      fail($sformatf("%s: value %h, expected 0 or %h", what, value, register_value));
+    if (value !== register_value) fail($sformatf("%s: value %h, expected %h", what, value, register_value));
+    if (cfg_alone[last_cfg] && latency(last_cfg) != 4)
+      fail($sformatf("%s: refused %0d cycles after it was accepted, expected 4", what, latency(last_cfg)));
+  endtask
+
+  // On an idle slice a refused write to a counter returns what a read returns
+  task automatic check_refused_counter(logic [6:0] number);
+    logic [31:0] count;
+    logic [31:0] value;
+    bit          done;
+    cfg_read(number, count);
+    cfg_access(ref_model.cfg_addr(1, number, 16'hFFFF), value, done);
+    if (done || value !== count)
+      fail($sformatf("write to counter %h: value %h done %0d, expected value %h refused", number, value, done, count));
   endtask
 
   task automatic wait_accepted_port0();
@@ -1162,8 +1717,7 @@ module scb_tb;
       waited++;
       if (waited > 3000) begin
         fail("port 0 traffic did not drain");
-        report_outstanding();
-        finish_run();
+        hung = 1;
       end
     end
   endtask
@@ -1277,6 +1831,33 @@ module scb_tb;
       $display("%0d fill words returned within %0d cycles of the last beat while hits flowed", counts[c],
                previous - fill_at[line_of(x)]);
     end
+
+    // Four walkers return chains to port 1 while ports 0, 2 and 3 send hits,
+    // first to every bank and then to bank 0 alone. Port 1 takes one word a
+    // cycle, so the lane FIFOs of quadrant 0 fill and the banks run short of
+    // its credits.
+    build_pool(4, 25'h0000980);
+    warm_pool();
+    for (int round = 0; round < 4; round++) begin
+      waiters.delete();
+      for (int b = 0; b < BANKS; b++) begin
+        x = fresh_line(b);
+        mem.hold_line[line_of(x)] = 1;
+        for (int i = 0; i < 12; i++) waiters.push_back(issue(1, with_word(x)));
+      end
+      wait_accepted();
+      tick(40);
+      map_all(4'b0000);
+      gen_banks[0] = (round == 0) ? 4'b1111 : 4'b0001;
+      gen_banks[2] = gen_banks[0];
+      gen_banks[3] = gen_banks[0];
+      generators(round < 2 ? 100 : 100 - 30 * (round - 1), 0);
+      tick(20);
+      mem.release_all();
+      foreach (waiters[i]) wait_answered(waiters[i]);
+      generators_off();
+      wait_idle();
+    end
     check_counters();
   endtask
 
@@ -1324,6 +1905,34 @@ module scb_tb;
     drop_percent = 0;
     wait_idle();
     check_counters();
+
+    // Resets of both kinds, alone and overlapping, at random points in traffic
+    generators(50, 5);
+    drop_percent = 10;
+    for (int i = 0; i < 10; i++) begin
+      tick(50 + int'(rng.below(200)));
+      case (rng.below(3))
+        0: begin
+          check_drop_counters();
+          core_reset_pulse(1 + int'(rng.below(6)));
+        end
+        1: fabric_reset_pulse(1 + int'(rng.below(30)));
+        default: begin
+          check_drop_counters();
+          fork
+            fabric_reset_pulse(1 + int'(rng.below(10)));
+            begin
+              tick(int'(rng.below(8)));
+              core_reset_pulse(1 + int'(rng.below(4)));
+            end
+          join
+        end
+      endcase
+    end
+    generators_off();
+    drop_percent = 0;
+    wait_idle();
+    check_counters();
   endtask
 
   // MAIN
@@ -1338,6 +1947,7 @@ module scb_tb;
     rng = new(64'(seed) * 64'd104729 + 64'(test_name.getc(0)));
     for (int p = 0; p < PORTS; p++) begin
       head_valid[p] = 0;
+      accepted_port[p] = 0;
       next_id[p] = 8'(p * 16);
       gen_on[p] = 0;
       gen_banks[p] = 4'b0000;
@@ -1368,14 +1978,14 @@ module scb_tb;
 
     case (test_name)
       "workload", "quadrant", "latency", "miss", "axi", "starve", "config": watchdog = 20000;
+      "displace": watchdog = 80000;
       default: watchdog = 40000;
     endcase
     fork
       begin
         tick(watchdog);
         fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog));
-        report_outstanding();
-        finish_run();
+        hung = 1;
       end
     join_none
 
