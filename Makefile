@@ -61,3 +61,13 @@ signoff-bench:
 
 signoff: synth layout-final
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+# LAYOUT GATE
+# Router violations and negative slack fail unless signoff/pending lists them
+.PHONY: layout-gate layout-gate-case
+layout-gate:
+	scripts/layout_gate $(LAYOUT_ROOT)/logs/asap7/$(TOP)/base
+
+layout-gate-case:
+	: > $(BUILD)/empty_pending
+	! scripts/layout_gate tests/cases/layout_gate_bad --pending $(BUILD)/empty_pending
