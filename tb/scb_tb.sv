@@ -138,6 +138,7 @@ module scb_tb;
   longint      first_beat_at [logic [33:0]];
   longint      fill_at [logic [33:0]];
   bit          used_line [logic [33:0]];
+  int          search_next [logic [63:0]];
   bit          cfg_pending = 1'b0;
   bit          ports_disabled = 1'b0;
 
@@ -267,6 +268,7 @@ module scb_tb;
         if (p == 0 && cfg_pending) fail("port 0 accepted a request before the configuration response was issued");
       end
       if (board[p][id].busy) fail($sformatf("bench: port %0d reused ID %h", p, id));
+      if (is_cfg) cfg_alone[head[p].serial] = port0_quiet();
       board[p][id] = '{busy: 1'b1, addr: addr, word: ref_model.expected_word(addr), accepted: cycle,
                        serial: head[p].serial, is_cfg: is_cfg};
       accept_at[head[p].serial] = cycle;
@@ -274,7 +276,6 @@ module scb_tb;
       serial_port[head[p].serial] = p;
       if (is_cfg) begin
         cfg_pending = 1;
-        cfg_alone[head[p].serial] = port0_quiet();
         cfg_idle[head[p].serial] = outstanding == 0 && !mem.busy();
         snap_answered[head[p].serial] = {answered_bank[3], answered_bank[2], answered_bank[1], answered_bank[0]};
         if (addr[35] && addr[9:3] == REG_CTRL && addr[16] && addr[34:32] == 3'd0 && addr[15:10] == 6'd0)
@@ -910,15 +911,21 @@ module scb_tb;
     end
   endfunction
 
-  // An unused line of a bank at the given table slots (-1 for any)
+  // An unused line of a bank at the given table slots (-1 for any). Each
+  // search resumes where the last one for the same slots stopped.
   function automatic logic [39:0] line_at(int bank, int slot0, int slot1, logic [24:0] tag_base);
     logic [39:0] candidate;
-    for (int n = 0; n < 2000000; n++) begin
+    logic [63:0] query;
+    int          start;
+    query = {tag_base, 7'(slot0 + 1), 7'(slot1 + 1), 2'(bank)};
+    start = search_next.exists(query) ? search_next[query] : 0;
+    for (int n = start; n < start + 2000000; n++) begin
       candidate = make_addr(bank, n % 128, tag_base + 25'(n / 128), 0);
       if (used_line.exists(line_of(candidate))) continue;
       if (slot0 >= 0 && hash0(key_of(candidate), ref_model.seed0) != 5'(slot0)) continue;
       if (slot1 >= 0 && hash1(key_of(candidate), ref_model.seed1) != 5'(slot1)) continue;
       used_line[line_of(candidate)] = 1;
+      search_next[query] = n + 1;
       return candidate;
     end
     $fatal(1, "bench: no line of bank %0d at slots %0d and %0d", bank, slot0, slot1);
