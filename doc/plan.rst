@@ -284,9 +284,19 @@ Its size follows from the base netlist at 53% utilization (standard cells, count
      - 82,893 um2
    * - Core
      - about 540 x 124 um
-     - 599.67 x 138.24 um (4.34 to 1)
+     - 599.67 x 138.24 um (4.34 to 1); at RTL freeze 599.40 x 137.97 um
 
-The outline is fixed at RTL freeze from the base netlist of that commit, and is not yet frozen.
+The RTL was frozen at commit 6b9596a, the last change to rtl/.
+Since then an RTL change needs a reason from a report, a review finding or a failing test.
+The outline was fixed from the synthesized netlist of that RTL (106,459 cells, 30,210 flip-flops):
+
+- macros 25,542 um2 and standard cells 18,285 um2, with every flip-flop counted at the area of its scan twin;
+- core area (25,542 + 18,285) / 0.53 = 82,692 um2;
+- core height 137.97 um, the height that gives 4.35 to 1 rounded to whole rows, which is more than the 124 um that the SRAMs and the least band need;
+- core width 599.40 um, more than the 546.6 um that the macro row and the least AXI gap need;
+- a margin of 2.16 um on every side, so the die is 603.72 x 142.29 um.
+
+The outline, pin positions and macro placement stay as they are for revision B0.
 
 - The 24 SRAMs stand in one row flush with the south core edge: two mirrored bank pairs, pair 0/1 at the west edge and pair 2/3 at the east, with the AXI gap between them (130.79 um on the first full netlist, at least 77.7 um for the 384 AXI pins at 0.192 um).
 - In each bank the two data SRAMs (33.25 x 84 um) face one 24 um channel that holds the 512-bit fill and read datapath.
