@@ -81,7 +81,13 @@ proc stack { bank edge pins_east } {
     } else {
       put $inst [expr { $edge - [width_of $inst] }] $y R0
     }
-    set y [snap_up [expr { $y + [height_of $inst] }]]
+    # Macros either abut or stand a whole track apart. The 0.032 um left by snapping the
+    # 28 um subentry store broke M4 spacing between the two obstructions.
+    set top [expr { $y + [height_of $inst] }]
+    set y [snap_up $top]
+    if { $y - $top > 1e-6 } {
+      set y [expr { $y + $::track_step }]
+    }
   }
 }
 
