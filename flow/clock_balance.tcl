@@ -120,7 +120,9 @@ dict for { root late } $latency {
 utl::info FLW 941 "Moved $moved clock gates up to their tap nets."
 
 # DELAY AT EARLY ROOTS
-# Taps first and then gates, each to the latest branch of its clock
+# Taps first and then gates, each to the latest branch of its clock. A delay buffer adds
+# 12 to 20 ps at the slow corner, so a round adds one for every SCB_BALANCE_STEP ps that
+# is still missing and then times the tree again.
 set latency [measure_branches]
 dict for { root late } $latency {
   set clock [clock_of $root]
@@ -133,23 +135,27 @@ foreach kind {tap gate} {
     set added 0
     dict for { root late } $latency {
       set is_tap [dict exists $::scb_taps $root]
-      if { ($kind == "tap") != $is_tap || $late >= $target([clock_of $root]) - $tolerance } {
+      set missing [expr { $target([clock_of $root]) - $late }]
+      if { ($kind == "tap") != $is_tap || $missing <= $tolerance } {
         continue
       }
       set inst [$block findInst $root]
       lassign [$inst getLocation] x y
-      if { $is_tap } {
-        set tap_net [[$inst findITerm Y] getNet]
-        set loads {}
-        foreach iterm [$tap_net getITerms] {
-          if { [$iterm isInputSignal] && ![is_gate [$iterm getInst]] } {
-            lappend loads $iterm
+      set count [expr { max(1, int($missing / $::env(SCB_BALANCE_STEP))) }]
+      for { set i 0 } { $i < $count } { incr i } {
+        if { $is_tap } {
+          set tap_net [[$inst findITerm Y] getNet]
+          set loads {}
+          foreach iterm [$tap_net getITerms] {
+            if { [$iterm isInputSignal] && ![is_gate [$iterm getInst]] } {
+              lappend loads $iterm
+            }
           }
+          add_delay $tap_net $loads $x $y $::env(SCB_TRUNK_CELL)
+        } else {
+          set clock_pin [$inst findITerm CLK]
+          add_delay [$clock_pin getNet] [list $clock_pin] $x $y $::env(SCB_GATE_DELAY_CELL)
         }
-        add_delay $tap_net $loads $x $y $::env(SCB_TRUNK_CELL)
-      } else {
-        set clock_pin [$inst findITerm CLK]
-        add_delay [$clock_pin getNet] [list $clock_pin] $x $y $::env(SCB_GATE_DELAY_CELL)
       }
       incr added
     }

@@ -148,20 +148,62 @@ foreach bank {0 1 2} {
   lappend cuts [expr { ([lindex [dict get $bank_span $bank] 1] + [lindex [dict get $bank_span $next] 0]) / 2 }]
 }
 
-# CORE CLOCK TRUNK
-# West pin, along the band to the middle of the length, then a balanced split to
-# the two bank pairs and to the four banks. Every tap drives the sinks of its region.
-lassign [port_net_and_y core_clk] core_net trunk_y
-set region_sinks [dict create 0 {} 1 {} 2 {} 3 {}]
-foreach iterm [sinks_of $core_net] {
-  set x [lindex [inst_centre [$iterm getInst]] 0]
+# CLOCK GATES BY REGION
+# A gate whose registers lie in several regions gets a copy in each further region that
+# holds SCB_GATE_COPY_MIN of them or more, placed among them. The copy takes the same
+# inputs, so the registers see the same enable. One gate of the AXI unit had 512
+# registers spread over the whole length, and its tree set the latency of every branch.
+proc region_of { x } {
   set region 0
-  foreach cut $cuts {
+  foreach cut $::scb_cuts {
     if { $x > $cut } {
       incr region
     }
   }
-  dict lappend region_sinks $region $iterm
+  return $region
+}
+set ::scb_cuts $cuts
+lassign [port_net_and_y core_clk] core_net trunk_y
+set copies 0
+foreach gate [$block getInsts] {
+  if { ![string match ICG* [[$gate getMaster] getName]] || [[$gate findITerm CLK] getNet] != $core_net } {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set groups [dict create]
+  foreach iterm [sinks_of $gated_net] {
+    dict lappend groups [region_of [lindex [inst_centre [$iterm getInst]] 0]] $iterm
+  }
+  set home [region_of [lindex [inst_centre $gate] 0]]
+  dict for { region sinks } $groups {
+    if { $region == $home || [llength $sinks] < $::env(SCB_GATE_COPY_MIN) } {
+      continue
+    }
+    set name "clock_gate_copy_$copies"
+    incr copies
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach iterm [$gate getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set copy_net [odb::dbNet_create $block "${name}_net"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    move_sinks $sinks $copy_net
+    lassign [clear_of_macros {*}[centroid $sinks]] x y
+    $copy setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+    $copy setPlacementStatus PLACED
+  }
+}
+utl::info FLW 936 "Copied clock gates into $copies further regions."
+
+# CORE CLOCK TRUNK
+# West pin, along the band to the middle of the length, then a balanced split to
+# the two bank pairs and to the four banks. Every tap drives the sinks of its region.
+set region_sinks [dict create 0 {} 1 {} 2 {} 3 {}]
+foreach iterm [sinks_of $core_net] {
+  dict lappend region_sinks [region_of [lindex [inst_centre [$iterm getInst]] 0]] $iterm
 }
 foreach region {0 1 2 3} {
   set tap($region) [clear_of_macros {*}[centroid [dict get $region_sinks $region]]]

@@ -64,22 +64,27 @@ export PLACE_DENSITY          = 0.60
 # CLOCK TREE
 # Trunk buffers stand at most SCB_TRUNK_STEP um apart. SDC_FILE is unset by the time
 # of the tree, so the constraints are passed again under a name of our own.
-export SCB_TRUNK_STEP    = 80
-export SCB_TRUNK_CELL    = BUFx16f_ASAP7_75t_L
-export SCB_CTS_MAX_SKEW  = 30
-export SCB_BALANCE_TOLERANCE = 8
-export SCB_BALANCE_ROUNDS    = 12
-export SCB_GATE_DELAY_CELL   = BUFx4f_ASAP7_75t_L
-export SCB_MACRO_CLOCK_CELL  = BUFx4f_ASAP7_75t_L
+export SCB_TRUNK_STEP         = 80
+export SCB_TRUNK_CELL         = BUFx16f_ASAP7_75t_L
+export SCB_CTS_MAX_SKEW       = 30
+export SCB_BALANCE_TOLERANCE  = 4
+export SCB_BALANCE_ROUNDS     = 12
+export SCB_BALANCE_STEP       = 20
+export SCB_GATE_COPY_MIN      = 32
+export SCB_GATE_DELAY_CELL    = BUFx4f_ASAP7_75t_L
+export SCB_MACRO_CLOCK_CELL   = BUFx4f_ASAP7_75t_L
 export SCB_EARLY_CLOCK_MACROS = fakeram7_256x256
-export SCB_CONSTRAINTS   = $(LAYOUT_SDC)
-export SCB_TOOL_HOOKS    = $(abspath $(FLOW_DIR)/../tools/hooks)
+export SCB_CONSTRAINTS        = $(LAYOUT_SDC)
+export SCB_TOOL_HOOKS         = $(abspath $(FLOW_DIR)/../tools/hooks)
 
 export LAYER_PARASITICS_FILE  = $(FLOW_DIR)/wire_rc.tcl
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 10
+
+# Hold is repaired to 15 ps over the limit, because the session with both corners read
+# an input port path 10 ps better than sign-off does with the fast corner alone.
+export HOLD_SLACK_MARGIN      = 15
 
 # GLOBAL ROUTE
 # More rounds than the stock 30 for the last few overflowing edges after each repair

@@ -54,6 +54,7 @@ foreach entry $::scb_macro_clock_pins {
   dict lappend macro_pins $inst_name [list $pin_name $source]
 }
 set count 0
+set macro_buffers [dict create]
 dict for { inst_name pins } $macro_pins {
   set inst [$block findInst $inst_name]
   lassign [lindex $pins 0] pin_name source
@@ -84,9 +85,41 @@ dict for { inst_name pins } $macro_pins {
   }
   $buffer setLocation [expr { round($x) }] [expr { round($y) }]
   $buffer setPlacementStatus PLACED
-  set_dont_touch $name
+  dict set macro_buffers $name [list $inst [lindex $pins 0 0]]
 }
 utl::info FLW 940 "Joined $count macros to the register tree."
+
+# A macro clocked later than the registers of its clock takes its buffer's input one
+# level further up the tree, until it is on time or meets the taps. The register
+# files drive two 25 fF pins from one buffer and came 50 to 70 ps late at the slow corner.
+for { set round 1 } { $round <= 3 } { incr round } {
+  estimate_parasitics -placement
+  set moved 0
+  dict for { name entry } $macro_buffers {
+    lassign $entry inst pin_name
+    if { [late_arrival $inst $pin_name] - $target(core_clk) <= $tolerance } {
+      continue
+    }
+    set input [[$block findInst $name] findITerm A]
+    set driver [driver_of [$input getNet]]
+    if { $driver == "NULL" || [is_gate $driver] || [regexp {^clock_(trunk|balance)_} [$driver getName]] } {
+      continue
+    }
+    $input disconnect
+    $input connect [[$driver findITerm A] getNet]
+    incr moved
+  }
+  if { !$moved } {
+    break
+  }
+}
+set offsets {}
+dict for { name entry } $macro_buffers {
+  set_dont_touch $name
+  lappend offsets [expr { [late_arrival {*}$entry] - $target(core_clk) }]
+}
+utl::info FLW 944 [format "Macro clocks %+.1f to %+.1f ps from the latest register branch at the slow corner." \
+  [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 
 # TIMING WITH THE TREE
 # Port budgets count from the mean register arrival, which exists only now
