@@ -1,5 +1,7 @@
 include = ["signoff/scb_slice.limits.toml", "signoff/scb_slice.power.toml"]
 design = "design.json"
+# The slice is near the largest flat size that sign-off fits on this machine
+patience = 3
 
 [vars]
 layout = "build/layout/results/asap7/scb_slice/base"
