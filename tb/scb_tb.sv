@@ -784,6 +784,18 @@ module scb_tb;
     build_pool(2, 25'h0000280);
     warm_pool();
 
+    // Two misses of one line reach the miss unit a cycle apart
+    for (int k = 0; k < 12; k++) begin
+      x = fresh_line(k % 4);
+      pair[0] = issue(1 + k % 4, with_word(x));
+      pair[1] = issue(8 + k % 4, with_word(x), k / 4);
+      wait_answered(pair[0]);
+      wait_answered(pair[1]);
+      if (mem.ar_count[line_of(x)] != 1)
+        fail($sformatf("line %h: two misses %0d cycles apart gave %0d reads", line_of(x), k / 4, mem.ar_count[line_of(x)]));
+    end
+    wait_idle();
+
     // Merges while the read is outstanding
     mem.latency_min = 4;
     mem.latency_max = 40;
@@ -803,18 +815,6 @@ module scb_tb;
     foreach (lines[i])
       if (mem.ar_count[line_of(lines[i])] != 1)
         fail($sformatf("line %h read again after its fill", line_of(lines[i])));
-
-    // Two misses of one line reach the miss unit a cycle apart
-    for (int k = 0; k < 12; k++) begin
-      x = fresh_line(k % 4);
-      pair[0] = issue(1 + k % 4, with_word(x));
-      pair[1] = issue(8 + k % 4, with_word(x), k / 4);
-      wait_answered(pair[0]);
-      wait_answered(pair[1]);
-      if (mem.ar_count[line_of(x)] != 1)
-        fail($sformatf("line %h: two misses %0d cycles apart gave %0d reads", line_of(x), k / 4, mem.ar_count[line_of(x)]));
-    end
-    wait_idle();
 
     // A fourth waiter swept across the fill's lookup. The first three fill a
     // row, so the fourth links a new one or, once the entry is gone,
@@ -1318,6 +1318,7 @@ module scb_tb;
     wait_answered(s);
     wait_idle();
     check_reads(x, 1);
+    check_drop_counters();
   endtask
 
   // Line X completes while the walker of its bank returns eight words to a
@@ -1357,6 +1358,17 @@ module scb_tb;
     foreach (waiters[i]) if (answer_at[waiters[i]] > walk_end) walk_end = answer_at[waiters[i]];
     generators_off();
 
+    // X was dropped, so only its replayed read, still held, can answer it
+    tick(100);
+    if (walk_end > reset_at + 6) begin
+      formed++;
+      if (answer_at.exists(first))
+        fail($sformatf("line %h completed before a fabric reset answered its request after the reset", line_of(x)));
+      if (!mem.ar_since_reset.exists(line_of(x)) || mem.ar_since_reset[line_of(x)] != 1)
+        fail($sformatf("line %h completed before a fabric reset but not handed to its bank was not read again",
+                       line_of(x)));
+    end
+
     // Two other lines of X's set, then X again while its replayed read waits
     for (int i = 0; i < 2; i++) begin
       fresh_count++;
@@ -1366,16 +1378,11 @@ module scb_tb;
     end
     again = issue(2, with_word(x));
     tick(30);
-    if (walk_end > reset_at + 6) begin
-      formed++;
-      if (!mem.ar_since_reset.exists(line_of(x)) || mem.ar_since_reset[line_of(x)] != 1)
-        fail($sformatf("line %h completed before a fabric reset but not handed to its bank was not read again",
-                       line_of(x)));
-    end
     mem.release_line(line_of(x));
     wait_answered(first);
     wait_answered(again);
     wait_idle();
+    check_drop_counters();
   endtask
 
   // Y sits in table 1 at slot 31 with its table 0 slot 0 empty, and Z in
@@ -1413,6 +1420,7 @@ module scb_tb;
         fail($sformatf("line %h read %0d times after a fabric reset", line, mem.ar_since_reset[line]));
     mem.release_all();
     wait_idle();
+    check_drop_counters();
   endtask
 
   task automatic test_fabric_reset();
