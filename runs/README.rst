@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slacks are in ps at the SS corner. A synthesis row gives the synthesis estimate of the layout (``est``) and the timing with ideal clocks and unbuffered nets (``ideal``).
+One row for each run that decided something. Slacks are in ps at the SS corner, hold at the FF corner, and overflow is that of the global route in tracks. A synthesis row gives the synthesis estimate of the layout (``est``) and the timing with ideal clocks and unbuffered nets (``ideal``).
 
 .. list-table::
    :header-rows: 1
@@ -39,5 +39,82 @@ One row for each run that decided something. Slacks are in ps at the SS corner. 
      - n/a
      - 46,015 placed (56%)
      - `ci-1.rst <ci-1.rst>`_
+   * - cts-1
+     - 08c8356
+     - clock tree
+     - 107,729 synthesized
+     - tree, est.: -111.8. Skew 36.0 SS, 30.7 FF
+     - tree, est.: -2,346
+     - tree, est.: +10.0
+     - n/a
+     - n/a
+     - n/a
+     - `cts-1.rst <cts-1.rst>`_
+   * - route-1
+     - 08c8356
+     - GDS
+     - 156,762
+     - grt: -69.7. final: -20.1
+     - final: -274
+     - final: +5.0
+     - 3
+     - 4
+     - 47,615 (57.5%)
+     - `route-1.rst <route-1.rst>`_
+   * - route-2
+     - 08c8356
+     - GDS, hand-off
+     - 155,065
+     - grt: -81.1. final: -24.7. sign-off SS: -24.1
+     - final: -278
+     - final: +4.2. sign-off FF: -0.4
+     - 23
+     - 0
+     - 47,517 (57.4%)
+     - `route-2.rst <route-2.rst>`_
+   * - route-3
+     - 6b9596a
+     - GDS
+     - 166,500
+     - final: -66.4. Skew 86.2, fails
+     - final: -2,211
+     - final: -0.3
+     - 18
+     - 0
+     - 48,711 (58.9%)
+     - `route-3.rst <route-3.rst>`_
+   * - route-4
+     - 6b9596a
+     - GDS
+     - 166,873
+     - final: -100.8. Skew 47.6
+     - final: -2,126
+     - final: -6.3
+     - 7
+     - 0
+     - 48,777 (59.0%)
+     - `route-3.rst <route-3.rst>`_
+   * - route-5
+     - 6b9596a
+     - GDS
+     - 158,371
+     - final: -45.1. Skew 65.0, fails
+     - final: -530
+     - final: -6.7
+     - 5
+     - 0
+     - 48,026 (58.1%)
+     - `route-3.rst <route-3.rst>`_
+   * - route-6
+     - 6b9596a
+     - GDS, hand-off
+     - 158,908
+     - final: -88.5. Skew 50.4
+     - final: -1,305
+     - final: -2.6
+     - 5
+     - 0
+     - 47,938 (58.0%)
+     - `route-3.rst <route-3.rst>`_
 
 Other records: `reset-probe.rst <reset-probe.rst>`_ (the reset pin budgets).
