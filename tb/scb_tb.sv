@@ -1321,8 +1321,11 @@ module scb_tb;
     check_drop_counters();
   endtask
 
-  // Line X completes while the walker of its bank returns eight words to a
-  // port that also takes hits, so X waits in the fill queue at the reset.
+  // Line X completes while the walker of its bank returns sixteen words to a
+  // port that also takes hits, so X waits in the fill queue at the reset. The
+  // last of those words may leave the lane FIFO up to about 32 cycles after
+  // the walker is done, so the case counts as formed only when it arrives
+  // more than 40 cycles after the reset.
   task automatic fabric_reset_queued_line(int delay, inout int formed);
     logic [39:0] w;
     logic [39:0] x;
@@ -1337,7 +1340,7 @@ module scb_tb;
     x = fresh_line(1);
     mem.hold_line[line_of(w)] = 1;
     mem.hold_line[line_of(x)] = 1;
-    for (int i = 0; i < 8; i++) waiters.push_back(issue(5, with_word(w)));
+    for (int i = 0; i < 16; i++) waiters.push_back(issue(5, with_word(w)));
     first = issue(9, with_word(x));
     wait_read(w);
     wait_read(x);
@@ -1360,7 +1363,7 @@ module scb_tb;
 
     // X was dropped, so only its replayed read, still held, can answer it
     tick(100);
-    if (walk_end > reset_at + 6) begin
+    if (walk_end > reset_at + 40) begin
       formed++;
       if (answer_at.exists(first))
         fail($sformatf("line %h completed before a fabric reset answered its request after the reset", line_of(x)));
