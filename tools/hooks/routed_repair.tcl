@@ -1,0 +1,6 @@
+# ROUTED REPAIR
+# Setup and hold are repaired on extracted wires, the touched nets are routed again,
+# and a round that makes timing worse is taken back.
+proc scb_routed_repair { hold_margin } {
+  repair_routed_timing -extract_args "-ext_model_file $::env(RCX_RULES)" -hold_margin $hold_margin
+}
