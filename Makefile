@@ -19,6 +19,8 @@ SIGNOFF_CONFIG := signoff/scb_slice.toml
 BUILD := build
 SYNTH_DIR := $(BUILD)/synth
 THREADS := 4
+# A whole sign-off run of this size fits the machine's memory only a few jobs at a time
+SIGNOFF_THREADS := 2
 
 .PHONY: all synth eqcheck bench model signoff signoff-bench early
 all: synth eqcheck bench
@@ -59,8 +61,12 @@ early: $(EARLY_INPUT)
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench -j $(THREADS)
 
+# Everything from the RTL to GDS, our own checks and clock skew on the routed layout,
+# then the whole sign-off run, which records its figures in runs/signoff.csv
 signoff: synth layout-final
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) checks
+	$(MAKE) layout-skew SKEW_STAGE=6_final SKEW_SPEF_slow=$(LAYOUT_RESULTS)/6_final.spef SKEW_SPEF_fast=$(LAYOUT_RESULTS)/6_final.spef
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff
 
 # LAYOUT GATE
 # Router violations and negative slack fail unless signoff/pending lists them

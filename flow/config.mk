@@ -20,15 +20,14 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# Utilization counts cells, with flops at their scan twin's area, and macros over the core.
-# The band is the least height of rows above the macro row, and the aspect ratio may raise it.
+# The core was fixed at RTL freeze for 53% utilization of that netlist, counting cells
+# with flops at their scan twin's area and macros over the core (doc/plan.rst).
 export SCB_UTILIZATION   = 53
-export SCB_ASPECT_RATIO  = 4.35
-export SCB_BAND_HEIGHT   = 40
+export SCB_CORE_WIDTH    = 599.400
+export SCB_CORE_HEIGHT   = 137.970
 export SCB_CORE_MARGIN   = 2.16
 export SCB_CHANNEL_WIDTH = 24
 export SCB_STRIP_WIDTH   = 20
-export SCB_AXI_GAP_MIN   = 30
 export SCB_AXI_PIN_PITCH = 0.192
 export SCB_MACRO_HALO    = 2
 
@@ -75,6 +74,13 @@ export SCB_GATE_DELAY_CELL    = BUFx4f_ASAP7_75t_L
 export SCB_MACRO_CLOCK_CELL   = BUFx4f_ASAP7_75t_L
 export SCB_EARLY_CLOCK_MACROS = fakeram7_256x256
 export SCB_CONSTRAINTS        = $(LAYOUT_SDC)
+# The core reset spine's inverters stand at most SCB_RESET_STEP um apart, and each
+# drives the taps near it (reset_spine.tcl)
+export SCB_RESET_STEP         = 80
+export SCB_RESET_CELL         = INVx8_ASAP7_75t_SL
+export SCB_RESET_TAP          = BUFx6f_ASAP7_75t_L
+export SCB_RESET_PORT_TAP     = INVx6_ASAP7_75t_SL
+export SCB_RESET_INVERTER     = INVx4_ASAP7_75t_SL
 export SCB_TOOL_HOOKS         = $(abspath $(FLOW_DIR)/../tools/hooks)
 
 export LAYER_PARASITICS_FILE  = $(FLOW_DIR)/wire_rc.tcl
@@ -93,6 +99,8 @@ export GLOBAL_ROUTE_ARGS    = -congestion_iterations 100 -congestion_report_iter
 
 # DETAILED ROUTE
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export POST_DETAIL_ROUTE_TCL        = $(FLOW_DIR)/eco.tcl
+export SCB_ECO_HOLD_MARGIN          = $(HOLD_SLACK_MARGIN)
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

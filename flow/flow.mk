@@ -57,13 +57,13 @@ $(eval $(call restart_from,2_1_floorplan,$(LAYOUT_STAMPS)/settings-place flow/fl
 $(eval $(call restart_from,2_2_floorplan_macro,flow/macros.tcl))
 $(eval $(call restart_from,2_4_floorplan_pdn,flow/pdn.tcl))
 $(eval $(call restart_from,3_1_place_gp_skip_io,flow/scan_stitch.tcl))
-$(eval $(call restart_from,4_1_cts,$(LAYOUT_STAMPS)/settings-cts flow/clock_trunk.tcl flow/clock_balance.tcl flow/post_cts.tcl))
+$(eval $(call restart_from,4_1_cts,$(LAYOUT_STAMPS)/settings-cts flow/clock_trunk.tcl flow/clock_balance.tcl flow/post_cts.tcl flow/reset_spine.tcl tools/hooks/repair.tcl))
 $(eval $(call restart_from,5_1_grt,$(LAYOUT_STAMPS)/settings-grt flow/pre_global_route.tcl))
-$(eval $(call restart_from,5_2_route,$(LAYOUT_STAMPS)/settings-route))
+$(eval $(call restart_from,5_2_route,$(LAYOUT_STAMPS)/settings-route flow/eco.tcl tools/hooks/routed_repair.tcl))
 $(eval $(call restart_from,6_1_fill,$(LAYOUT_STAMPS)/settings-final flow/layer_rc.tcl))
 
 # STAGES
-.PHONY: layout-floorplan layout-place layout-report layout-cts layout-grt layout-route layout-final handoff layout-skew layout-power-sources layout-check layout-images
+.PHONY: layout-floorplan layout-place layout-ends layout-report layout-cts layout-grt layout-route layout-final handoff layout-skew layout-power-sources layout-check layout-images
 # Sign-off and the open tools read DEF, because they can't read the router's database
 define write_def
 	test $(LAYOUT_RESULTS)/$(1).def -nt $(LAYOUT_RESULTS)/$(1).odb \
@@ -133,6 +133,19 @@ layout-skew:
 	$(call skew_at,BC,fast) || status=1; \
 	cat $(LAYOUT_REPORTS)/$(SKEW_STAGE)_skew_slow.rpt $(LAYOUT_REPORTS)/$(SKEW_STAGE)_skew_fast.rpt; \
 	exit $$status
+
+# FAILING ENDPOINTS
+# Setup at the slow corner and hold at the fast one, one corner a session, on the final
+# database and its extracted wires
+define ends_at
+ENDS_REPORT=$(LAYOUT_REPORTS)/6_final_ends_$(2).rpt $(ORFS) run CORNERS= CORNER=$(1) \
+	  RUN_SCRIPT=$(abspath scripts/failing_ends.tcl) RUN_LOG_NAME_STEM=6_final_ends_$(2) > /dev/null
+endef
+
+layout-ends:
+	$(call ends_at,WC,slow)
+	$(call ends_at,BC,fast)
+	head -n 30 $(LAYOUT_REPORTS)/6_final_ends_slow.rpt $(LAYOUT_REPORTS)/6_final_ends_fast.rpt
 
 layout-report: layout-place
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_place.tcl) RUN_LOG_NAME_STEM=3_place_report

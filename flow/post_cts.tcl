@@ -89,15 +89,26 @@ dict for { inst_name pins } $macro_pins {
 }
 utl::info FLW 940 "Joined $count macros to the register tree."
 
-# A macro clocked later than the registers of its clock takes its buffer's input one
-# level further up the tree, until it is on time or meets the taps. The register
-# files drive two 25 fF pins from one buffer and came 50 to 70 ps late at the slow corner.
+# A macro clocked later than the mean of the register branches of its clock takes its
+# buffer's input one level further up the tree, as long as that brings it nearer the
+# mean. The register files drive two 25 fF pins from one buffer and came 50 to 70 ps
+# late at the slow corner. A level is 25 to 35 ps, and a move past the mean cost their
+# read address 47 ps of setup.
+set branch_sum 0.0
+set branch_count 0
+dict for { root late } [measure_branches] {
+  if { [clock_of $root] == "core_clk" } {
+    set branch_sum [expr { $branch_sum + $late }]
+    incr branch_count
+  }
+}
+set reference [expr { $branch_sum / $branch_count }]
+set settled {}
 for { set round 1 } { $round <= 3 } { incr round } {
-  estimate_parasitics -placement
-  set moved 0
+  set moves {}
   dict for { name entry } $macro_buffers {
-    lassign $entry inst pin_name
-    if { [late_arrival $inst $pin_name] - $target(core_clk) <= $tolerance } {
+    set offset [expr { [late_arrival {*}$entry] - $reference }]
+    if { $offset <= $tolerance || [lsearch -exact $settled $name] >= 0 } {
       continue
     }
     set input [[$block findInst $name] findITerm A]
@@ -105,21 +116,35 @@ for { set round 1 } { $round <= 3 } { incr round } {
     if { $driver == "NULL" || [is_gate $driver] || [regexp {^clock_(trunk|balance)_} [$driver getName]] } {
       continue
     }
+    lappend moves [list $name [$input getNet] $offset]
     $input disconnect
     $input connect [[$driver findITerm A] getNet]
-    incr moved
   }
-  if { !$moved } {
+  if { ![llength $moves] } {
     break
   }
+  estimate_parasitics -placement
+  foreach move $moves {
+    lassign $move name previous offset
+    if { abs([late_arrival {*}[dict get $macro_buffers $name]] - $reference) > abs($offset) } {
+      set input [[$block findInst $name] findITerm A]
+      $input disconnect
+      $input connect $previous
+      lappend settled $name
+    }
+  }
+  estimate_parasitics -placement
 }
 set offsets {}
 dict for { name entry } $macro_buffers {
   set_dont_touch $name
-  lappend offsets [expr { [late_arrival {*}$entry] - $target(core_clk) }]
+  lappend offsets [expr { [late_arrival {*}$entry] - $reference }]
 }
-utl::info FLW 944 [format "Macro clocks %+.1f to %+.1f ps from the latest register branch at the slow corner." \
+utl::info FLW 944 [format "Macro clocks %+.1f to %+.1f ps from the mean register branch at the slow corner." \
   [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+
+# CORE RESET SPINE
+source [file join [file dirname [info script]] reset_spine.tcl]
 
 # TIMING WITH THE TREE
 # Port budgets count from the mean register arrival, which exists only now
@@ -130,6 +155,11 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+set repair_hook $::env(SCB_TOOL_HOOKS)/repair.tcl
+if { [file exists $repair_hook] } {
+  source $repair_hook
+  scb_repair_settings
+}
 repair_timing_helper
 
 # Legalize the repair buffers

@@ -21,3 +21,16 @@ if { [llength [info commands scb_net_layers]] } {
   scb_net_layers M6-M7 $trunk_nets
 }
 utl::info FLW 950 "[llength $trunk_nets] clock trunk nets."
+
+# RESET SPINE LAYERS
+# The core reset spine of reset_spine.tcl runs on M6 and M7 like the trunks
+set spine_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if { [regexp {^reset_spine_[0-9]+_net$} [$net getName]] || [$net getName] == "core_rst_n" } {
+    lappend spine_nets [$net getName]
+  }
+}
+if { [llength [info commands scb_net_layers]] } {
+  scb_net_layers M6-M7 $spine_nets
+}
+utl::info FLW 951 "[llength $spine_nets] core reset spine nets."

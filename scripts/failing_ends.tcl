@@ -1,0 +1,65 @@
+# FAILING ENDPOINTS OF ONE CORNER
+# Run by the flow's run target with one corner loaded (CORNERS empty, CORNER WC or BC),
+# on 6_final.odb and its extracted wires. Lists every endpoint with negative setup slack
+# (slow corner) or hold slack (fast corner), worst first, with its start point, and a
+# count by the pair of units that each path joins. ENDS_REPORT names the report.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set corner [expr { $::env(CORNER) == "BC" ? "fast" : "slow" }]
+set check [expr { $corner == "fast" ? "min" : "max" }]
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+# The flow's constraints name the slow library in set_driving_cell, which a fast
+# session does not load, so a fast session leaves those lines out.
+set sdc_in [open $::env(RESULTS_DIR)/6_final.sdc]
+set sdc_copy $::env(OBJECTS_DIR)/ends_$corner.sdc
+set sdc_out [open $sdc_copy w]
+while { [gets $sdc_in line] >= 0 } {
+  if { $corner == "slow" || ![string match set_driving_cell* $line] } {
+    puts $sdc_out $line
+  }
+}
+close $sdc_in
+close $sdc_out
+read_sdc $sdc_copy
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
+
+proc unit_of { name } {
+  regsub {\[[0-9]+\]$} $name {} name
+  regsub {\$.*$} $name {} name
+  set parts [split $name .]
+  if { [llength $parts] == 1 } {
+    return $name
+  }
+  return [join [lrange $parts 0 end-1] .]
+}
+
+set paths [find_timing_paths -path_delay $check -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+set report [open $::env(ENDS_REPORT) w]
+puts $report "stage 6_final, corner $corner, [expr { $check == "max" ? "setup" : "hold" }], wires extracted (6_final.spef)"
+puts $report "[llength $paths] failing endpoints"
+set groups [dict create]
+foreach path $paths {
+  set from [get_full_name [get_property $path startpoint]]
+  set to [get_full_name [get_property $path endpoint]]
+  set slack [expr { [get_property $path slack] }]
+  set key "[unit_of $from] -> [unit_of $to]"
+  if { [dict exists $groups $key] } {
+    lassign [dict get $groups $key] count worst
+    dict set groups $key [list [expr { $count + 1 }] [expr { min($worst, $slack) }]]
+  } else {
+    dict set groups $key [list 1 $slack]
+  }
+}
+puts $report "by units (endpoints, worst slack in ps):"
+foreach key [lsort [dict keys $groups]] {
+  lassign [dict get $groups $key] count worst
+  puts $report [format "  %5d %9.1f  %s" $count $worst $key]
+}
+puts $report "endpoints:"
+foreach path $paths {
+  puts $report [format "  %9.1f  %s -> %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $report
