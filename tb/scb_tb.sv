@@ -719,6 +719,37 @@ module scb_tb;
     foreach (second[i]) check_reads(second[i], 1);
   endtask
 
+  // The quadrant that a bank granted last yields to another quadrant whose
+  // request reaches the bank in the same cycle, however long the bank was idle
+  // in between. The first one granted is answered in 7 cycles.
+  task automatic bank_round_robin();
+    int lead;
+    int again;
+    int other;
+    int trials;
+    trials = 0;
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int last_quadrant = 0; last_quadrant < 4; last_quadrant++)
+        for (int other_quadrant = 0; other_quadrant < 4; other_quadrant++)
+          for (int gap = 0; gap < 4; gap++) begin
+            if (other_quadrant == last_quadrant) continue;
+            lead = issue(4 * last_quadrant + (bank + gap) % 4, with_word(pool[bank][0]));
+            wait_answered(lead);
+            tick(gap);
+            again = issue(4 * last_quadrant + (bank + gap + 1) % 4, with_word(pool[bank][0]));
+            other = issue(4 * other_quadrant + (bank + gap + 2) % 4, with_word(pool[bank][1]));
+            wait_answered(again);
+            wait_answered(other);
+            if (accept_at[again] != accept_at[other]) continue;
+            trials++;
+            if (latency(other) != 7 || latency(again) <= latency(other))
+              fail($sformatf("bank %0d took quadrant %0d, granted last, before quadrant %0d after a gap of %0d (latencies %0d and %0d)",
+                             bank, last_quadrant, other_quadrant, gap, latency(again), latency(other)));
+          end
+    $display("bank round robin: %0d of 192 pairs accepted together", trials);
+    if (trials < 192) fail("bank round robin: requests of a pair were not accepted on the same edge");
+  endtask
+
   task automatic test_latency();
     int serial;
     int worst;
@@ -763,6 +794,7 @@ module scb_tb;
       end
     $display("two-bank collision on port 5 formed in %0d of 16 trials", formed);
     if (formed == 0) fail("the two-bank collision on port 5 never formed");
+    bank_round_robin();
     decode_sweep();
     check_counters();
   endtask
