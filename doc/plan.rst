@@ -69,6 +69,7 @@ Port 0 sends configuration accesses to ``scb_cfg`` instead of the crossbar and a
 The sixteen ports form four quadrants of four ports.
 In every quadrant a round-robin arbiter for each bank picks one of the port heads that target that bank and loads the quadrant register (edge 1).
 From there a request crosses the length to a small FIFO at the bank end of its channel, which is bypassed when empty, so the bank's arbiter sees the new request in cycle 1.
+The bank's arbiter grants one channel head a cycle, round robin over the quadrants, starting with the quadrant after the one it granted last.
 No grant crosses the length in one cycle, because the quadrant arbiter spends a channel credit when it sends and the bank end returns it through a register.
 
 The credit loop of a channel is three cycles (send in cycle c, taken at the bank in c+1, credit pulse registered in c+2, counted at the quadrant in c+3), so each channel has three credits and a three-entry bank-end FIFO.
@@ -455,7 +456,7 @@ The runs are the ``plusargs`` of design.json and all pass on the RTL.
    * - ``quadrant``
      - Each quadrant requests a single bank; four accepted a cycle (review finding S1)
    * - ``latency``
-     - Isolated hits on every port and bank, ``FIGURE hit_latency_cycles``; two banks answer one port in one cycle (R1, R2)
+     - Isolated hits on every port and bank, ``FIGURE hit_latency_cycles``; two banks answer one port in one cycle (R1, R2), and each bank's arbiter turns to another quadrant after a grant
    * - ``miss``
      - Misses and merges, a merge in the cycle before the fill's lookup, a long chain on one bank while the other banks' fills arrive (R3, R11)
    * - ``displace``
@@ -472,6 +473,31 @@ The runs are the ``plusargs`` of design.json and all pass on the RTL.
      - Continuous hits from one quadrant to one bank while its fill words wait for the same quadrant (S3)
    * - ``random`` (two seeds)
      - Mixed traffic over all ports with a small footprint
+
+Mutants
+~~~~~~~
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 in control logic, and runs the bench on each.
+On the frozen RTL the bench caught all 30 of the general draw (one more was proved equivalent, and one that acts only in scan mode was set aside) and 17 of the 20 in control logic.
+Each survivor was applied by hand to a copy of the RTL, where the runs were repeated alone and in lockstep with the unchanged slice, comparing every output in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Check
+     - Result
+   * - Bank 2's round-robin pointer moves in every cycle instead of only at a grant (``take`` stuck at 1 in the update of ``round``, scb_bank.v)
+     - ``latency`` run. On every bank, the quadrant granted last yields to another quadrant whose request arrives in the same cycle, after idle gaps of 0 to 3 cycles
+     - Caught. The run failed on the copy with 10 errors (the quadrant granted last was taken first) and passes on the RTL
+   * - The R FIFO's read-side clear ignores its own read pointer (``read_gray == 0`` stuck at 1 in ``rclear``, scb_async_fifo.v)
+     - None
+     - Equivalent. The core end reads nothing while it is in reset, and it clears its pointers while it sees the fabric end in reset, which always happens during its own stay. The pointer is therefore zero whenever the other terms of ``core_clear`` could release the core end. In lockstep over the twelve runs and ten more random seeds no output differed and the term never decided a release
+   * - Beats are read from the R FIFO while the core end is in reset (``~core_end_rst`` stuck at 1 in ``fifo_read``, scb_axi_rd.v)
+     - None
+     - Survivor. Beats read between the core end entering reset and its pointer reset are dropped, as the pointer reset drops them in the slice. The read pointer can then reach zero at another time than in the slice, which moves the end of the crossing reset and the replay pulse by one cycle. In 96 core resets with beats waiting in the R FIFO this happened twice, before any bank had a read to issue, and no output differed. The interface leaves the time at which the crossing leaves a reset open, so no check written from it can fail here
+
+With the new check sign-off catches 30 of the general draw and 18 of the 20 in control logic, with the two R FIFO mutants left.
 
 The units also have benches of their own (tb/scb_bank_tb.sv for the bank, tests/unit/ for the ports, crossbars, configuration and AXI side).
 Two Murphi models check the message protocol and one bank's miss unit cycle by cycle before the RTL (doc/models.rst, ``make model``, outside CI).
