@@ -76,10 +76,13 @@ export SCB_EARLY_CLOCK_MACROS = fakeram7_256x256
 export SCB_CONSTRAINTS        = $(LAYOUT_SDC)
 # The core reset spine's inverters stand at most SCB_RESET_STEP um apart, and each
 # drives the taps near it (reset_spine.tcl)
-export SCB_RESET_STEP         = 80
-export SCB_RESET_CELL         = INVx8_ASAP7_75t_SL
+export SCB_RESET_STEP         = 100
+export SCB_RESET_FIRST_CELL   = INVx6_ASAP7_75t_SL
+export SCB_RESET_CELL         = INVx13_ASAP7_75t_SL
 export SCB_RESET_TAP          = BUFx6f_ASAP7_75t_L
-export SCB_RESET_PORT_TAP     = INVx6_ASAP7_75t_SL
+export SCB_RESET_PORT_INVERTER = INVx4_ASAP7_75t_SL
+export SCB_RESET_PORT_BUFFER  = BUFx4f_ASAP7_75t_SL
+export SCB_RESET_PORT_SPAN    = 37.5
 export SCB_RESET_INVERTER     = INVx4_ASAP7_75t_SL
 export SCB_TOOL_HOOKS         = $(abspath $(FLOW_DIR)/../tools/hooks)
 

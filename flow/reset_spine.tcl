@@ -219,7 +219,9 @@ set spine_station_nets {}
 set spine_index 0
 foreach spine_station $spine_stations {
   lassign $spine_station x y
-  set spine_net [spine_cell $::env(SCB_RESET_CELL) "reset_spine_$spine_index" $spine_net $x $y]
+  # The pin's driver sees the first inverter, which is a smaller one
+  set cell [expr { $spine_index ? $::env(SCB_RESET_CELL) : $::env(SCB_RESET_FIRST_CELL) }]
+  set spine_net [spine_cell $cell "reset_spine_$spine_index" $spine_net $x $y]
   set_dont_touch "reset_spine_$spine_index"
   lappend spine_station_nets $spine_net
   lappend ::scb_reset_spine_nets [$spine_net getName]
@@ -227,9 +229,8 @@ foreach spine_station $spine_stations {
 }
 
 # TAPS
-# Every sink hangs on a tap of a repeater near it, which stands at the centroid of its
-# sinks, so that the spine drives short branches alone. Gates hung straight on the
-# spine loaded its repeaters with up to 42 fF.
+# Every sink hangs on a tap, so that the spine drives short branches alone. Gates hung
+# straight on the spine loaded its repeaters with up to 42 fF.
 proc spine_fast { inst } {
   # Port gates are kept from repair, so they take the fastest threshold at once
   set name [[$inst getMaster] getName]
@@ -245,15 +246,14 @@ set spine_taps [dict create]
 foreach entry $spine_placed {
   lassign $entry iterm x y inverted kind
   # Repeaters are inverters, so the spine's polarity alternates from one to the next.
-  # A port gate takes the nearest repeater of the other polarity and an inverter tap,
-  # the fastest tap there is.
+  # A port gate takes the nearest repeater, through an inverter tap or a buffer tap
+  # as its polarity needs. Other sinks all hang on the taps of the first repeater,
+  # whose nets repair buffers along the slice, so that the spine carries the port
+  # taps alone.
   set spine_station 0
   set spine_best 1e9
-  for { set i 0 } { $i < [llength $spine_stations] } { incr i } {
+  for { set i 0 } { $i < [expr { $kind == "port" ? [llength $spine_stations] : 1 }] } { incr i } {
     set distance [expr { abs($x - [lindex $spine_stations $i 0]) }]
-    if { $kind == "port" && !($inverted ^ (($i + 1) % 2)) } {
-      continue
-    }
     if { $distance < $spine_best } {
       set spine_best $distance
       set spine_station $i
@@ -263,21 +263,31 @@ foreach entry $spine_placed {
     spine_fast [$iterm getInst]
   }
   set flip [expr { $inverted ^ (($spine_station + 1) % 2) }]
-  dict lappend spine_taps [list $spine_station $flip $kind] [list $iterm $x $y]
+  # Port gates share a tap only within SCB_RESET_PORT_SPAN, a port's width or so, so
+  # that each tap drives a few gates on short wires
+  set cluster [expr { $kind == "port" ? int(floor($x / $::env(SCB_RESET_PORT_SPAN))) : 0 }]
+  dict lappend spine_taps [list $spine_station $flip $kind $cluster] [list $iterm $x $y]
 }
 set spine_tap_count 0
 dict for { key entries } $spine_taps {
-  lassign $key spine_station flip kind
+  lassign $key spine_station flip kind cluster
   set sum_x 0.0
   set sum_y 0.0
   foreach entry $entries {
     set sum_x [expr { $sum_x + [lindex $entry 1] }]
     set sum_y [expr { $sum_y + [lindex $entry 2] }]
   }
-  set name "reset_spine_${spine_station}_[expr { $kind == "port" ? "port" : $flip ? "inv" : "tap" }]"
-  set master [expr { $kind == "port" ? $::env(SCB_RESET_PORT_TAP) : $flip ? $::env(SCB_RESET_INVERTER) : $::env(SCB_RESET_TAP) }]
-  set net [spine_cell $master $name [lindex $spine_station_nets $spine_station] \
-    [expr { $sum_x / [llength $entries] }] [expr { $sum_y / [llength $entries] }]]
+  set name "reset_spine_${spine_station}_[expr { $kind == "port" ? "port$flip" : "tap$flip" }]_$cluster"
+  if { $kind == "port" } {
+    set master [expr { $flip ? $::env(SCB_RESET_PORT_INVERTER) : $::env(SCB_RESET_PORT_BUFFER) }]
+  } else {
+    set master [expr { $flip ? $::env(SCB_RESET_INVERTER) : $::env(SCB_RESET_TAP) }]
+  }
+  # Port taps stand among their gates, the others beside the first repeater
+  lassign [lindex $spine_stations $spine_station] station_x station_y
+  set tap_x [expr { $kind == "port" ? $sum_x / [llength $entries] : $station_x }]
+  set tap_y [expr { $kind == "port" ? $sum_y / [llength $entries] : $station_y }]
+  set net [spine_cell $master $name [lindex $spine_station_nets $spine_station] $tap_x $tap_y]
   foreach entry $entries {
     [lindex $entry 0] connect $net
   }
@@ -292,10 +302,5 @@ dict for { key entries } $spine_taps {
 }
 set_dont_touch $::scb_reset_spine_nets
 
-# Twice the width and spacing halve the spine's resistance, which sets its delay
-create_ndr -name reset_spine -width *2 -spacing *2
-foreach name $::scb_reset_spine_nets {
-  assign_ndr -ndr reset_spine -net $name
-}
 utl::info FLW 962 [format "core_rst_n: %d repeaters (%s) %.1f um apart from x = %.1f to %.1f um at y = %.1f um, %d taps." \
   [llength $spine_stations] $::env(SCB_RESET_CELL) $spine_pitch $spine_west $spine_far_x $spine_y $spine_tap_count]
