@@ -53,19 +53,19 @@ set_output_delay {*}$fabric_edge -max 450 $axi_out
 set_output_delay {*}$fabric_edge -min 0 $axi_out
 
 # RESETS
-# core_rst_n gates req_ready and resp_valid at every port, so its budget is what
-# the path to the east end leaves:
-#   833.3 period - 330 output delay - 25 uncertainty - 343 pin to far port = 135 ps
-# The 343 ps is a repeated M6-M7 spine across 540 um with the port gate and 5%
-# derate (runs/reset-probe.rst). We keep 120 ps and 15 ps for detours.
+# core_rst_n gates req_ready and resp_valid at every port, so its budget is what the path
+# to the east end leaves. Both port delays count from the mean register arrival, which
+# the derates put 5% late at the launch and 5% early at the capture, 85 ps on this tree:
+#   833.3 period - 330 output delay - 25 uncertainty - 85 derates - 301 pin to far port = 92 ps
+# The 301 ps is the routed spine of inverters on M6 (runs/route-7.rst). We keep the 120 ps
+# of the first derivation, which left the derates out. The miss is in signoff/pending.
 set_input_delay {*}$core_edge -max 120 [get_ports core_rst_n]
 set_input_delay {*}$core_edge -min 0 [get_ports core_rst_n]
 
-# fabric_rst_n gates axi_arvalid and axi_rready in the AXI gap mid-way along the
-# south edge, about 330 um from the west pins:
-#   1000 period - 450 output delay - 25 uncertainty - 340 pin to AXI gap = 185 ps
-# The 340 ps is the same probe on M4-M5 at mid-length with 20 ps for the way
-# down to the AXI pins (runs/reset-probe.rst). We keep 180 ps.
+# fabric_rst_n gates axi_arvalid and axi_rready in the AXI gap mid-way along the south
+# edge. Counted the same way, with 62 ps of derates and a routed path of 209 ps:
+#   1000 period - 450 output delay - 25 uncertainty - 62 derates - 209 pin to AXI gap = 254 ps
+# We keep 180 ps.
 set_input_delay {*}$fabric_edge -max 180 [get_ports fabric_rst_n]
 set_input_delay {*}$fabric_edge -min 0 [get_ports fabric_rst_n]
 

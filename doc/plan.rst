@@ -370,7 +370,11 @@ The macros have 218 ps clock-to-output and 50 ps setup and hold in a typical-onl
 - The displacement step and the merge bypass are one cycle each by requirement.
 
 Port budgets are 330 ps outside the block on the engine ports and 450 ps on the AXI ports, counted from the mean clock arrival at the port registers.
-The reset pins gate ports along the whole north edge, so their budgets are what that path leaves: 833.3 - 330 - 25 - 343 = 135 ps for ``core_rst_n``, kept at 120 ps, and 180 ps for ``fabric_rst_n`` (runs/reset-probe.rst).
+The reset pins gate ports along the whole north edge, so their budgets are what that path leaves.
+The first derivation took 833.3 - 330 - 25 - 343 = 135 ps for ``core_rst_n``, kept at 120 ps, and 180 ps for ``fabric_rst_n`` (runs/reset-probe.rst).
+It left out that both port delays count from the mean register arrival, which the 5% derates move late at the launch and early at the capture, 85 ps on the core tree and 62 ps on the fabric tree.
+With those and the routed paths of route-7 (301 ps to the far engine port, 209 ps to the AXI pins), ``core_rst_n`` has 92 ps and ``fabric_rst_n`` 254 ps.
+The 120 ps budget of ``core_rst_n`` is kept as the integration requirement and misses by 28 ps at the two east ports (signoff/pending).
 
 Sizes
 -----

@@ -38,7 +38,7 @@ def next_scan_flop(cells, loads, start):
             cell, pins, _ = cells[name]
             if cell.startswith("SDF") and pin == "SI":
                 found.append(name)
-            elif re.match(r"(BUF|INV|HB)", cell) and pin == "A":
+            elif re.match(r"(BUF|INV|CKINV|HB)", cell) and pin == "A":
                 queue.append(pins["Y"])
     if len(found) != 1:
         sys.exit(f"net {start} reaches {len(found)} scan inputs, one expected")
