@@ -22,8 +22,8 @@ THREADS := 4
 # A whole sign-off run of this size fits the machine's memory only a few jobs at a time
 SIGNOFF_THREADS := 2
 
-.PHONY: all synth eqcheck bench model signoff signoff-bench early
-all: synth eqcheck bench
+.PHONY: all synth equivalence bench model signoff signoff-bench early
+all: synth equivalence bench
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -37,7 +37,7 @@ $(SYNTH_DIR)/$(TOP).sdc: $(FUNC_SDC) $(LAYOUT_ONLY_SDC)
 	cat $^ > $@
 
 # CHECKS
-eqcheck: $(EQ_DIR)/pass
+equivalence: $(EQ_DIR)/pass
 
 bench: $(BENCH_DIR)/pass
 
