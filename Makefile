@@ -69,11 +69,16 @@ signoff: synth layout-final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff
 
 # LAYOUT GATE
-# Router violations and negative slack fail unless signoff/pending lists them
+# Router violations and negative slack fail unless signoff/pending lists them, but for
+# port-to-port paths, which sign-off times with the credit that the flow's timer lacks
 .PHONY: layout-gate layout-gate-case
-layout-gate:
-	scripts/layout_gate $(LAYOUT_ROOT)/logs/asap7/$(TOP)/base
+layout-gate: layout-ends
+	scripts/layout_gate $(LAYOUT_ROOT)/logs/asap7/$(TOP)/base --ends $(LAYOUT_REPORTS)/6_final_ends_slow.rpt
 
 layout-gate-case:
 	: > $(BUILD)/empty_pending
 	! scripts/layout_gate tests/cases/layout_gate_bad --pending $(BUILD)/empty_pending
+	! scripts/layout_gate tests/cases/layout_gate_register --pending $(BUILD)/empty_pending \
+	  --ends tests/cases/layout_gate_register/6_final_ends_slow.rpt
+	scripts/layout_gate tests/cases/layout_gate_ports --pending $(BUILD)/empty_pending \
+	  --ends tests/cases/layout_gate_ports/6_final_ends_slow.rpt
