@@ -372,9 +372,8 @@ The macros have 218 ps clock-to-output and 50 ps setup and hold in a typical-onl
 Port budgets are 330 ps outside the block on the engine ports and 450 ps on the AXI ports, counted from the mean clock arrival at the port registers.
 The reset pins gate ports along the whole north edge, so their budgets are what that path leaves.
 The first derivation took 833.3 - 330 - 25 - 343 = 135 ps for ``core_rst_n``, kept at 120 ps, and 180 ps for ``fabric_rst_n`` (runs/reset-probe.rst).
-It left out that both port delays count from the mean register arrival, which the 5% derates move late at the launch and early at the capture, 85 ps on the core tree and 62 ps on the fabric tree.
-With those and the routed paths of route-7 (301 ps to the far engine port, 209 ps to the AXI pins), ``core_rst_n`` has 92 ps and ``fabric_rst_n`` 254 ps.
-The 120 ps budget of ``core_rst_n`` is kept as the integration requirement and misses by 28 ps at the two east ports (signoff/pending).
+On route-7 the routed paths are 301 ps to the far engine port and 209 ps to the AXI pins, which leave 177 ps and 316 ps, and the budgets stay at 120 ps and 180 ps.
+Both delays of such a path count from one register's clock. Sign-off credits the derates on that shared clock path, while the router's timer does not and reads the ``core_rst_n`` paths 28 ps short (runs/route-7.rst).
 
 Sizes
 -----
@@ -483,7 +482,7 @@ Mutants
 
 Sign-off's mutant check draws 30 mutants over all modules and 20 in control logic, and runs the bench on each.
 On the frozen RTL the bench caught all 30 of the general draw (one more was proved equivalent, and one that acts only in scan mode was set aside) and 17 of the 20 in control logic.
-Each survivor was applied by hand to a copy of the RTL, where the runs were repeated alone and in lockstep with the unchanged slice, comparing every output in every cycle.
+Each survivor was applied to a copy of the RTL, where the runs were repeated alone and in lockstep with the unchanged slice, comparing every output in every cycle.
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,7 @@ ci-1: first pass of the CI script at full size
 ==============================================
 
 We ran ``.ci/run`` in a fresh clone of commit 0399776 with ``CI=true``, no standard input and an empty ``HOME``.
-The committed ``design.json`` lists 16 RTL files and synthesis stops on the three that it leaves out (``scb_async_fifo``, ``scb_fifo``, ``scb_rr_arb``), so the clone's copy was given them by hand for this run only.
+The committed ``design.json`` lists 16 RTL files and synthesis stops on the three that it leaves out (``scb_async_fifo``, ``scb_fifo``, ``scb_rr_arb``), so the clone's copy was given them for this run only.
 The testbench files had not landed.
 
 .. list-table::

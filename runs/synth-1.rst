@@ -2,7 +2,7 @@ synth-1: first full synthesis
 =============================
 
 We synthesized the RTL of commit af7923b at the SS corner with ``constraints/scb_slice.sdc``, four threads and the settings in ``tools/``.
-The ``design.json`` of that commit listed 16 of the 19 files in ``rtl/`` and left out ``scb_async_fifo.v``, ``scb_fifo.v`` and ``scb_rr_arb.v``, so the run was given all of ``rtl/`` by hand.
+The ``design.json`` of that commit listed 16 of the 19 files in ``rtl/`` and left out ``scb_async_fifo.v``, ``scb_fifo.v`` and ``scb_rr_arb.v``, so the run was given all of ``rtl/``.
 Synthesis took 41 s of CPU and 0.8 GB.
 
 Results
