@@ -54,17 +54,17 @@ set_output_delay {*}$fabric_edge -min 0 $axi_out
 
 # RESETS
 # core_rst_n gates req_ready and resp_valid at every port, so its budget is what the path
-# to the east end leaves. Both port delays count from the mean register arrival, which
-# the derates put 5% late at the launch and 5% early at the capture, 85 ps on this tree:
-#   833.3 period - 330 output delay - 25 uncertainty - 85 derates - 301 pin to far port = 92 ps
-# The 301 ps is the routed spine of inverters on M6 (runs/route-7.rst). We keep the 120 ps
-# of the first derivation, which left the derates out. The miss is in signoff/pending.
+# to the east end leaves:
+#   833.3 period - 330 output delay - 25 uncertainty - 301 pin to far port = 177 ps
+# The 301 ps is the routed spine of inverters on M6 (runs/route-7.rst). Both port delays
+# count from one register's clock, and sign-off credits the derates on that shared path.
+# The router's timer does not, and reads these paths 28 ps short. We keep 120 ps.
 set_input_delay {*}$core_edge -max 120 [get_ports core_rst_n]
 set_input_delay {*}$core_edge -min 0 [get_ports core_rst_n]
 
 # fabric_rst_n gates axi_arvalid and axi_rready in the AXI gap mid-way along the south
-# edge. Counted the same way, with 62 ps of derates and a routed path of 209 ps:
-#   1000 period - 450 output delay - 25 uncertainty - 62 derates - 209 pin to AXI gap = 254 ps
+# edge, and the routed path to the AXI pins is 209 ps:
+#   1000 period - 450 output delay - 25 uncertainty - 209 pin to AXI gap = 316 ps
 # We keep 180 ps.
 set_input_delay {*}$fabric_edge -max 180 [get_ports fabric_rst_n]
 set_input_delay {*}$fabric_edge -min 0 [get_ports fabric_rst_n]

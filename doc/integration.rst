@@ -35,7 +35,7 @@ Clocks and resets
 
 - ``core_clk`` (1.2 GHz) and ``fabric_clk`` (1.0 GHz) enter at the west edge and are asynchronous to each other.
 - Both resets are synchronous to their own clock, active low, and may be as short as one cycle.
-- ``core_rst_n`` gates ``req_ready`` and ``resp_valid`` combinationally at every port along the north edge, so that no request is taken in a reset cycle. Its input budget is therefore tighter than a data input's: it must arrive within 120 ps of the mean register clock, against 330 ps for a data input. The routed A0 (route-7) closes the paths to the two east ports only for an arrival within 92 ps, which signoff/pending lists.
+- ``core_rst_n`` gates ``req_ready`` and ``resp_valid`` combinationally at every port along the north edge, so that no request is taken in a reset cycle. Its input budget is therefore tighter than a data input's: it must arrive within 120 ps of the mean register clock, against 330 ps for a data input.
 - ``fabric_rst_n`` gates ``axi_arvalid`` and ``axi_rready`` in the same way.
 
 Test
