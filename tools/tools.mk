@@ -24,7 +24,9 @@ $(SYNTH_DIR)/$(TOP).v: tools/synth.tcl $(RTL_FILES) $(FUNC_SDC)
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs beside its job, so it runs
-# in the real folder with its inputs one level down.
+# in the real folder with its inputs one level down. The synthesized netlist is proved
+# against the RTL (EQ_JOB=synth), and a routed netlist against the synthesized one
+# (EQ_JOB=layout), which together prove the routed netlist equal to the RTL.
 EQ_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 EQ_JOB ?= synth
 EQ_DIR := $(BUILD)/eqcheck/$(EQ_JOB)
@@ -36,6 +38,7 @@ $(EQ_DIR)/pass: $(EQ_NETLIST) $(RTL_FILES) tools/eqcheck/$(EQ_JOB).yaml.in tools
 	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 	  || { tail -n 20 $(EQ_DIR)/ref.log; exit 1; }
 	python3 tools/eqcheck/drop_outputs.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v scan_out
+	python3 tools/eqcheck/drop_outputs.py $(SYNTH_DIR)/$(TOP).v $(EQ_DIR)/in/synth.v scan_out
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	sed -e "s|@LIBS@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(SS_LIBS) $(MACRO_LIBS)))|" \
 	    -e "s|@TOP@|$(TOP)|g" -e "s|@THREADS@|$(THREADS)|" tools/eqcheck/$(EQ_JOB).yaml.in > $(EQ_DIR)/job.yaml
