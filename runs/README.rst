@@ -117,4 +117,16 @@ One row for each run that decided something. Slacks are in ps at the SS corner, 
      - 47,938 (58.0%)
      - `route-3.rst <route-3.rst>`_
 
+   * - route-7
+     - 6b9596a
+     - GDS, ECO, whole sign-off
+     - 157,909
+     - final: -28.3 (4 reset port paths). Skew 47.1
+     - final: -99
+     - final: +17.0; FF alone, extracted: met
+     - 3
+     - 0
+     - 48,257 (58%)
+     - `route-7.rst <route-7.rst>`_
+
 Other records: `reset-probe.rst <reset-probe.rst>`_ (the reset pin budgets).
