@@ -55,17 +55,17 @@ Bench runs are the ``+test=`` entries of design.json, run by ``make bench`` and 
      - Clock-gating the skid buffers and other wide port registers gives about 50 gates whose branches the tree builder does not balance, which breaks the 60 ps core skew and the port-register window.
      - serious
      - Port-path registers are never clock gated. Only inner wide registers are, and the tree is balanced against the free branches.
-     - Clock tree run with the skew script (not yet run, see README)
+     - scripts/clock_skew on every routed run: route-7 gives 47.1 ps of core skew at SS (33.4 at FF) and port registers within 14.5 ps of their mean (runs/route-7.rst)
    * - R9
      - 80 mW of macro power in the south row with one source point per bump scales to about 3.1% of drop, over the 3% limit.
      - serious
      - Each bump given as points along the M9 straps under its pad, M9 straps under every bump column, denser M8 over the macro row, via stacks from the macro straps.
-     - Sign-off ``ir`` on the routed layout (not yet run, see README)
+     - Sign-off ``ir`` on route-7: 5.95% on VDD and VSS, over the limit, at the register files of the miss tables (41.7 mV), with 0.75% on average. Twice the M5 straps gave 4.85% in a trial layout. Listed in signoff/pending (runs/signoff-1.rst)
    * - R10
      - At 518 by 130 um the south row fills the width with no halo, and identical banks leave 12.3 um strips beside macros, under the 14 um row rule.
      - serious
      - Mirrored bank pairs with shared logic strips, a longer core at the same area, and the channel width settled by a trial route.
-     - Floorplan check in CI (scripts/check_floorplan), global route of the trial netlist
+     - Floorplan check in CI (scripts/check_floorplan, every row at least 14 um), global route 454 tracks of overflow before the fix and 1 to 5 after on the frozen outline, detailed route with no violation (runs/route-1.rst to route-3.rst, runs/route-7.rst)
    * - R11
      - A chain walk of eight words to a busy port holds bank 1's only line buffer, and the next R beat for bank 1 blocks fills for the other banks behind it.
      - minor

@@ -119,11 +119,11 @@ One row for each run that decided something. Slacks are in ps at the SS corner, 
 
    * - route-7
      - 6b9596a
-     - GDS, ECO, whole sign-off
+     - GDS, ECO, sign-off (22 checks ended, see `signoff-1.rst <signoff-1.rst>`_)
      - 157,909
-     - final: -28.3 (4 reset port paths). Skew 47.1
+     - final: -28.3 (4 reset port paths). sign-off SS: +1.2. Skew 47.1
      - final: -99
-     - final: +17.0; FF alone, extracted: met
+     - final: +17.0. sign-off FF: +16.9
      - 3
      - 0
      - 48,257 (58%)
