@@ -119,7 +119,7 @@ One row for each run that decided something. Slacks are in ps at the SS corner, 
 
    * - route-7
      - 6b9596a
-     - GDS, ECO, sign-off (22 checks ended, see `signoff-1.rst <signoff-1.rst>`_)
+     - GDS, ECO, sign-off (23 checks ended, see `signoff-1.rst <signoff-1.rst>`_)
      - 157,909
      - final: -28.3 (4 reset port paths). sign-off SS: +1.2. Skew 47.1
      - final: -99

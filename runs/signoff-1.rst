@@ -5,7 +5,7 @@ We ran the sign-off command once over everything, in both modes (``func`` and ``
 
     signoff run signoff/scb_slice.toml -D layout=build/layout-c/results/asap7/scb_slice/base -j 3 --record --out build/signoff-final
 
-This record was written 2 h 50 min into the run, on three jobs. By then 22 checks had ended and the rest were still running behind the timing audit of the ``shift`` mode at SS, which had taken 104 minutes in ``func``: ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``levels``, ``goals``, ``faults``, ``mutants`` and ``record``.
+This record was written 3 h 7 min into the run, on three jobs. By then 23 checks had ended and the rest were still running behind the timing audit of the ``shift`` mode at SS, which had taken 104 minutes in ``func``: ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``levels``, ``goals``, ``faults`` and ``record``.
 Their verdicts are not known here, and ``runs/signoff.csv`` is not written yet, because the run writes it at its end.
 
 .. list-table::
@@ -102,6 +102,10 @@ Their verdicts are not known here, and ``runs/signoff.csv`` is not written yet, 
    * - ``drc``
      - PASS
      - 3 of 3
+     - 
+   * - ``mutants``
+     - PASS
+     - 2 of 2
      - 
    * - ``antenna``
      - N/A
