@@ -107,6 +107,10 @@ export GLOBAL_ROUTE_ARGS    = -congestion_iterations 100 -congestion_report_iter
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_DETAIL_ROUTE_TCL        = $(FLOW_DIR)/eco.tcl
 export SCB_ECO_HOLD_MARGIN          = $(HOLD_SLACK_MARGIN)
+# With the dense grid, one input path into a port missed by 3.1 ps at sign-off; a 5 ps
+# setup margin and rounds for any gain closed it (runs/grid-1.rst). Off for route-7.
+export SCB_ECO_SETUP_MARGIN         = 0
+export SCB_ECO_ALL_GAINS            = 0
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
