@@ -50,4 +50,4 @@ Power
 
 - Power enters through bumps on a 50 um grid for each rail, over the slice. The slice's grid has M9 straps under every bump column, and sign-off feeds each bump as points along the M9 straps under its pad.
 - The limit of 3% static drop for each rail is the slice's own, from the bump points to the cells. Drop in the package and the SoC's bumps comes on top and must be budgeted by the SoC.
-- Macro power for drop analysis is 6 mW for each 256x256 data SRAM and 2 mW for each other macro.
+- Macro power for drop analysis is 6 mW for each 256x256 data SRAM and 2 mW for each other macro. Sign-off adds these figures to the macros' own Liberty power at the workload, so its drop analysis draws about 9.4 mW for a data SRAM and 8.58 mW for a register file (runs/signoff-2.rst).

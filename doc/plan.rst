@@ -346,7 +346,7 @@ Power enters at bumps on a 50 um grid for each rail, assumed over the slice, and
      - 50 for each rail
      - Under every bump column
 
-The macro row draws most of the power (6 mW for each data SRAM and 2 mW for each other macro, 64 mW in all), so M8 is twice as dense over it.
+The macro row draws most of the power (6 mW for each data SRAM and 2 mW for each other macro, 64 mW in all), so M8 is twice as dense over it. Sign-off adds those figures to the macros' Liberty power, which gives the register files 8.58 mW each on 100 to 230 um2; the dense grid variant is drawn for that (runs/grid-1.rst).
 Review finding R9 estimated 3.1% of drop with one source point a bump, over the 3% limit, which is why the bumps are spread along their straps.
 
 Clock trees

@@ -119,7 +119,7 @@ One row for each run that decided something. Slacks are in ps at the SS corner, 
 
    * - route-7
      - 6b9596a
-     - GDS, ECO, sign-off (23 checks ended, see `signoff-1.rst <signoff-1.rst>`_)
+     - GDS, ECO, whole sign-off: OPEN, 27 passed, ``ir`` open (`signoff-2.rst <signoff-2.rst>`_; earlier partial run `signoff-1.rst <signoff-1.rst>`_)
      - 157,909
      - final: -28.3 (4 reset port paths). sign-off SS: +1.2. Skew 47.1
      - final: -99
@@ -128,5 +128,18 @@ One row for each run that decided something. Slacks are in ps at the SS corner, 
      - 0
      - 48,257 (58%)
      - `route-7.rst <route-7.rst>`_
+   * - grid-1 (layout-f)
+     - 6b9596a
+     - GDS, ECO; sign-off ``ir``, ``slack``, ``drc`` (sampled) passed, and ``grid`` and ``routing`` on layout-e with the same grid
+     - 166,194
+     - final: -48.4 (8 reset port paths), -0.6 (one input path). sign-off SS: +5.5
+     - final: -213
+     - sign-off FF: +15.9
+     - 11
+     - 0
+     - 48,986 (59%)
+     - `grid-1.rst <grid-1.rst>`_
 
 Other records: `reset-probe.rst <reset-probe.rst>`_ (the reset pin budgets).
+
+``signoff.csv`` is written by the sign-off command (``signoff run ... --record``, which ``make signoff`` runs) and holds the figures of the whole run in `signoff-2.rst <signoff-2.rst>`_; later runs compare their figures with it.

@@ -143,4 +143,4 @@ Not run or not judged
 - ``frozen`` and ``rebuilt``: the configuration freezes nothing and lists no rebuilt view.
 - ``lvs``: ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device was extracted. The SRAMs and register files are black boxes, taken as their LEF pins.
 - ``crossings`` did not search the ``shift`` mode, which only shifts the chains, and leaves Gray coding, pulse widths and the stability of crossing data to the bench.
-- Power and IR drop take the macros' power only from ``power.macro_mw``, and the activity comes from a run without cell delays, so glitch power is left out.
+- Power and IR drop take the macros' power only from their Liberty views and ``power.macro_mw``, which sign-off adds to Liberty's figure (runs/signoff-2.rst), and the activity comes from a run without cell delays, so glitch power is left out.
