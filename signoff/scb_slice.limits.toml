@@ -66,3 +66,7 @@ min = 4.0
 [[goal]]
 figure = "bench_hit_latency_cycles"    # acceptance to response, hits without contention
 max = 7
+
+[[goal]]
+figure = "die_area_um2"                # outline fixed at RTL freeze: 603.72 x 142.29 um, base netlist at 53%
+max = 85904
