@@ -44,9 +44,6 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 # Bumps of one rail stand SCB_BUMP_PITCH apart, and each pad covers SCB_BUMP_PAD of its M9 strap.
 export SCB_BUMP_PITCH = 50
 export SCB_BUMP_PAD   = 16
-# 1 selects the dense grid of flow/pdn.tcl: M8 over the whole core, M9 between the bump
-# columns, and a grid of their own up to M7 over the register files.
-export SCB_PDN_DENSE  = 0
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER     = M2
