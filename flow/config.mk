@@ -56,9 +56,20 @@ export SCB_FABRIC_CHAINS = 4
 export SCB_CHAIN_MAX     = 1000
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Each port's input registers stand in the top SCB_PORT_REGISTER_DEPTH um under its pins
+# during global placement (port_registers.tcl)
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/port_registers.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/port_registers_release.tcl
+export SCB_PORT_REGISTER_DEPTH = 5.4
+export SCB_PORT_REGISTER_MARGIN = 2
+# Each register is followed by this share of its width left free for the logic around it
+export SCB_PORT_REGISTER_SPREAD = 1
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY          = 0.60
+# The crossbar's logic fills its clusters to the target density, and at 0.60 their pins
+# needed more than the tracks of 3.4 to 3.9% of the die, leaving 2 or 3 tracks of global
+# route overflow. At 0.50 the clusters spread and the overflow is gone (runs/route-8.rst).
+export PLACE_DENSITY          = 0.50
 
 # CLOCK TREE
 # Trunk buffers stand at most SCB_TRUNK_STEP um apart. SDC_FILE is unset by the time
@@ -104,10 +115,10 @@ export GLOBAL_ROUTE_ARGS    = -congestion_iterations 100 -congestion_report_iter
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_DETAIL_ROUTE_TCL        = $(FLOW_DIR)/eco.tcl
 export SCB_ECO_HOLD_MARGIN          = $(HOLD_SLACK_MARGIN)
-# With the dense grid, one input path into a port missed by 3.1 ps at sign-off; a 5 ps
-# setup margin and rounds for any gain closed it (runs/grid-1.rst). Off for route-7.
-export SCB_ECO_SETUP_MARGIN         = 0
-export SCB_ECO_ALL_GAINS            = 0
+# The routed repair aims 5 ps above the setup limit and takes any gain, because the flow's
+# timer and sign-off's read the input paths a few ps apart, either way (runs/grid-1.rst)
+export SCB_ECO_SETUP_MARGIN         = 5
+export SCB_ECO_ALL_GAINS            = 1
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

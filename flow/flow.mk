@@ -57,6 +57,7 @@ $(eval $(call restart_from,2_1_floorplan,$(LAYOUT_STAMPS)/settings-place flow/fl
 $(eval $(call restart_from,2_2_floorplan_macro,flow/macros.tcl))
 $(eval $(call restart_from,2_4_floorplan_pdn,flow/pdn.tcl))
 $(eval $(call restart_from,3_1_place_gp_skip_io,flow/scan_stitch.tcl))
+$(eval $(call restart_from,3_3_place_gp,flow/port_registers.tcl flow/port_registers_release.tcl))
 $(eval $(call restart_from,4_1_cts,$(LAYOUT_STAMPS)/settings-cts flow/clock_trunk.tcl flow/clock_balance.tcl flow/post_cts.tcl flow/reset_spine.tcl tools/hooks/repair.tcl))
 $(eval $(call restart_from,5_1_grt,$(LAYOUT_STAMPS)/settings-grt flow/pre_global_route.tcl))
 $(eval $(call restart_from,5_2_route,$(LAYOUT_STAMPS)/settings-route flow/eco.tcl tools/hooks/routed_repair.tcl))
@@ -138,7 +139,10 @@ layout-skew:
 # Setup at the slow corner and hold at the fast one, one corner a session, on the final
 # database and its extracted wires
 define ends_at
-ENDS_REPORT=$(LAYOUT_REPORTS)/6_final_ends_$(2).rpt $(ORFS) run CORNERS= CORNER=$(1) \
+ENDS_SDC=$(LAYOUT_ROOT)/objects/asap7/scb_slice/base/ends_$(2).sdc $(ORFS) run CORNERS= CORNER=$(1) \
+	  RUN_SCRIPT=$(abspath scripts/port_clocks.tcl) RUN_LOG_NAME_STEM=6_final_port_clocks_$(2) > /dev/null
+	ENDS_SDC=$(LAYOUT_ROOT)/objects/asap7/scb_slice/base/ends_$(2).sdc \
+	  ENDS_REPORT=$(LAYOUT_REPORTS)/6_final_ends_$(2).rpt $(ORFS) run CORNERS= CORNER=$(1) \
 	  RUN_SCRIPT=$(abspath scripts/failing_ends.tcl) RUN_LOG_NAME_STEM=6_final_ends_$(2) > /dev/null
 endef
 

@@ -27,12 +27,11 @@ set spine_pin_box [[lindex [$spine_pin getBPins] 0] getBBox]
 set spine_pin_x [spine_microns [expr { ([$spine_pin_box xMin] + [$spine_pin_box xMax]) / 2 }]]
 set spine_pin_y [spine_microns [expr { ([$spine_pin_box yMin] + [$spine_pin_box yMax]) / 2 }]]
 
-# The net and the buffers and inverter pairs that the repair of the placement put under
-# it, down to the cells of the netlist. Cells that the repair adds carry names of its
-# own; the netlist's cells have names that begin with an underscore or hold a dot.
+# The net and every buffer and inverter under it, those of the netlist too: a net behind
+# them carries the reset alone, in one polarity or the other, and the repair of the
+# placement keeps or replaces the netlist's own inverter depending on its timing.
 proc spine_repeater { inst } {
-  set master [[$inst getMaster] getName]
-  return [expr { [regexp {^(BUF|INV|HB)} $master] && ![regexp {^_|[.]} [$inst getName]] }]
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 set spine_sinks {}
 set spine_buffers {}
