@@ -69,16 +69,20 @@ signoff: synth layout-final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff
 
 # LAYOUT GATE
-# Router violations and negative slack fail unless signoff/pending lists them, but for
-# port-to-port paths, which sign-off times with the credit that the flow's timer lacks
+# Router violations, and every setup endpoint at SS and hold endpoint at FF that fails in
+# the flow's timer, one corner a session, fail unless signoff/pending lists them
 .PHONY: layout-gate layout-gate-case
 layout-gate: layout-ends
-	scripts/layout_gate $(LAYOUT_ROOT)/logs/asap7/$(TOP)/base --ends $(LAYOUT_REPORTS)/6_final_ends_slow.rpt
+	scripts/layout_gate $(LAYOUT_ROOT)/logs/asap7/$(TOP)/base \
+	  --setup $(LAYOUT_REPORTS)/6_final_ends_slow.rpt --hold $(LAYOUT_REPORTS)/6_final_ends_fast.rpt
 
+# Each bad case must fail: router violations, a register endpoint, port-to-port paths
+# alone, a hold miss, and a report that is cut short
+GATE_CASES = tests/cases/layout_gate
 layout-gate-case:
 	: > $(BUILD)/empty_pending
-	! scripts/layout_gate tests/cases/layout_gate_bad --pending $(BUILD)/empty_pending
-	! scripts/layout_gate tests/cases/layout_gate_register --pending $(BUILD)/empty_pending \
-	  --ends tests/cases/layout_gate_register/6_final_ends_slow.rpt
-	scripts/layout_gate tests/cases/layout_gate_ports --pending $(BUILD)/empty_pending \
-	  --ends tests/cases/layout_gate_ports/6_final_ends_slow.rpt
+	for case in routing register ports hold cut; do \
+	  ! scripts/layout_gate $(GATE_CASES)_$$case --pending $(BUILD)/empty_pending \
+	    --setup $(GATE_CASES)_$$case/6_final_ends_slow.rpt --hold $(GATE_CASES)_$$case/6_final_ends_fast.rpt \
+	    || exit 1; \
+	done

@@ -57,8 +57,10 @@ set_output_delay {*}$fabric_edge -min 0 $axi_out
 # to the east end leaves:
 #   833.3 period - 330 output delay - 25 uncertainty - 301 pin to far port = 177 ps
 # The 301 ps is the routed spine of inverters on M6 (runs/route-7.rst). Both port delays
-# count from one register's clock, and sign-off credits the derates on that shared path.
-# The router's timer does not, and reads these paths 28 ps short. We keep 120 ps.
+# count from one register's clock pin, whose late arrival sign-off takes at both ends of
+# the path. The router's timer takes its early arrival for the output delay and reads
+# these paths up to 93 ps short, except in the failing-endpoint report, which moves the
+# port delays onto virtual clocks of that latency. We keep 120 ps.
 set_input_delay {*}$core_edge -max 120 [get_ports core_rst_n]
 set_input_delay {*}$core_edge -min 0 [get_ports core_rst_n]
 

@@ -1,29 +1,25 @@
 # FAILING ENDPOINTS OF ONE CORNER
 # Run by the flow's run target with one corner loaded (CORNERS empty, CORNER WC or BC),
-# on 6_final.odb and its extracted wires. Lists every endpoint with negative setup slack
-# (slow corner) or hold slack (fast corner), worst first, with its start point, and a
-# count by the pair of units that each path joins. ENDS_REPORT names the report.
+# on 6_final.odb and its extracted wires, after port_clocks.tcl. Lists every endpoint
+# with negative setup slack (slow corner) or hold slack (fast corner), worst first, with
+# its start point, and a count by the pair of units that each path joins. ENDS_REPORT
+# names the report.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set corner [expr { $::env(CORNER) == "BC" ? "fast" : "slow" }]
 set check [expr { $corner == "fast" ? "min" : "max" }]
 read_db $::env(RESULTS_DIR)/6_final.odb
 
-# The flow's constraints name the slow library in set_driving_cell, which a fast
-# session does not load, so a fast session leaves those lines out.
-set sdc_in [open $::env(RESULTS_DIR)/6_final.sdc]
-set sdc_copy $::env(OBJECTS_DIR)/ends_$corner.sdc
-set sdc_out [open $sdc_copy w]
-while { [gets $sdc_in line] >= 0 } {
-  if { $corner == "slow" || ![string match set_driving_cell* $line] } {
-    puts $sdc_out $line
+# Constraints with the port delays of this corner, written by port_clocks.tcl
+read_sdc $::env(ENDS_SDC)
+read_spef $::env(RESULTS_DIR)/6_final.spef
+foreach clock [all_clocks] {
+  if { ![$clock is_virtual] } {
+    set_propagated_clock $clock
   }
 }
-close $sdc_in
-close $sdc_out
-read_sdc $sdc_copy
-read_spef $::env(RESULTS_DIR)/6_final.spef
-set_propagated_clock [all_clocks]
+source $::env(SCB_TOOL_HOOKS)/timer.tcl
+scb_timer_settings
 
 proc unit_of { name } {
   regsub {\[[0-9]+\]$} $name {} name
@@ -38,6 +34,9 @@ proc unit_of { name } {
 set paths [find_timing_paths -path_delay $check -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
 set report [open $::env(ENDS_REPORT) w]
 puts $report "stage 6_final, corner $corner, [expr { $check == "max" ? "setup" : "hold" }], wires extracted (6_final.spef)"
+set worst [lindex [find_timing_paths -path_delay $check -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
+puts $report [format "worst slack %.1f ps, %s -> %s" [get_property $worst slack] \
+  [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
 puts $report "[llength $paths] failing endpoints"
 set groups [dict create]
 foreach path $paths {
