@@ -59,6 +59,13 @@ def signal_on_m9(text):
     return re.sub(r"(- scan_en \+ NET scan_en .*?\+ LAYER )M\d", r"\1M9", text, count=1, flags=re.S)
 
 
+def bump_strap_lost(text):
+    # The VDD strap under the first bump column, at x = 25 um of the die
+    start = text.index("- VDD ")
+    match = re.compile(r"\n\s+NEW M9 \d+ \+ SHAPE STRIPE \( 25000 -?\d+ \) \( 25000 -?\d+ \)").search(text, start)
+    return text[: match.start()] + text[match.end():]
+
+
 FAULTS = [
     ("die twice as wide", die_doubled, "utilization"),
     ("macro off its grid", macro_off_grid, "macros"),
@@ -67,6 +74,7 @@ FAULTS = [
     ("row of 10 um", sliver_row, "keep-outs"),
     ("scan input of one flop cut", chain_cut, "scan chains"),
     ("signal pin on M9", signal_on_m9, "routing layers"),
+    ("VDD strap under a bump removed", bump_strap_lost, "routing layers"),
 ]
 
 
