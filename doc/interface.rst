@@ -188,6 +188,8 @@ With hits only, the slice accepts four requests a cycle in steady state when eve
 A miss is answered after its line has been read over AXI4.
 Misses to the same line merge, and one AXI4 read answers all of them.
 Each bank has 64 miss entries in two hashed tables of 32, and 192 waiting requests in its subentry store.
+In revision B0 each bank also has a stash of four miss entries (see Stash).
+A bank holds at most 64 pending lines in either revision, because every pending line takes at least one of its 64 subentry rows.
 A bank stops granting requests while its miss resources are full, and resumes as fills free them.
 
 Requests that can meet
@@ -222,8 +224,22 @@ A bank delays a request that it would otherwise grant, with no loss, when
 
 - it holds no response credit for the request's quadrant (six credits a quadrant, one for each request on its way to that quadrant);
 - its miss queue (four entries) could overflow;
-- an insertion has left an entry that found no place (a held entry), until a fill frees a slot for it;
+- an insertion has left an entry that found no place (a held entry) and, in B0, the stash is full or disabled, until a fill frees a table slot or a stash entry for it;
 - its chain walker has waited eight cycles to send a fill word, until that word has been sent.
+
+Stash
+~~~~~
+
+In revision B0 an entry that an insertion cannot place goes to a free entry of the bank's stash instead of stalling the bank.
+A stash entry stays until its line's fill returns.
+A miss to a stashed line merges into it, and the fill answers every request waiting on it, exactly as for an entry in a table.
+
+- With ``CTRL.stash_enable`` at 1 and a free stash entry, such an insertion stalls no grant. The miss unit takes one cycle more before its next lookup.
+- With the stash full or ``CTRL.stash_enable`` at 0, the bank stalls as A0 does, until a fill frees a stash entry or a table slot for the entry.
+- Entries in the stash are answered normally whatever the value of ``CTRL.stash_enable``.
+- With ``CTRL.stash_enable`` written to 0 before the first miss, B0 behaves at every port exactly as A0 does, cycle for cycle, except in ``CTRL[1]`` and ``INFO``.
+
+The stash has no counter of its own. ``MISSES`` counts misses that merge into a stash entry, and ``FILL_UNMATCHED`` counts fills that match no entry in the tables or the stash.
 
 Configuration space
 -------------------
@@ -269,7 +285,7 @@ A refused write changes nothing.
      - ``[0]`` enable, ``[1]`` stash enable
      - 1, see text
      - read, write
-     - Enable. The stash enable exists in revision B0 only, where it resets to 1. In A0 it reads 0 and a write of it is ignored
+     - Enable. The stash enable exists in revision B0 only, where it resets to 1 (see Stash). In A0 it reads 0 and a write of it is ignored
    * - 0x01
      - ``SEED0``
      - ``[15:0]``
@@ -336,6 +352,7 @@ Writes
 
 A write to ``CTRL`` is always applied.
 Its response is issued only when the new value is in force at every port and bank.
+A write of ``CTRL.stash_enable`` leaves the entries already in the stash in place, and they are answered by their fills. The bit decides only where the next entry that finds no place goes.
 While enable is 0, ports 1 to 15 hold ``req_ready`` at 0.
 Requests that they had accepted before are answered normally, and misses in flight complete.
 Port 0 keeps accepting.
@@ -367,7 +384,7 @@ Let ``core_rst_n`` be low in the cycle that ends at edge ``a`` (the first edge a
 - ``req_ready`` is 0 from the moment ``core_rst_n`` falls, so no request is accepted at edge ``a`` or after it until the reset has ended.
 - ``req_ready`` rises on every port after edge ``r+3`` (the first accepting edge is ``r+4``), for ports 1 to 15 because enable resets to 1.
 - ``resp_valid`` is 0 from the moment ``core_rst_n`` falls until a new request is answered. A request accepted before edge ``a`` gets either its response before edge ``a`` or none at all.
-- All core state is cleared: tags, miss entries, counters and configuration registers take their reset values.
+- All core state is cleared: tags, miss entries (the stash included), counters and configuration registers take their reset values.
 - ``axi_arvalid`` stays high for an AR that was already presented, until ``axi_arready``. An AR that was inside the crossing may still be presented within 8 cycles of ``fabric_clk`` after edge ``a``, and counts as issued before the reset. No other AR is presented until every read that was issued before the reset has returned its last beat.
 - ``axi_rready`` falls within 3 cycles of ``fabric_clk`` after edge ``a`` and stays 0 while the core side of the crossing is in reset. Afterwards, beats of reads issued before the reset are taken and dropped, and are not counted.
 - Reads issued after the reset are answered only by their own beats, even when memory has changed across the reset.
@@ -378,7 +395,7 @@ Fabric reset alone
 - ``axi_arvalid`` and ``axi_rready`` are 0 from the moment ``fabric_rst_n`` falls until the reset has ended and the crossing has left reset.
 - The router is taken to forget every read that it had accepted. A beat that arrives after the reset belongs to a read issued after it.
 - Hits are served throughout, and requests keep being accepted while miss resources last.
-- Every pending miss keeps its waiting requests. Once both sides of the crossing are out of reset, every pending entry's read is issued again, once. A line whose first beat had arrived before the reset is read again in full.
+- Every pending miss keeps its waiting requests. Once both sides of the crossing are out of reset, every pending entry's read is issued again, once, for entries in the stash as for those in the tables. A line whose first beat had arrived before the reset is read again in full.
 - A line that had completed its two beats but had not yet been handed to its bank is dropped and read again with the other pending entries.
 - Every accepted request still gets exactly one correct response.
 

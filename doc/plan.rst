@@ -512,3 +512,342 @@ A0 is the base.
 B0 adds a four-entry, fully associative stash to each bank's miss unit, which takes the entry left over when displacement reaches its limit, so the bank stalls only when the stash is full.
 Every miss lookup and every fill also compares the stash, and ``CTRL.stash_enable`` turns it on.
 B0 is a patch in eco/ applied to a copy of the frozen A0 RTL, with the same outline, pins and macro placement, and a sign-off configuration of its own with the same limits and a ``[frozen]`` table.
+The stash is specified in the next section.
+
+Stash (B0)
+----------
+
+In B0 each bank's miss unit has a stash of four entries in flip-flops beside its two tables.
+An insertion run that reaches the limit leaves one entry over, which A0 keeps in the held-entry register while the bank stalls.
+In B0 that entry moves on into a free stash entry in the next cycle, and the bank keeps taking requests.
+A stash entry stays until its fill frees it and never returns to a table.
+The bank stalls only while an entry is held and the stash is full or disabled.
+
+Every lookup, for a miss or a fill, compares its key with the stash keys in its issue cycle and registers the result.
+The compare cycle uses that register, so no stash logic lies between a table's read data and a table's pins, and A0's merge compare and displacement step keep their one-cycle paths.
+With ``cfg_stash_en`` at 0 and the stash empty, the miss unit does exactly what A0's does in every cycle.
+
+Stash entry
+~~~~~~~~~~~
+
+A stash entry holds what a table entry holds except the index in the other table, which an entry that never returns to a table does not need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``stash_valid``
+     - 1
+     - The entry holds a pending line
+   * - ``stash_key``
+     - 32
+     - Line address within the bank, as bits 31:0 of a table entry
+   * - ``stash_row``
+     - 6
+     - First row of the chain, as bits 42:37
+   * - ``stash_slots``
+     - 2
+     - Slots used in the first row, as bits 44:43
+   * - ``stash_issued``
+     - 1
+     - The line's read has been issued, as the issued bit of a table entry
+
+Only the valid and issued bits are reset.
+The four entries take 168 flip-flops a bank.
+They are loaded through enable multiplexers rather than clock gates, so the clock tree keeps A0's gates.
+
+Entries in and out
+~~~~~~~~~~~~~~~~~~
+
+An entry enters the stash only from the held-entry register, by a move.
+
+- Every leftover lands in the held-entry register exactly as in A0, from the last step of a run (``step_hold``) or, with limit 0, from the insertion itself (``hold_new``).
+- The held entry moves into the lowest free stash entry while ``cfg_stash_en`` is 1 and an entry is free (``move_wanted``). The move copies the key, first row, slot count and issued bit, and clears ``held_valid``.
+- A move takes a cycle in which the lookup stage holds no lookup, and nothing is issued in a cycle in which ``move_wanted`` is 1.
+- A0 issues nothing in the cycle that ends a run or in which an insertion finds both slots full, so the lookup stage is always empty in the cycle after a leftover. A held entry that the stash can take therefore lives for exactly one cycle.
+- A held entry that waits because the stash was full or disabled moves one or two cycles after a fill frees a stash entry or ``cfg_stash_en`` rises, as soon as the lookup stage is empty.
+- A held entry that cannot move is retried into a table when a fill frees a table slot, as in A0. Retries are issued only while ``move_wanted`` is 0.
+
+A moving entry takes the held entry's issued bit, or 1 when the held entry's read is captured in the move cycle, and 0 when the replay pulse falls in it, as A0 does for a retry.
+
+An entry leaves the stash by its fill, whose lookup takes the entry's chain and clears ``stash_valid``, or by a core reset, which clears every ``stash_valid`` and ``stash_issued`` bit with the rest of the core state.
+A fabric reset keeps the entry and its waiters, and the replay sends its read again.
+
+Lookups
+~~~~~~~
+
+A line is in at most one place (a table slot, the step register, the held entry or one stash entry), so at most one compare of a lookup hits.
+
+- A miss whose line matches a stash entry merges into it exactly as into a table entry. Its subentry goes into the first row if that row has a free slot, or starts a new row from the free list linked in front of the chain, and ``stash_row`` and ``stash_slots`` are updated at the end of the compare cycle.
+- A fill whose line matches a stash entry hands the entry's first row and slot count to the walker (``fill_row``, ``fill_slots``), sets ``fill_match`` and clears ``stash_valid``. It is installed and walked as the fill of a table entry.
+- A fill that matches no table entry, step register, held entry or stash entry is dropped and counted in ``FILL_UNMATCHED``.
+- The stash is compared whatever the value of ``cfg_stash_en``.
+
+Pipeline
+~~~~~~~~
+
+A lookup keeps A0's two stages, the issue cycle (table read addresses registered) and the compare cycle (read data compared, table write decided), and its subentry write follows in the next cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - A0, unchanged
+     - Stash
+   * - Issue
+     - Op chosen (fill, retry, scan, miss), table read addresses, ``last_key_match``
+     - ``issue_key`` compared with every ``stash_key``, each result ANDed with its ``stash_valid`` and registered with the lookup as ``l1_stash_hit`` (four bits). Nothing is issued while ``move_wanted`` is 1, and a move takes a cycle whose lookup stage is empty
+   * - Compare
+     - Table compare with the write bypass, held compare, merge or insertion, table write, fill result
+     - ``stash_match`` is ``l1_stash_hit & stash_valid``. A miss with a match merges into the stash entry, and A0's decision sees ``l1_miss`` gated off. A fill with a match frees the entry
+   * - Subentry write
+     - A0's subentry write registers
+     - A stash merge writes through subentry write registers of its own, which share the store's write port through a multiplexer after the registers
+
+The stash is kept off A0's critical paths as follows.
+
+- The key compare runs from the stash registers and ``issue_key`` to a register, like the ``last_key_match`` compare that A0 already has in the issue cycle.
+- In the compare cycle ``stash_match`` is two gates from registers. It gates ``l1_miss`` where A0's decision starts (``merge``, ``insert_op``, ``hold_new``, ``row_alloc`` and the subentry write), so a stash merge reaches neither the table write enables nor the table data.
+- The fill result registers (``fill_match``, ``fill_row``, ``fill_slots``) take the stash in the same register-fed leg as the held entry.
+- The free list's allocate input gains an OR term from the stash merge. This is the only stash gate behind a table's read data, and it ends at the free list's flip-flops, not at a macro.
+- The displacement step and the read addresses of a run are untouched.
+
+B0's synthesis and layout timing must show, for each miss table, the same worst path from its read data to its pins as A0, passing no stash cell.
+
+Each case in which the stash changes while a lookup is in flight has a rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Rule
+   * - A fill frees a stash entry in the issue cycle of a lookup for the same line
+     - ``l1_stash_hit`` is masked by the valid bits of the compare cycle. A miss then inserts again and issues a second read, which the interface allows for a miss that meets the fill of its line
+   * - A move writes a stash entry in the issue cycle of a lookup for the same line
+     - Cannot happen, because nothing is issued while ``move_wanted`` is 1. A lookup issued before the move finds the line in the held entry at its compare, and one issued after it finds the line in the stash
+   * - A lookup in its compare cycle merges into the held entry, or frees it, in the cycle of a move
+     - Cannot happen, because a move needs an empty lookup stage
+   * - A merge into a stash entry in the cycle before another lookup of the same line
+     - No bypass is needed, because the stash fields are flip-flops read in the compare cycle and already hold the merge
+   * - A merge into a stash entry in the cycle before its fill's lookup (R3 for the stash)
+     - Likewise. The merge's subentry write lands in the cycle after its compare, and the walker reads a chain two edges after its last lookup at the earliest, as in A0
+   * - A stash entry freed and written again between a lookup's issue and compare
+     - Cannot happen, for the second rule above. The issue-cycle compare also includes the valid bit, so the old key of a freed entry never hits
+
+A stash merge does not cancel the issue of its cycle, because it never starts a run, which A0's ``squash`` is there for.
+``rows_ok`` counts a stash merge in the compare cycle like any other miss, so a miss lookup is issued only while a row is left for it.
+
+Stalls
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stall
+     - A0
+     - B0
+   * - No grant at all
+     - A held entry exists
+     - A held entry exists and the stash is full or disabled (``held_stall``)
+   * - No miss lookup
+     - A held entry exists
+     - As in A0, which lasts one cycle when the stash takes the entry
+   * - Nothing issued
+     - During a run, and in the cycle after an insertion that found both slots full
+     - Also while ``move_wanted`` is 1
+
+With a full stash the leftover stays held and the bank stalls until a fill frees a stash entry, into which the held entry moves, or one of its table slots, into which it is retried as in A0.
+``held_stall`` is ``held_valid`` ANDed with a register that holds "stash full or disabled" from the cycle before, so the grant path gains one gate on an early input.
+Because of that register the bank grants again by the second cycle after the compare cycle of the fill that freed a stash entry.
+The lag never lets a miss insert past a held entry, because miss lookups wait on ``held_valid`` itself.
+
+Stash enable
+~~~~~~~~~~~~
+
+``CTRL.stash_enable`` reaches the banks as ``cfg_stash_en`` over the registered path of the other settings, and a ``CTRL`` write is answered once the new value is in force in every bank.
+The enable decides only whether a held entry may move into the stash.
+Entries already in the stash stay, are compared, take merges and leave by their fills whatever its value.
+
+- Cleared while the stash holds entries, it lets them drain by their fills, and new leftovers stay held and stall the bank as in A0.
+- Set while an entry is held, it lets that entry move into a free stash entry as soon as the lookup stage is empty.
+
+We chose this over a guarded write for three reasons.
+A ``CTRL`` write is always applied, and ``scb_cfg`` already treats the bit so.
+A guarded write is refused while the slice is enabled, so software would have to stop all traffic to change the bit.
+Unlike a seed or the limit, the enable never changes where an existing entry is looked up, so a change cannot lose a request in flight. The pipeline model writes the enable at any edge to check this.
+
+Read issue and replay
+~~~~~~~~~~~~~~~~~~~~~
+
+A stash entry whose issued bit is clear sends its read from its own registers, as the held entry does (``stash_capture``), without the table ports.
+The AR register takes the held entry first, then the lowest unissued stash entry, then the scan.
+``stash_capture`` has the conditions of ``held_capture`` and needs no unissued held entry.
+An unissued stash entry comes from a leftover of limit 0 whose read had not left before the move, or from a replay.
+
+After a fabric reset the replay pulse clears every ``stash_issued`` bit with the table and held bits.
+Each stash entry keeps its waiters and sends its read again once by ``stash_capture``, and ``replay_scan`` ends only when no table, held or stash entry is unissued.
+Moves go on during the replay.
+A moving entry carries its issued bit, and stash entries are picked by their bits rather than swept in order, so no entry can slip behind the scan (R5).
+Fills of reads issued before the reset find their entries or are dropped, as in A0.
+
+Sizes and cost
+~~~~~~~~~~~~~~
+
+The cost is estimated from the A0 netlist at RTL freeze (106,459 cells, 30,210 flip-flops, 18,285 um2 of standard cells with every flip-flop at its scan area).
+A scan flip-flop (SDFHx1) is 0.3645 um2, and the other cells of that netlist average 0.095 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part, per bank
+     - Flip-flops
+     - Other cells
+   * - Four entries of 42 bits and their load multiplexers
+     - 168
+     - 170
+   * - Issue-cycle compare (4 x 32 bits) and ``l1_stash_hit``
+     - 4
+     - 180
+   * - Merge and fill legs (first row and slot count of the matching entry)
+     - 0
+     - 80
+   * - Subentry write registers of a stash merge and the port multiplexer
+     - 31
+     - 60
+   * - Read issue (``stash_capture``, the AR key leg and its priority)
+     - 0
+     - 130
+   * - Move, room, stall register and control
+     - 2
+     - 60
+   * - Bank
+     - 205
+     - 680
+
+Four banks add 820 flip-flops and 2,720 other cells, and ``scb_cfg`` adds the enable and its four copies (5 flip-flops), about 3,545 cells and 560 um2 in all.
+That is 3.3% of A0's cells and 3.1% of its standard-cell area, under half of the 8% of the requirements, which we take as B0's budget (at most 114,976 cells and 19,748 um2 counted as above).
+At the frozen core of 82,700 um2 the utilization counted as at RTL freeze goes from 53.0% to 53.7%, and the routed 58% of route-7 to about 58.7%.
+The 32 core scan chains grow from 822 to about 848 flip-flops, under the limit of 1,000.
+No pin, SRAM or clock gate is added.
+
+Figures for verification
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Directed cases need lines that collide.
+Under the reset seeds these keys of set 0x15 all have index 18 in table 0 and index 21 in table 1 (from scripts/stash_estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Key
+   * - A
+     - 0x00001015
+   * - B
+     - 0x0000ea15
+   * - C
+     - 0x00016a15
+   * - D
+     - 0x00019015
+   * - E
+     - 0x000a1695
+   * - F
+     - 0x000aec95
+   * - G
+     - 0x000b6c95
+
+Missed in this order with every fill held back, they end as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LIMIT``
+     - After
+     - Table 0 slot 18
+     - Table 1 slot 21
+     - Stash
+     - Held (bank stalls)
+   * - 4
+     - C
+     - B
+     - C
+     - A
+     - none
+   * - 4
+     - G
+     - F
+     - G
+     - A, B, C, D
+     - E
+   * - 1
+     - G
+     - G
+     - B
+     - A, C, D, E
+     - F
+   * - 0
+     - G
+     - A
+     - B
+     - C, D, E, F
+     - G
+
+With the stash disabled the first leftover is held instead (A after C at ``LIMIT`` 4), and the bank stalls at once.
+
+For random lines, scripts/stash_estimate runs the RTL's insertion at ``LIMIT`` 4 under the reset seeds and keeps a fixed number of lines pending while fills free random entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lines pending in a bank
+     - Fills after which an entry is held, A0
+     - Same, B0
+     - Fills after which the stash is full, B0
+   * - 32
+     - 12.3%
+     - 0.2%
+     - 2.6%
+   * - 40
+     - 46.3%
+     - 8.1%
+     - 39.9%
+   * - 48
+     - 89.0%
+     - 51.0%
+     - 86.8%
+
+Filling an empty bank with random lines, an entry is held before the 32nd line in 17.6% of 2,000 sets in A0 and in none in B0, and before the 40th in 59.0% and 0.3%.
+The stash helps most between 30 and 45 pending lines a bank, and little above 48.
+
+The bench uses these figures as follows.
+
+- ``stash``: with lines A to G at ``LIMIT`` 4, the bank never raises ``held_stall`` through F, raises it after G, and grants again by the second cycle after the compare cycle of A's fill, when E has moved into A's stash entry.
+- ``miss_load``: every port keeps ten misses to random lines outstanding (about 40 lines pending a bank), the router answers after 100 to 300 fabric cycles at random, and the run takes 20,000 requests at ``LIMIT`` 4 and the reset seeds, once with ``CTRL.stash_enable`` at 1 and once at 0. It prints ``FIGURE held_stall_cycles`` for each, summed over the banks. It passes if the figure with the stash is at most half of the one without, and the one without is at least 1% of the bank cycles of its run.
+- ``workload``: ``FIGURE accepts_per_cycle`` stays 4.000 and ``hit_latency_cycles`` 7 with the stash enabled.
+
+B0 tests
+~~~~~~~~
+
+The B0 runs add to the A0 runs, which all pass on B0 unchanged with the stash enabled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``stash``
+     - The limit reached with a free stash entry (no stall), a full stash (the bank stalls and resumes when a stash entry's fill returns), a held entry retried into a table slot while the stash is full, a miss that merges into a stash entry, a fill that finds its entry in the stash and walks a chain of four waiters over two rows, ``LIMIT`` 0, 1 and 4 with lines A to G
+   * - ``stash_enable``
+     - ``CTRL.stash_enable`` cleared with four entries in the stash, which drain by their fills while the next leftover stalls the bank, and set again with an entry held, which moves. Writes every 50 to 200 cycles in random traffic with colliding lines
+   * - ``core_reset``
+     - Core reset with a full stash and a held entry, and a one-cycle reset in the cycle of a move. Memory changes across the reset, and requests for the stashed lines afterwards get the new words
+   * - ``fabric_reset``
+     - Fabric reset with four stash entries, two of them unissued (limit 0 leftovers during the reset), and a held entry. Every stashed line is read again exactly once and all waiters are answered
+   * - ``miss_load``
+     - The miss-heavy workload above, with and without the stash
+   * - ``workload``
+     - Sustained hits at four accepted requests a cycle with the stash enabled
+   * - ``a0_lockstep``
+     - B0 with ``CTRL.stash_enable`` written to 0 first, in lockstep with A0 over the random traffic of ``random``. Every output is equal in every cycle, except ``resp_data`` of accesses to ``CTRL`` and ``INFO``
