@@ -7,6 +7,7 @@ all: check mutants
 check:
 	$(RUN) pass messages
 	$(RUN) pass miss_unit
+	$(RUN) pass miss_unit_stash
 
 # Each rule, once removed, must give its counterexample
 mutants:
@@ -20,6 +21,11 @@ mutants:
 	$(RUN) fail "a waiting request is in the queue or in one live subentry" miss_unit FILL_BYPASS
 	$(RUN) fail "fill finds no miss entry" miss_unit HELD_COMPARE
 	$(RUN) fail "fill finds no miss entry" miss_unit FILLS_BETWEEN_RUNS STEP_COMPARE
+	$(RUN) fail "second read of a line outstanding" miss_unit_stash STASH_COMPARE
+	$(RUN) fail "a waiting request is in the queue or in one live subentry" miss_unit_stash STASH_VALID_AT_COMPARE
+	$(RUN) fail "a row is free or in exactly one chain" miss_unit_stash MOVE_IN_EMPTY_CYCLE
+	$(RUN) fail "fill finds no miss entry" miss_unit_stash NO_ISSUE_WHILE_MOVING
+	$(RUN) fail "second read of a line outstanding" miss_unit_stash COMPARE_WHEN_DISABLED
 
 # Either of the two rules against R4 is enough on its own
 overlap:

@@ -4,6 +4,7 @@ set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 build=${MODEL_BUILD:-$here/../build/model}
 budget_s=300
+threads=${MODEL_THREADS:-4}
 mkdir -p "$build"
 
 usage() {
@@ -47,14 +48,14 @@ mode=$1; shift
 case $mode in
   pass)
     name=$(variant "$@")
-    verify "$name" 4
+    verify "$name" "$threads"
     explored=$(grep -E 'states, [0-9]+ rules fired' "$build/$name.log" | sed 's/^[[:space:]]*//; s/\.$//' || true)
     if [ "$status" -ne 0 ] || ! grep -q 'No error found' "$build/$name.log"; then
       echo "FAIL $name (exit $status after $seconds s), see $build/$name.log"
       grep -E 'failed|violated|not hit|deadlock' "$build/$name.log" | head -5 || true
       exit 1
     fi
-    echo "PASS $name: $explored, $seconds s wall on 4 threads"
+    echo "PASS $name: $explored, $seconds s wall on $threads threads"
     ;;
   fail)
     expected=$1; shift
