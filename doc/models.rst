@@ -4,14 +4,16 @@ Protocol models
 We check two Murphi models before the bank RTL is trusted.
 The message model follows requests, reads, beats and fills between the engines, one bank and the router, through both resets.
 The pipeline model follows one bank's miss unit cycle by cycle, with both cuckoo tables, the displacement step register, the held entry, the miss queue, the subentry rows and the fill acting on the table ports.
-Both are explored completely by rumur at the sizes below.
+A B0 variant of the pipeline model, the stash model, adds the stash and its enable.
+All three are explored completely by rumur at the sizes below.
 
 Running the models
 ------------------
 
-``make -C model`` (``make model`` at the top) checks both models and then each rule switch.
+``make -C model`` (``make model`` at the top) checks the three models and then each rule switch.
 It fails on any error, on a ``cover`` that is never reached, on a verifier that runs longer than five minutes, and on a switch whose removal the checker does not catch.
-Verifiers are generated with ``rumur --threads 4`` and compiled with ``cc -O2 -mcx16``.
+Verifiers are generated with ``rumur --threads 4`` and compiled with ``cc -O2 -mcx16``. ``MODEL_THREADS`` sets another thread count for the passing runs.
+rumur comes from Debian's ``rumur`` package.
 The switch runs use one thread, so that each counterexample is the shortest one and does not change between runs.
 Generated C, verifiers and logs go to build/model/, and each log holds the full trace of its counterexample.
 The run is not part of CI.
@@ -74,8 +76,32 @@ With these hashes only line 0 can find both of its slots full, so a run has at m
 - A fill lookup frees the entry and hands its chain to the walker, which answers one subentry a cycle unless its lane is busy, and frees each row after its last subentry. The tag write follows one cycle after the lookup into one of two ways, and is skipped if the line is present.
 - A request for a line in the tags is a hit and leaves the model. A miss enters the queue in the cycle of its tag check, so it can see the tag before a fill's write and reach the miss unit after the entry is freed.
 
-The model leaves out resets, data values, the B0 stash, the fixed latency from the tag stage to the miss queue, and configuration writes.
+The model leaves out resets, data values, the B0 stash (the stash model has it), the fixed latency from the tag stage to the miss queue, and configuration writes.
 At this size no miss ever waits behind the held entry for an insertion (the held entry's only blockers sit in its own slots), so the testbench must cover that wait with more lines.
+
+Stash model
+-----------
+
+model/miss_unit_stash.m is the pipeline model with the B0 stash, in a file of its own so that the A0 model and its results stay as they are.
+It holds four lines, four requests in flight, one slot in each table, one stash entry, a two-entry miss queue and four subentry rows of two subentries.
+With one slot a table every line shares both slots with every other line, so the lines are a scalarset and symmetric.
+Four lines are the fewest that fill both slots and the stash and leave one more entry held, and each pending line needs a row of its own.
+The limit is chosen at the start, 0 or 1, and every run ends with an entry left over.
+
+The stash model adds these rules to the pipeline model.
+
+- Every leftover goes to the held entry as in A0. It moves into the free stash entry while the enable is set, in a cycle in which the lookup stage holds no lookup.
+- The model has an issue stage in the one respect that matters here. A lookup needs an issue in the cycle before, and nothing is issued during a run, after a lookup that found both slots of its line full (A0's cancelled issue), or in a cycle that starts with a held entry that can move.
+- A lookup compares the stash as it stood in the cycle before (the issue cycle) and masks that hit with the stash's valid bits of its own cycle. The stash fields it merges into are those of its own cycle.
+- Where a lookup could take a cycle in which the held entry can move, both orders are explored.
+- No miss lookup issues while an entry is held, as in the RTL, so a miss never merges into the held entry. The pipeline model lets merges go on there. A first version of the stash model did too, and its counterexamples for the two move rules needed such a merge, which the RTL cannot make.
+- The bank takes requests while the held entry can move, and stops while it cannot.
+- The enable is written at any edge, with entries in the stash or not.
+
+Places, chains and waiting requests are counted with the stash entry among them, and the pipeline model's checks hold unchanged.
+
+The stash model leaves out resets and the replay, the issued bits and read issue (a read is taken to leave at insertion, as in the pipeline model), a second stash entry, displacement runs that end in a free slot, subentry rows running out, and the latency of the enable's registered path.
+The replay of stash entries and the choice among several free entries are left to the bench (``fabric_reset``, ``stash``), and row exhaustion and runs that place their entry are covered by the pipeline model.
 
 Checks
 ------
@@ -118,12 +144,14 @@ Checks
      - yes
 
 Deadlock detection is rumur's default, and each ``cover`` must be reached.
+In the stash model a write of the enable is always possible, so a hang shows as a failed liveness check rather than a deadlock.
 The covers include a core reset between the two beats of a read, a fabric reset with a first beat held, a crossing reset with a line in the fill queue, the replay scan over a pending entry, a fill looked up in the cycle after a merge into its entry (R3), a fill for the line in the step register that waits for the run (R4), a fill of the held entry, a merge into the held entry, and a second fill that finds its line present.
+The stash model adds covers for a leftover moving into the stash, a held entry moving into a stash entry that a fill freed in the cycle before, a merge into a stash entry with the stash enabled and disabled, a fill of a stash entry with two waiters, while the stash is disabled and while an entry is held, an entry held with the stash full and with it disabled, a held entry placed in a table while the stash is full, a fill of a held entry that waits to move, a miss whose stash entry the fill of the cycle before freed, and a request taken while an entry waits to move.
 
 Results
 -------
 
-Numbers from ``make -C model`` on 4 threads.
+Numbers from ``make -C model`` with ``MODEL_THREADS=2``, on a machine that other jobs shared.
 
 .. list-table::
    :header-rows: 1
@@ -132,20 +160,30 @@ Numbers from ``make -C model`` on 4 threads.
      - State
      - States
      - Rules fired
-     - Wall time
+     - Wall time, 2 threads
+     - Wall time, 4 threads
    * - messages
      - 126 bits
      - 253,957
      - 1,162,024
+     - 7 s
      - 6 s
    * - miss_unit
      - 195 bits
      - 635,871
      - 2,439,585
+     - 110 s
      - 78 s
+   * - miss_unit_stash
+     - 238 bits
+     - 433,110
+     - 1,960,714
+     - 73 s
+     - not run
 
-Both pass with all rules in place.
-The whole target, with the ten switch runs, takes about 5.5 minutes, most of it compiling the generated C.
+All three pass with all rules in place, and the state counts do not depend on the thread count.
+The whole target, with the fifteen switch runs, took 9.9 minutes on two threads, most of it compiling the generated C. With the ten switch runs of A0 it took about 5.5 minutes on four.
+The stash model fits well inside the five-minute budget, so it is not cut down further than its sizes above.
 
 Rule switches
 -------------
@@ -189,6 +227,21 @@ Each rule is a constant at the top of its model.
    * - miss_unit
      - ``FILLS_BETWEEN_RUNS``, ``STEP_COMPARE``
      - fill finds no miss entry
+   * - miss_unit_stash
+     - ``STASH_COMPARE``
+     - second read of a line outstanding
+   * - miss_unit_stash
+     - ``STASH_VALID_AT_COMPARE``
+     - a waiting request is in the queue or in one live subentry
+   * - miss_unit_stash
+     - ``MOVE_IN_EMPTY_CYCLE``
+     - a row is free or in exactly one chain
+   * - miss_unit_stash
+     - ``NO_ISSUE_WHILE_MOVING``
+     - fill finds no miss entry
+   * - miss_unit_stash
+     - ``COMPARE_WHEN_DISABLED``
+     - second read of a line outstanding
 
 ``UNEXPECTED_IS_ERROR`` is not a rule of the slice.
 Turned off, it lets the model drop a lone last beat or an unmatched fill and count it, as the slice does, so that the run shows the harm that follows.
@@ -207,6 +260,12 @@ Findings
 - Comparing the held entry is needed, because otherwise the held line's fill finds no entry.
 - Either keeping fills out of insertion runs or comparing the step register is enough for R4. Without both, the fill of a line in the step register finds no entry.
 - With a router that keeps depth 1, no last beat is ever dropped and no fill is ever unmatched, through any sequence of resets.
+- The stash model finds no error, hang or unreached cover with all rules in place, and each of its five rules is needed.
+- Without the stash compare, a second miss to a stashed line inserts again and reads the line a second time.
+- Without the valid mask at compare, a miss whose lookup issues in the compare cycle of its line's fill merges into the entry that the fill has just freed, and its waiter is never answered.
+- A move beside a lookup copies the held entry as it stood at the start of the cycle. With the enable set in the compare cycle of the held line's fill, the stash takes an entry whose rows the walker is already returning.
+- A fill issued in the cycle of a move compares the stash before the move and the held entry after it, finds neither, and is dropped with its waiters.
+- With the compare stopped while the stash is disabled, a miss to a line that stayed in the stash inserts again and reads it a second time. The enable must therefore decide only where new leftovers go.
 
 Decisions for the specification
 -------------------------------
@@ -224,10 +283,18 @@ The models assume the following, and the specification must state it.
 - Which table a new entry takes when both of its slots are free is left to the RTL. The model allows either.
 - With a depth-1 router, ``BEAT_DROPPED`` and ``FILL_UNMATCHED`` stay 0 through any sequence of resets, and the testbench checks that.
 
+The stash model assumes the following B0 rules, which the specification states in its section Stash (B0).
+
+- Every leftover goes to the held entry first and moves into a free stash entry, while the enable is set, in a cycle whose lookup stage is empty. Nothing is issued while a held entry can move.
+- Every lookup compares the stash in its issue cycle and masks the registered hit with the valid bits of its compare cycle. The stash fields are read in the compare cycle.
+- The stash is compared whatever the enable, and its entries leave only by their fills.
+- No miss lookup issues while an entry is held, as in A0.
+
 Bench cases
 -----------
 
 Each counterexample above is a bench case, with all rules in place, in the run named.
+The cases of the stash model are listed with the B0 runs (Fairway-SCB slice, section B0 tests).
 In each case the testbench also checks that an accepted request gets one response with the word of current memory, that no ``axi_arid`` is presented while a read of that ID is outstanding, and that ``BEAT_DROPPED`` and ``FILL_UNMATCHED`` read 0 at the end.
 
 Core reset between the two beats (``core_reset``)

@@ -851,3 +851,34 @@ The B0 runs add to the A0 runs, which all pass on B0 unchanged with the stash en
      - Sustained hits at four accepted requests a cycle with the stash enabled
    * - ``a0_lockstep``
      - B0 with ``CTRL.stash_enable`` written to 0 first, in lockstep with A0 over the random traffic of ``random``. Every output is equal in every cycle, except ``resp_data`` of accesses to ``CTRL`` and ``INFO``
+
+Each counterexample of the stash model (Protocol models, section Stash model) is a case of the ``stash`` or ``stash_enable`` run, with all rules in place.
+In each the testbench also checks that every accepted request gets one response with the word of current memory, that no ``axi_arid`` is presented while a read of that ID is outstanding, and that ``FILL_UNMATCHED`` reads 0 at the end.
+
+Miss to a stashed line (``stash``, stash compare)
+  At ``LIMIT`` 0, A, B and C miss, and C moves into the stash.
+  A second request for C merges into C's stash entry.
+  One read of C is issued, and its fill answers both requests.
+
+Miss to a stashed line with the stash disabled (``stash_enable``, compare while disabled)
+  As the case before, but ``CTRL.stash_enable`` is written to 0 after C has moved and before the second request for C.
+  The second request merges, one read of C is issued, and C's fill answers both.
+
+Miss in the cycle after its stash entry's fill (``stash``, valid bits at compare)
+  1. At ``LIMIT`` 0, A, B and C miss, and C moves into the stash.
+  2. A second request for C waits in the miss queue behind the fill of C, so that its lookup issues in the compare cycle of the fill's lookup. The testbench sweeps the request's issue cycle in steps of one cycle over a window around the arrival of C's last beat.
+
+  Both requests are answered once. The second one either merges before the fill or inserts again and reads C a second time, never while the first read is outstanding.
+
+Fill of a leftover in the cycle of its move (``stash``, nothing issued while an entry can move)
+  1. At ``LIMIT`` 4, A and B miss, and C's insertion run leaves A over, which moves into the stash in the next cycle.
+  2. A's fill is timed so that its lookup would issue in the move cycle. The testbench sweeps the arrival of A's last beat in steps of one cycle over a window around C's run.
+  3. A variant fills the stash (A to G), so that E is held, returns A's fill to free its stash entry, and sweeps E's fill around E's move.
+
+  A's and E's waiters are answered once each.
+
+Fill of a held entry in the cycle the enable is set (``stash_enable``, move only with an empty lookup stage)
+  1. With ``CTRL.stash_enable`` at 0 and ``LIMIT`` 0, A, B and C miss, and C is held. The bank stalls.
+  2. ``CTRL.stash_enable`` is written to 1 so that ``cfg_stash_en`` rises in the compare cycle of C's fill lookup. The testbench sweeps the write in steps of one cycle over a window around the arrival of C's last beat.
+
+  C's waiters are answered once, the bank grants again, and a later miss to C inserts anew and reads C once.
