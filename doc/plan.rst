@@ -655,7 +655,7 @@ Stalls
      - A held entry exists
      - As in A0, which lasts one cycle when the stash takes the entry
    * - Nothing issued
-     - During a run, and in the cycle after an insertion that found both slots full
+     - During a run, and in the compare cycle of an insertion that finds both slots full
      - Also while ``move_wanted`` is 1
 
 With a full stash the leftover stays held and the bank stalls until a fill frees a stash entry, into which the held entry moves, or one of its table slots, into which it is retried as in A0.
@@ -823,7 +823,7 @@ The stash helps most between 30 and 45 pending lines a bank, and little above 48
 
 The bench uses these figures as follows.
 
-- ``stash``: with lines A to G at ``LIMIT`` 4, the bank never raises ``held_stall`` through F, raises it after G, and grants again by the second cycle after the compare cycle of A's fill, when E has moved into A's stash entry.
+- ``stash``: with lines A to G at ``LIMIT`` 4, the bank never raises ``held_stall`` through F, raises it after G, and grants again by the second cycle after the compare cycle of A's fill, while E moves into A's stash entry.
 - ``miss_load``: every port keeps ten misses to random lines outstanding (about 40 lines pending a bank), the router answers after 100 to 300 fabric cycles at random, and the run takes 20,000 requests at ``LIMIT`` 4 and the reset seeds, once with ``CTRL.stash_enable`` at 1 and once at 0. It prints ``FIGURE held_stall_cycles`` for each, summed over the banks. It passes if the figure with the stash is at most half of the one without, and the one without is at least 1% of the bank cycles of its run.
 - ``workload``: ``FIGURE accepts_per_cycle`` stays 4.000 and ``hit_latency_cycles`` 7 with the stash enabled.
 
