@@ -327,26 +327,27 @@ Power enters at bumps on a 50 um grid for each rail, assumed over the slice, and
      - Every row
    * - M5
      - 0.12
-     - 5.4, and 2.7 over each macro
+     - 5.4, 2.7 over the SRAMs, 0.675 over the register files
      - Reaches the macros' M4 rails
    * - M6
      - 0.288
-     - 5.4
+     - 5.4, 2.7 over the register files
      - Whole core
    * - M7
      - 0.544
-     - 10.8
+     - 10.8, 2.7 over the register files
      - Whole core
    * - M8
      - 1.6
-     - 10.8 over the macro row, 21.6 above it
+     - 5.4 over the macro row, 21.6 above it
      - Whole core
    * - M9
      - 1.6
-     - 50 for each rail
-     - Under every bump column
+     - 10 for each rail, every fifth strap under a bump column
+     - Whole core
 
-The macro row draws most of the power (6 mW for each data SRAM and 2 mW for each other macro, 64 mW in all), so M8 is twice as dense over it. Sign-off adds those figures to the macros' Liberty power, which gives the register files 8.58 mW each on 100 to 230 um2; the dense grid variant is drawn for that (runs/grid-1.rst).
+The macro row draws three quarters of the power at sign-off, which adds the specification's IR figures (6 mW for each data SRAM and 2 mW for each other macro) to the macros' Liberty power. That gives the register files 8.58 mW each on 100 to 230 um2, a current density 11 to 25 times that of the data SRAMs, so they get a grid of their own up to M7, and M9 runs every 10 um per rail so that M8 carries their current at most 5 um.
+flow/README.rst derives each layer from that current, and runs/route-8.rst gives the trials.
 Review finding R9 estimated 3.1% of drop with one source point a bump, over the 3% limit, which is why the bumps are spread along their straps.
 
 Clock trees
@@ -373,7 +374,7 @@ Port budgets are 330 ps outside the block on the engine ports and 450 ps on the 
 The reset pins gate ports along the whole north edge, so their budgets are what that path leaves.
 The first derivation took 833.3 - 330 - 25 - 343 = 135 ps for ``core_rst_n``, kept at 120 ps, and 180 ps for ``fabric_rst_n`` (runs/reset-probe.rst).
 On route-7 the routed paths are 301 ps to the far engine port and 209 ps to the AXI pins, which leave 177 ps and 316 ps, and the budgets stay at 120 ps and 180 ps.
-Both delays of such a path count from one register's clock. Sign-off credits the derates on that shared clock path, while the router's timer does not and reads the ``core_rst_n`` paths 28 ps short (runs/route-7.rst).
+Both delays of such a path count from one register's clock pin. Sign-off takes that pin's late arrival at both ends of a setup check, so its latency cancels, while the router's timer takes the early one for the output delay and reads the ``core_rst_n`` paths up to 93 ps short in its repair stages. The failing-endpoint report and the layout gate read them as sign-off does (tools/README.rst, Timer).
 
 Sizes
 -----
