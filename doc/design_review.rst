@@ -97,4 +97,66 @@ Bench runs are the ``+test=`` entries of design.json, run by ``make bench`` and 
      - The fabric side counts outstanding reads through a core reset. After it, no new AR is issued and returning beats are dropped until the count is zero.
      - ``core_reset`` (memory changed across the reset)
 
+Stash of B0
+-----------
+
+The stash of revision B0 (doc/plan.rst, Stash (B0)) was reviewed in the same way before its RTL, by a reader who had only the requirements and the changed plan and interface.
+The reader recomputed the colliding keys, the final placements at each limit and the cost, and found T1 to T9.
+The fixes are in the plan and the interface, and the cases in the plan's B0 tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - T1
+     - A fabric reset with a valid, issued stash entry S. The replay pulse clears S's issued bit, no read may leave while the replay scan runs, and the scan ended only when no entry was unissued. The scan never ends, the miss queue fills and the bank stops granting.
+     - serious
+     - The replay scan sweeps the tables and ends as in A0. Unissued stash entries send their reads after it, after the held entry and before the marked table entries.
+     - ``fabric_reset`` (four stash entries, two unissued)
+   * - T2
+     - A fabric reset reaches the core end in the cycle after a fill's lookup has freed its entry and before ``fill_take``. The fill queue is emptied, the walker gets a chain and no data, and the line is in no entry at the replay, so its waiters are never answered. The same reading applies to a table entry in A0.
+     - serious
+     - Under test on A0 (``fabric_reset``, a reset swept across a fill lookup). For B0 the core end must not empty a bank's fill queue while that bank has a fill lookup in flight, unless the A0 RTL already holds it.
+     - ``fabric_reset`` (reset swept across the fill lookup of a table entry and of a stash entry)
+   * - T3
+     - With only a stash entry pending, a seed write after eight quiet cycles was applied by the plan's rule and refused by the interface's.
+     - minor
+     - A bank reports its stash as part of being empty for a guarded write.
+     - ``config`` (guarded write with only the stash pending)
+   * - T4
+     - A freed stash entry keeps its issued bit and old key. After a fabric reset the pulse cleared it, and the entry sent a second read of a line that was by then in a table, so one fill is unmatched.
+     - serious
+     - An entry is unissued only when valid and not issued, in the capture, the replay and the pulse.
+     - ``fabric_reset`` (replay after stash entries were freed)
+   * - T5
+     - The plan's load row (168 enable-loaded bits with 170 other cells) undercounts, and B0 lands near or over the 110,000 synthesized cells that sign-off fits in one level.
+     - minor
+     - B0's ceiling is 110,000 synthesized cells, with the parts to trim first named.
+     - B0 synthesis, cells by unit
+   * - T6
+     - ``cfg_stash_en`` falls in the cycle of a leftover. The "full or disabled" register still reads enabled, so the bank grants one request that A0 would not.
+     - minor
+     - ``held_stall`` takes ``~cfg_stash_en`` directly, beside the registered "stash full".
+     - ``stash_enable`` (enable cleared at the leftover's edge)
+   * - T7
+     - The plan's A0 part says the step register needs no comparator, and the B0 part listed it among the places a lookup and a fill compare.
+     - minor
+     - The step register is not compared.
+     - Review of the RTL against the plan
+   * - T8
+     - The interface released a stall when a fill freed a stash entry with the stash disabled, where the plan keeps the entry held.
+     - minor
+     - The interface says a table slot, or with the stash enabled a stash entry.
+     - ``stash_enable`` (cleared with four entries in the stash)
+   * - T9
+     - No case covered a stash merge that takes the last free row, one that starts a new row in the cycle before its fill's lookup, or the replay pulse and a held capture in a move cycle.
+     - minor
+     - Cases added to the B0 tests.
+     - ``stash``, ``fabric_reset``
+
 The review changed no requirement.

@@ -224,7 +224,7 @@ A bank delays a request that it would otherwise grant, with no loss, when
 
 - it holds no response credit for the request's quadrant (six credits a quadrant, one for each request on its way to that quadrant);
 - its miss queue (four entries) could overflow;
-- an insertion has left an entry that found no place (a held entry) and, in B0, the stash is full or disabled, until a fill frees a table slot or a stash entry for it;
+- an insertion has left an entry that found no place (a held entry) and, in B0, the stash is full or disabled, until a fill frees a table slot for it or, with the stash enabled, a stash entry;
 - its chain walker has waited eight cycles to send a fill word, until that word has been sent.
 
 Stash
@@ -235,7 +235,7 @@ A stash entry stays until its line's fill returns.
 A miss to a stashed line merges into it, and the fill answers every request waiting on it, exactly as for an entry in a table.
 
 - With ``CTRL.stash_enable`` at 1 and a free stash entry, such an insertion stalls no grant. The miss unit takes one cycle more before its next lookup.
-- With the stash full or ``CTRL.stash_enable`` at 0, the bank stalls as A0 does, until a fill frees a stash entry or a table slot for the entry.
+- With the stash full or ``CTRL.stash_enable`` at 0, the bank stalls as A0 does, until a fill frees a table slot for the entry or, with the stash enabled, a stash entry.
 - Entries in the stash are answered normally whatever the value of ``CTRL.stash_enable``.
 - With ``CTRL.stash_enable`` written to 0 before the first miss, B0 behaves at every port exactly as A0 does, cycle for cycle, except in ``CTRL[1]`` and ``INFO``.
 

@@ -210,7 +210,7 @@ Hit, miss, unmatched-fill and fill-error pulses come back from the banks and the
 Port 0 accepts nothing while a configuration access is open.
 A ``CTRL`` write is answered once the new enable has reached every port.
 A guarded write (seeds and limit) is refused at once while enable is 1.
-Otherwise ``scb_cfg`` waits until every port buffer, the request crossbar, every bank pipeline and every miss queue has been empty for eight consecutive cycles, and then applies the write only if every bank also reports its tables, held entry and fill path empty and every fill queue is empty.
+Otherwise ``scb_cfg`` waits until every port buffer, the request crossbar, every bank pipeline and every miss queue has been empty for eight consecutive cycles, and then applies the write only if every bank also reports its tables, held entry and fill path empty (in B0 its stash too) and every fill queue is empty.
 Review finding S2 showed why the wait is needed: a read of an uncached line accepted just before the write would otherwise carry indices from the old seed into a table that is looked up with the new one.
 
 Measured from the accepting edge ``t`` of the access, the response is sampled by the engine at ``t+4`` for a read or a refusal, ``t+6`` for a ``CTRL`` write, and ``t+16`` for a guarded write to an idle slice.
@@ -579,11 +579,11 @@ A fabric reset keeps the entry and its waiters, and the replay sends its read ag
 Lookups
 ~~~~~~~
 
-A line is in at most one place (a table slot, the step register, the held entry or one stash entry), so at most one compare of a lookup hits.
+A line is in at most one place (a table slot, the held entry or one stash entry), so at most one compare of a lookup hits. No lookup overlaps a run, so the step register is not compared, as in A0.
 
 - A miss whose line matches a stash entry merges into it exactly as into a table entry. Its subentry goes into the first row if that row has a free slot, or starts a new row from the free list linked in front of the chain, and ``stash_row`` and ``stash_slots`` are updated at the end of the compare cycle.
 - A fill whose line matches a stash entry hands the entry's first row and slot count to the walker (``fill_row``, ``fill_slots``), sets ``fill_match`` and clears ``stash_valid``. It is installed and walked as the fill of a table entry.
-- A fill that matches no table entry, step register, held entry or stash entry is dropped and counted in ``FILL_UNMATCHED``.
+- A fill that matches no table entry, held entry or stash entry is dropped and counted in ``FILL_UNMATCHED``.
 - The stash is compared whatever the value of ``cfg_stash_en``.
 
 Pipeline
@@ -660,7 +660,7 @@ Stalls
      - Also while ``move_wanted`` is 1
 
 With a full stash the leftover stays held and the bank stalls until a fill frees a stash entry, into which the held entry moves, or one of its table slots, into which it is retried as in A0.
-``held_stall`` is ``held_valid`` ANDed with a register that holds "stash full or disabled" from the cycle before, so the grant path gains one gate on an early input.
+``held_stall`` is ``held_valid`` ANDed with the OR of ``~cfg_stash_en`` and a register that holds "stash full" from the cycle before. ``cfg_stash_en`` is itself a register, so the grant path gains two gates on early inputs, and a bank whose enable falls in the cycle of a leftover stalls at once, as A0 does.
 Because of that register the bank grants again by the second cycle after the compare cycle of the fill that freed a stash entry.
 The lag never lets a miss insert past a held entry, because miss lookups wait on ``held_valid`` itself.
 
@@ -682,13 +682,13 @@ Unlike a seed or the limit, the enable never changes where an existing entry is 
 Read issue and replay
 ~~~~~~~~~~~~~~~~~~~~~
 
-A stash entry whose issued bit is clear sends its read from its own registers, as the held entry does (``stash_capture``), without the table ports.
+A stash entry is unissued when ``stash_valid`` is set and ``stash_issued`` clear, and only an unissued entry sends its read, from its own registers, as the held entry does (``stash_capture``), without the table ports. A free entry keeps its old key and bits, which count for nothing.
 The AR register takes the held entry first, then the lowest unissued stash entry, then the scan.
 ``stash_capture`` has the conditions of ``held_capture`` and needs no unissued held entry.
 An unissued stash entry comes from a leftover of limit 0 whose read had not left before the move, or from a replay.
 
-After a fabric reset the replay pulse clears every ``stash_issued`` bit with the table and held bits.
-Each stash entry keeps its waiters and sends its read again once by ``stash_capture``, and ``replay_scan`` ends only when no table, held or stash entry is unissued.
+After a fabric reset the replay pulse clears the ``stash_issued`` bit of every valid stash entry with the table and held bits.
+The replay scan sweeps the tables as in A0 and ends when it has swept them. No read leaves during the scan, and after it each stash entry keeps its waiters and sends its read again once by ``stash_capture``, after the held entry and before the reads of the marked table entries.
 Moves go on during the replay.
 A moving entry carries its issued bit, and stash entries are picked by their bits rather than swept in order, so no entry can slip behind the scan (R5).
 Fills of reads issued before the reset find their entries or are dropped, as in A0.
@@ -728,7 +728,7 @@ A scan flip-flop (SDFHx1) is 0.3645 um2, and the other cells of that netlist ave
      - 680
 
 Four banks add 820 flip-flops and 2,720 other cells, and ``scb_cfg`` adds the enable and its four copies (5 flip-flops), about 3,545 cells and 560 um2 in all.
-That is 3.3% of A0's cells and 3.1% of its standard-cell area, under half of the 8% of the requirements, which we take as B0's budget (at most 114,976 cells and 19,748 um2 counted as above).
+That is 3.3% of A0's cells and 3.1% of its standard-cell area, under half of the 8% of the requirements. The budget is set by sign-off instead, which fits about 110,000 synthesized cells in one level, so B0 must synthesize to at most 110,000 cells (3,560 more than A0's 106,440). The load row above is a floor (168 enable-loaded bits need a hold multiplexer each), so the total may land 100 to 200 cells higher. If B0's trial synthesis exceeds the ceiling, the subentry write registers of a stash merge go first (the merge then shares A0's registers and waits a cycle when both write), then the stash's own read issue leg (the stash then issues through the scan's key leg).
 At the frozen core of 82,700 um2 the utilization counted as at RTL freeze goes from 53.0% to 53.7%, and the routed 58% of route-7 to about 58.7%.
 The 32 core scan chains grow from 822 to about 848 flip-flops, under the limit of 1,000.
 No pin, SRAM or clock gate is added.
@@ -852,6 +852,13 @@ The B0 runs add to the A0 runs, which all pass on B0 unchanged with the stash en
      - Sustained hits at four accepted requests a cycle with the stash enabled
    * - ``a0_lockstep``
      - B0 with ``CTRL.stash_enable`` written to 0 first, in lockstep with A0 over the random traffic of ``random``. Every output is equal in every cycle, except ``resp_data`` of accesses to ``CTRL`` and ``INFO``
+
+The review of the stash (doc/design_review.rst, T1 to T9) adds these cases:
+
+- ``stash``: a merge into a stash entry that takes the last free row while the next miss lookup waits, and one that starts a new row in the cycle before its fill's lookup.
+- ``fabric_reset``: the replay pulse and a held read's capture each in the cycle of a move, a replay with four stash entries of which two are unissued (the bank must grant again and every stashed line be read once), and a fabric reset swept across a fill lookup, once for a table entry and once for a stash entry.
+- ``config``: a guarded write refused while only a stash entry is pending.
+- ``stash_enable``: the enable cleared in the cycle of a leftover, after which the bank grants nothing until the entry leaves.
 
 Each counterexample of the stash model (Protocol models, section Stash model) is a case of the ``stash`` or ``stash_enable`` run, with all rules in place.
 In each the testbench also checks that every accepted request gets one response with the word of current memory, that no ``axi_arid`` is presented while a read of that ID is outstanding, and that ``FILL_UNMATCHED`` reads 0 at the end.
