@@ -617,6 +617,51 @@ The stash is kept off A0's critical paths as follows.
 
 B0's synthesis and layout timing must show, for each miss table, the same worst path from its read data to its pins as A0, passing no stash cell.
 
+The closed A0 layout (route-8) leaves these margins on the miss unit's paths that the stash joins, worst setup slack at SS in the functional mode over the four banks, from sign-off's timing run on route-8 (runs/signoff-3.rst, per-endpoint slacks of ``timing/func/SS``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - A0 endpoints
+     - Slack (ps)
+     - What B0 adds there
+   * - Issue
+     - Table read addresses (``u_table0``, ``u_table1``), from the issued bits of the scan
+     - 31.6, 39.9
+     - "Nothing issued while ``move_wanted``": ``move_wanted`` must be a register, ANDed into the issue enable only
+   * - Issue
+     - ``ar_key`` (AR key multiplexer)
+     - 89.9
+     - The stash's key leg of ``stash_capture``
+   * - Issue
+     - ``last_key_match``, ``l1_key``, ``l1_sub``, ``last_data``
+     - 100.0, 138.8, 101.5, 62.0
+     - The key compare against the four stash entries, built like ``last_key_match`` beside it
+   * - Compare
+     - ``issued0``, ``issued1``, ``step_key``, ``step_row``, ``step_slots``, from the table read data
+     - 70.3 to 75.3
+     - Nothing: the displacement step is untouched
+   * - Compare
+     - ``free_rows``, ``free_map`` (row allocation)
+     - 78.1, 85.6
+     - The stash merge's OR term on the free list's allocate input
+   * - Compare
+     - ``bypass1``, ``bypass0``
+     - 75.6, 99.6
+     - Nothing
+   * - Compare
+     - ``valid0``, ``valid1``, ``held_*``, ``retry_pending``, ``sub_address_q``, ``sub_slot_q``, ``run``
+     - 98.2 to 134.6
+     - ``stash_match`` gating ``l1_miss`` at the start of the decision
+   * - Compare (fill)
+     - ``fill_row``, ``fill_slots``, ``fill_match``
+     - 100.8, 133.8, 135.8
+     - The stash leg of the fill result
+
+The tightest are the table read addresses: the stash must add nothing to the issue decision but one registered term.
+Each of these endpoint groups must keep at least half its A0 margin in B0's synthesis and layout timing, or the stash part that joins it moves a cycle.
+
 Each case in which the stash changes while a lookup is in flight has a rule:
 
 .. list-table::
