@@ -73,6 +73,7 @@ module scb_tb;
   scb_rng      rng;
   longint      cycle = 0;
   longint      fabric_cycle = 0;
+  realtime     fabric_edge_at = 0.0;
   int          errors = 0;
   bit          checks_on = 1'b0;
   bit          hung = 1'b0;              // a wait timed out, the run ends at the next edge
@@ -142,6 +143,16 @@ module scb_tb;
   bit          cfg_pending = 1'b0;
   bit          ports_disabled = 1'b0;
 
+  // FILL PATH PROBE
+  // Coverage only: the cycles in which the core end of the crossing entered reset,
+  // and the probed line reached its fill queue and was taken from it
+  int          probe_bank = -1;
+  logic [31:0] probe_key;
+  longint      probe_reset_at;
+  longint      probe_queued_at;
+  longint      probe_take_at;
+  bit          probe_take_empty;
+
   // REPORTING
   function automatic void fail(string message);
     $display("[%0t] cycle %0d ERROR %s", $realtime, cycle, message);
@@ -161,6 +172,7 @@ module scb_tb;
   always @(posedge core_clk) begin
     cycle++;
     take_fabric_events();
+    probe_fill_path();
 
     if (!core_rst_n) begin
       if (!in_reset) enter_core_reset();
@@ -187,6 +199,18 @@ module scb_tb;
     if (hung || errors >= ERROR_LIMIT) finish_run();
     -> core_tick;
   end
+
+  function automatic void probe_fill_path();
+    bit key_match;
+    if (probe_bank < 0) return;
+    key_match = dut.u_axi_rd.fill_key[32 * probe_bank +: 32] == probe_key;
+    if (dut.u_axi_rd.core_end_rst && probe_reset_at < 0) probe_reset_at = cycle;
+    if (dut.u_axi_rd.fill_valid[probe_bank] && key_match && probe_queued_at < 0) probe_queued_at = cycle;
+    if (dut.u_axi_rd.fill_take[probe_bank] && key_match && probe_take_at < 0) begin
+      probe_take_at = cycle;
+      probe_take_empty = !dut.u_axi_rd.fill_valid[probe_bank];
+    end
+  endfunction
 
   // Requests accepted before the asserting edge may be answered or dropped.
   // Memory changes at edge a, so any word fetched before it is stale.
@@ -366,6 +390,7 @@ module scb_tb;
   // FABRIC EDGE
   always @(posedge fabric_clk) begin
     fabric_cycle++;
+    fabric_edge_at = $realtime;
     if (mem != null)
       mem.edge_sample(fabric_rst_n, axi_arvalid, axi_araddr, axi_arid, axi_arlen, axi_arsize, axi_arburst,
                       axi_rready);
@@ -1458,6 +1483,119 @@ module scb_tb;
     check_drop_counters();
   endtask
 
+  // S has three waiters on one bank and sits in a table entry or, at LIMIT 0,
+  // in the held entry because A and B fill both of its slots. S's last beat is
+  // presented at a given phase of fabric_clk, and a one-cycle fabric reset
+  // follows it after a given number of core cycles. Place is where the core
+  // end entered reset: -2 before S reached its fill queue, -1 in the queue
+  // before the lookup, 0 to 2 cycles after the lookup issued (the take is at
+  // 2), 3 after the take.
+  task automatic fabric_reset_fill_lookup(bit leftover, int phase, int delay, output int place);
+    logic [39:0] s;
+    logic [39:0] a;
+    logic [39:0] b;
+    int          bank;
+    int          lookup;
+    string       where;
+    longint      released_at;
+    realtime     edge_at;
+    realtime     core_step;
+    realtime     since_fabric;
+    int          lead;
+    bank = (phase + delay + BANKS) % BANKS;
+    if (leftover) begin
+      a = line_at(bank, 11, 19, 25'h1500000);
+      b = line_at(bank, 11, 19, 25'h1500000);
+      s = line_at(bank, 11, 19, 25'h1500000);
+      place_line(a, 1);
+      place_line(b, 2);
+    end else begin
+      s = fresh_line(bank);
+    end
+    mem.park_last[line_of(s)] = 1;
+    for (int i = 0; i < 3; i++) void'(issue(3 + 5 * i, with_word(s)));
+    while (!first_beat_at.exists(line_of(s))) tick();
+    tick(4);
+
+    // The release edge is picked at least three core edges ahead, so that the
+    // reset can come first, and lies phase fifths of a fabric_clk cycle after
+    // a fabric_clk edge
+    edge_at = $realtime;
+    tick();
+    core_step = $realtime - edge_at;
+    since_fabric = $realtime - fabric_edge_at;
+    lead = 3;
+    while ($rtoi(5.0 * (since_fabric + lead * core_step - $floor(since_fabric + lead * core_step))) != phase) lead++;
+
+    probe_key = key_of(s);
+    probe_reset_at = -1;
+    probe_queued_at = -1;
+    probe_take_at = -1;
+    probe_take_empty = 0;
+    probe_bank = bank;
+    fork
+      begin
+        tick(lead);
+        mem.release_last(line_of(s));
+        released_at = cycle;
+      end
+      begin
+        tick(lead + delay);
+        fabric_reset_pulse(1);
+      end
+    join
+    tick(40);
+    wait_line_answered(s);
+    mem.release_all();
+    wait_idle();
+    probe_bank = -1;
+
+    // Pending lines are read again once, and a line already taken not at all.
+    // S's later waiters at LIMIT 0 allocate again after its fill, so they may read it more.
+    if (leftover) begin
+      if (!mem.ar_since_reset.exists(line_of(a)) || mem.ar_since_reset[line_of(a)] != 1 ||
+          !mem.ar_since_reset.exists(line_of(b)) || mem.ar_since_reset[line_of(b)] != 1)
+        fail($sformatf("lines %h and %h, pending at a fabric reset, were not read again exactly once",
+                       line_of(a), line_of(b)));
+    end else if (mem.ar_since_reset.exists(line_of(s)) && mem.ar_since_reset[line_of(s)] > 1) begin
+      fail($sformatf("line %h read %0d times after a fabric reset", line_of(s), mem.ar_since_reset[line_of(s)]));
+    end
+    lookup = int'(probe_take_at) - 2;
+    if (probe_queued_at < 0 || probe_queued_at > probe_reset_at) place = -2;
+    else if (lookup > probe_reset_at) place = -1;
+    else place = (probe_reset_at - lookup > 3) ? 3 : int'(probe_reset_at - lookup);
+    case (place)
+      -2: where = $sformatf("before the line reached its fill queue, %0d cycles %s its last beat was released",
+                            (probe_reset_at < released_at) ? released_at - probe_reset_at : probe_reset_at - released_at,
+                            (probe_reset_at < released_at) ? "before" : "after");
+      -1: where = $sformatf("%0d cycles after the line reached its fill queue, before its lookup",
+                            probe_reset_at - probe_queued_at);
+      3: where = $sformatf("%0d cycles after the lookup issued, after the take", probe_reset_at - lookup);
+      default: where = $sformatf("%0d cycles after the lookup issued, queue %s at the take", probe_reset_at - lookup,
+                                 probe_take_empty ? "emptied" : "full");
+    endcase
+    $display("fill lookup at a fabric reset, %s entry, phase %0d, delay %0d: core end in reset %s",
+             leftover ? "held" : "table", phase, delay, where);
+  endtask
+
+  // Every place of the reset must be met, the three cycles of a lookup in flight included
+  task automatic fabric_reset_fill_sweep(bit leftover);
+    int place;
+    int count [6];
+    foreach (count[i]) count[i] = 0;
+    for (int phase = 0; phase < 5; phase++)
+      for (int delay = -3; delay < 15; delay++) begin
+        fabric_reset_fill_lookup(leftover, phase, delay, place);
+        count[place + 2]++;
+      end
+    $display("fill lookup at a fabric reset, %s entry: %0d before the queue, %0d queued, %0d, %0d and %0d in flight, %0d after the take",
+             leftover ? "held" : "table", count[0], count[1], count[2], count[3], count[4], count[5]);
+    foreach (count[i])
+      if (count[i] == 0)
+        fail($sformatf("fill lookup at a fabric reset, %s entry: place %0d never met", leftover ? "held" : "table", i - 2));
+    check_drop_counters();
+  endtask
+
   task automatic test_fabric_reset();
     logic [39:0] x;
     longint      start;
@@ -1550,6 +1688,14 @@ module scb_tb;
     wait_answered(s);
     wait_idle();
     check_reads(x, 2);
+
+    // Reset around a fill lookup, for a table entry and for a held entry
+    mem.latency_min = 2;
+    mem.latency_max = 6;
+    fabric_reset_fill_sweep(0);
+    set_limit(3'd0);
+    fabric_reset_fill_sweep(1);
+    set_limit(3'd4);
     check_counters();
   endtask
 
