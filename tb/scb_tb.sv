@@ -1483,6 +1483,11 @@ module scb_tb;
     check_drop_counters();
   endtask
 
+  function automatic string entry_name(bit leftover);
+    if (leftover) return "held";
+    return "table";
+  endfunction
+
   // S has three waiters on one bank and sits in a table entry or, at LIMIT 0,
   // in the held entry because A and B fill both of its slots. S's last beat is
   // presented at a given phase of fabric_clk, and a one-cycle fabric reset
@@ -1575,7 +1580,7 @@ module scb_tb;
                                  probe_take_empty ? "emptied" : "full");
     endcase
     $display("fill lookup at a fabric reset, %s entry, phase %0d, delay %0d: core end in reset %s",
-             leftover ? "held" : "table", phase, delay, where);
+             entry_name(leftover), phase, delay, where);
   endtask
 
   // Every place of the reset must be met, the three cycles of a lookup in flight included
@@ -1589,10 +1594,10 @@ module scb_tb;
         count[place + 2]++;
       end
     $display("fill lookup at a fabric reset, %s entry: %0d before the queue, %0d queued, %0d, %0d and %0d in flight, %0d after the take",
-             leftover ? "held" : "table", count[0], count[1], count[2], count[3], count[4], count[5]);
+             entry_name(leftover), count[0], count[1], count[2], count[3], count[4], count[5]);
     foreach (count[i])
       if (count[i] == 0)
-        fail($sformatf("fill lookup at a fabric reset, %s entry: place %0d never met", leftover ? "held" : "table", i - 2));
+        fail($sformatf("fill lookup at a fabric reset, %s entry: place %0d never met", entry_name(leftover), i - 2));
     check_drop_counters();
   endtask
 
