@@ -101,7 +101,7 @@ Stash of B0
 -----------
 
 The stash of revision B0 (doc/plan.rst, Stash (B0)) was reviewed in the same way before its RTL, by a reader who had only the requirements and the changed plan and interface.
-The reader recomputed the colliding keys, the final placements at each limit and the cost, and found T1 to T9.
+The reader recomputed the colliding keys, the final placements at each limit and the cost, and found T1 to T9, of which T2 turned out to be no fault when its case was run.
 The fixes are in the plan and the interface, and the cases in the plan's B0 tests.
 
 .. list-table::
@@ -119,10 +119,10 @@ The fixes are in the plan and the interface, and the cases in the plan's B0 test
      - The replay scan sweeps the tables and ends as in A0. Unissued stash entries send their reads after it, after the held entry and before the marked table entries.
      - ``fabric_reset`` (four stash entries, two unissued)
    * - T2
-     - A fabric reset reaches the core end in the cycle after a fill's lookup has freed its entry and before ``fill_take``. The fill queue is emptied, the walker gets a chain and no data, and the line is in no entry at the replay, so its waiters are never answered. The same reading applies to a table entry in A0.
-     - serious
-     - Under test on A0 (``fabric_reset``, a reset swept across a fill lookup). For B0 the core end must not empty a bank's fill queue while that bank has a fill lookup in flight, unless the A0 RTL already holds it.
-     - ``fabric_reset`` (reset swept across the fill lookup of a table entry and of a stash entry)
+     - A fabric reset reaches the core end in the cycle after a fill's lookup has freed its entry and before ``fill_take``. The fill queue is emptied, and the walker would get a chain and no data, with the line in no entry at the replay.
+     - none
+     - Not a fault of A0, which B0 keeps. The core end's reset clears only the queue's valid bit one edge after it rises, the queue's data is never reset and cannot be loaded again while the core end is in reset, and the take after the lookup does not look at the valid bit, so the walker gets the held line.
+     - ``fabric_reset`` (a one-cycle reset swept from 3 cycles before to 14 after the last beat, for a table entry and a held entry, 90 points each, every place around the lookup hit). A copy whose reset also clears the queue's data fails at the 16 points in the window
    * - T3
      - With only a stash entry pending, a seed write after eight quiet cycles was applied by the plan's rule and refused by the interface's.
      - minor

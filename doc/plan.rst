@@ -902,7 +902,7 @@ The B0 runs add to the A0 runs, which all pass on B0 unchanged with the stash en
 The review of the stash (doc/design_review.rst, T1 to T9) adds these cases:
 
 - ``stash``: a merge into a stash entry that takes the last free row while the next miss lookup waits, and one that starts a new row in the cycle before its fill's lookup.
-- ``fabric_reset``: the replay pulse and a held read's capture each in the cycle of a move, a replay with four stash entries of which two are unissued (the bank must grant again and every stashed line be read once), and a fabric reset swept across a fill lookup, once for a table entry and once for a stash entry.
+- ``fabric_reset``: the replay pulse and a held read's capture each in the cycle of a move, a replay with four stash entries of which two are unissued (the bank must grant again and every stashed line be read once), and A0's reset swept across a fill lookup repeated for a stash entry.
 - ``config``: a guarded write refused while only a stash entry is pending.
 - ``stash_enable``: the enable cleared in the cycle of a leftover, after which the bank grants nothing until the entry leaves.
 
