@@ -69,3 +69,51 @@ $(BENCH_DIR)/pass: $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES)
 # CHECK BENCHES
 # Four states from X, cell timing off: $(call sim_check,FILES,TOP,LOG,PLUSARGS)
 sim_check = poppy sim $(1) --top $(2) --threads $(CHECK_THREADS) --seed 1 -nospecify $(4) > $(3) 2>&1
+
+# UNIT BENCH OF THE AXI4 READ SIDE
+UNIT_DIR := $(BUILD)/unit
+AXI_RD_RTL := $(addprefix rtl/,scb_icg.v scb_sync.v scb_reset_sync.v scb_rr_arb.v scb_async_fifo.v scb_axi_rd.v)
+AXI_RD_BENCH := models/ICGx1_ASAP7_75t_R.v tests/unit/tb_axi_rd.sv
+unit_sim = poppy sim $(1) $(AXI_RD_BENCH) --top tb_axi_rd --timescale 1ps/1ps --threads $(THREADS) --seed 1 +test=all > $(2) 2>&1
+
+$(UNIT_DIR)/axi_rd.pass: $(AXI_RD_RTL) $(AXI_RD_BENCH)
+	mkdir -p $(UNIT_DIR)
+	$(call unit_sim,$(AXI_RD_RTL),$(UNIT_DIR)/axi_rd.log) || { tail -n 20 $(UNIT_DIR)/axi_rd.log; exit 1; }
+	tail -n 1 $(UNIT_DIR)/axi_rd.log | grep -qx 'PASS tb_axi_rd all' || { tail -n 20 $(UNIT_DIR)/axi_rd.log; exit 1; }
+	tail -n 1 $(UNIT_DIR)/axi_rd.log
+	touch $@
+
+# MUTANTS
+# A copy of the RTL with one mutant of the sign-off draw. The unit bench must fail on it;
+# the equivalence job compares the copy with the RTL inside tests/mutants/axi_rd_harness.v.
+MUTANT ?= 95
+MUTANT_DIR := $(BUILD)/mutants/$(MUTANT)
+MUTANT_BUDGET ?= 1800
+mutant_unit = $(foreach file,$(AXI_RD_RTL),$(if $(filter $(notdir $(file)),$(notdir $(shell cat $(MUTANT_DIR)/changed 2>/dev/null))),$(MUTANT_DIR)/$(notdir $(file)),$(file)))
+
+$(MUTANT_DIR)/changed: tests/mutants/mutate.py $(RTL_FILES)
+	python3 tests/mutants/mutate.py $(MUTANT) $(MUTANT_DIR)
+
+$(MUTANT_DIR)/axi_rd.caught: $(MUTANT_DIR)/changed $(AXI_RD_BENCH)
+	$(call unit_sim,$(mutant_unit),$(MUTANT_DIR)/axi_rd.log) || { tail -n 20 $(MUTANT_DIR)/axi_rd.log; exit 1; }
+	grep -q '^PASS tb_axi_rd' $(MUTANT_DIR)/axi_rd.log && { echo "mutant $(MUTANT) survived the unit bench"; exit 1; } || true
+	grep -m 1 '^ERROR' $(MUTANT_DIR)/axi_rd.log
+	tail -n 1 $(MUTANT_DIR)/axi_rd.log | grep -x 'FAIL tb_axi_rd all (.*errors)'
+	touch $@
+
+MUTANT_EQ_DIR := $(BUILD)/eqcheck/mutant-$(MUTANT)
+HARNESS := tests/mutants/axi_rd_harness.v
+
+$(MUTANT_EQ_DIR)/pass: $(MUTANT_DIR)/changed $(AXI_RD_RTL) $(HARNESS) tools/eqcheck/mutant.yaml.in
+	rm -rf $(MUTANT_EQ_DIR)
+	mkdir -p $(MUTANT_EQ_DIR)/in
+	gatesyn ref --top axi_rd_harness $(addprefix --lib ,$(SS_LIBS)) -o $(MUTANT_EQ_DIR)/in/ref.v \
+	  $(AXI_RD_RTL) $(HARNESS) > $(MUTANT_EQ_DIR)/ref.log 2>&1 || { tail -n 20 $(MUTANT_EQ_DIR)/ref.log; exit 1; }
+	gatesyn --top axi_rd_harness $(addprefix --lib ,$(SS_LIBS)) --same-polarity --registers keep --period 833 \
+	  --stages $(MUTANT_EQ_DIR)/in/stages --threads $(THREADS) -o $(MUTANT_EQ_DIR)/in/net.v \
+	  $(mutant_unit) $(HARNESS) > $(MUTANT_EQ_DIR)/synth.log 2>&1 || { tail -n 20 $(MUTANT_EQ_DIR)/synth.log; exit 1; }
+	sed -e "s|@LIBS@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(SS_LIBS)))|" -e "s|@TOP@|axi_rd_harness|g" \
+	    -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(MUTANT_BUDGET)|" tools/eqcheck/mutant.yaml.in > $(MUTANT_EQ_DIR)/job.yaml
+	cd $$(realpath $(MUTANT_EQ_DIR)) && eqcheck --config job.yaml > run.log 2>&1 || { grep -v 'at work' run.log | tail -n 4; exit 1; }
+	grep Verdict $(MUTANT_EQ_DIR)/run.log
+	touch $@
