@@ -23,6 +23,7 @@ THREADS := 4
 SIGNOFF_THREADS := 2
 
 .PHONY: all synth equivalence bench model signoff signoff-bench early
+.PHONY: unit-bench mutant-bench mutant-equivalence
 all: synth equivalence bench
 
 include tools/tools.mk
@@ -40,6 +41,14 @@ $(SYNTH_DIR)/$(TOP).sdc: $(FUNC_SDC) $(LAYOUT_ONLY_SDC)
 equivalence: $(EQ_DIR)/pass
 
 bench: $(BENCH_DIR)/pass
+
+unit-bench: $(UNIT_DIR)/axi_rd.pass
+
+# Sign-off mutants that its own draw left alive (MUTANT=91 or 95): the unit bench must
+# fail on the changed copy, or the equivalence check must prove the copy equal to the RTL
+mutant-bench: $(MUTANT_DIR)/axi_rd.caught
+
+mutant-equivalence: $(MUTANT_EQ_DIR)/pass
 
 model:
 	$(MAKE) -C model

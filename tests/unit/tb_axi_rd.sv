@@ -492,6 +492,29 @@ module tb_axi_rd;
     end
   end
 
+  // R FIFO READ SIDE IN A CROSSING RESET
+  // No beat leaves the R FIFO after the edge at which the core end enters reset, up to and
+  // including the edge at which it leaves, so the read pointer holds until the pointer reset
+  // clears it. The pointer is sampled before the edge, so each comparison judges the edge
+  // before.
+  reg     [3:0] read_pointer_was = 4'd0;
+  reg           read_side_held = 1'b0;
+  reg           read_pointer_cleared = 1'b0;
+  integer       stays_with_beats = 0;
+
+  always @(posedge core_clk) begin
+    if (read_side_held && !read_pointer_cleared && dut.u_r_fifo.read_bin !== read_pointer_was) begin
+      $display("ERROR c%0d: a beat left the R FIFO with the core end in reset (read pointer %0d to %0d)",
+               ccycle, read_pointer_was, dut.u_r_fifo.read_bin);
+      errors = errors + 1;
+    end
+    if (dut.core_end_rst && !read_side_held && !dut.beat_empty)
+      stays_with_beats = stays_with_beats + 1;
+    read_side_held = dut.core_end_rst;
+    read_pointer_cleared = dut.core_pointer_rst;
+    read_pointer_was = dut.u_r_fifo.read_bin;
+  end
+
   // RREADY WHILE THE CORE END IS IN RESET
   integer core_end_cycles = 0;
 
@@ -794,6 +817,11 @@ module tb_axi_rd;
       if (core_exits - base_exits != 24 || replay_pulses - base_replays != 24) begin
         $display("ERROR: 24 core resets gave %0d exits of the core end and %0d replays",
                  core_exits - base_exits, replay_pulses - base_replays);
+        errors = errors + 1;
+      end
+      $display("core_reset: the core end entered reset %0d times with beats waiting in the R FIFO", stays_with_beats);
+      if (stays_with_beats == 0) begin
+        $display("ERROR: no crossing reset found beats waiting in the R FIFO");
         errors = errors + 1;
       end
       expect_no_drops(expected_drops, "core_reset");
