@@ -384,6 +384,24 @@ Fabric reset alone
 
 With a router that keeps read interleaving depth 1, ``BEAT_DROPPED`` and ``FILL_UNMATCHED`` stay 0 through any sequence of resets.
 
+Crossing reset
+~~~~~~~~~~~~~~
+
+The AR and R FIFOs between the clock domains each have a core end and a fabric end.
+Either reset puts both ends of the crossing in reset.
+Each end clears its pointers while it sees the other end in reset, and each end leaves reset on its own.
+The R FIFO is read at its core end, so its read side follows the core end's reset:
+
+- The core end enters reset at edge ``a`` of a core reset, and at the third ``core_clk`` edge after the ``fabric_clk`` edge at which ``fabric_rst_n`` is first sampled low.
+- No beat leaves the R FIFO at any ``core_clk`` edge after the one at which the core end enters reset, up to and including the edge at which it leaves.
+  The read pointer holds, so beats that were waiting at the entry stay in the FIFO until the core end clears its pointers, and are never delivered.
+- The core end leaves reset at the first ``core_clk`` edge at which, in the cycle before, neither ``core_rst_n`` nor the internal core reset (the pin two edges later) was low, its own request (if any) had been acknowledged and the acknowledge was seen low again, no request from the fabric side was seen, and every pointer of both FIFOs was seen at zero from the core end.
+- The R FIFO's read side is released at that edge, and the first beat can leave the FIFO at the next ``core_clk`` edge.
+
+The fabric end leaves reset by the same rule in its own domain.
+Because the core end's pointers stand still while it is in reset, the fabric end sees them at zero either from its entry, when they stood at zero already, or from the second ``fabric_clk`` edge after the core end clears them.
+The end of the crossing reset, and with it the replay of pending reads after a fabric reset, therefore depends on these pointers, which the ports do not show.
+
 Modes
 -----
 
