@@ -515,6 +515,51 @@ module tb_axi_rd;
     read_pointer_was = dut.u_r_fifo.read_bin;
   end
 
+  // CORE END ENTRY
+  // The core end is in reset after every edge that samples core_rst_n low, and it enters at the
+  // third core_clk edge after the fabric_clk edge that first samples fabric_rst_n low. The second
+  // rule is judged only where the core side stays out of reset, since a core reset enters earlier.
+  reg       core_pin_low = 1'b0;
+  reg       fabric_pin_was = 1'b1;
+  realtime  fabric_low_time = -1.0;
+  integer   core_edges_since = 0;
+  integer   fabric_entries_timed = 0;
+  reg       entry_judged = 1'b0;
+
+  always @(posedge fabric_clk) begin
+    if (!fabric_rst_n && fabric_pin_was) begin
+      fabric_low_time = $realtime;
+      core_edges_since = 0;
+      entry_judged = dut.core_end_rst;
+    end
+    fabric_pin_was = fabric_rst_n;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_pin_low && !dut.core_end_rst) begin
+      $display("ERROR c%0d: core end out of reset after an edge that sampled core_rst_n low", ccycle);
+      errors = errors + 1;
+    end
+    core_pin_low = !core_rst_n;
+
+    if (!entry_judged && fabric_low_time >= 0.0 && $realtime > fabric_low_time) begin
+      if (!core_rst_n || !rst_n) begin
+        entry_judged = 1'b1;
+      end else begin
+        core_edges_since = core_edges_since + 1;
+        if ((core_edges_since <= 3) == dut.core_end_rst) begin
+          $display("ERROR c%0d: core end %0s the third core edge after fabric_rst_n fell",
+                   ccycle, dut.core_end_rst ? "in reset before" : "still out of reset after");
+          errors = errors + 1;
+        end
+        if (core_edges_since == 4) begin
+          entry_judged = 1'b1;
+          fabric_entries_timed = fabric_entries_timed + 1;
+        end
+      end
+    end
+  end
+
   // RREADY WHILE THE CORE END IS IN RESET
   integer core_end_cycles = 0;
 
@@ -858,6 +903,11 @@ module tb_axi_rd;
                entries_with_fill - base_fill_entries, entries_with_line - base_line_entries);
       if (entries_with_fill == base_fill_entries || entries_with_line == base_line_entries) begin
         $display("ERROR: no crossing reset found a fill queued or a line open");
+        errors = errors + 1;
+      end
+      $display("fabric_reset: %0d entries of the core end timed from the fabric reset", fabric_entries_timed);
+      if (fabric_entries_timed == 0) begin
+        $display("ERROR: no entry of the core end was timed from a fabric reset");
         errors = errors + 1;
       end
       take_percent = 60;
