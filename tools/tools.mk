@@ -83,6 +83,25 @@ $(UNIT_DIR)/axi_rd.pass: $(AXI_RD_RTL) $(AXI_RD_BENCH)
 	tail -n 1 $(UNIT_DIR)/axi_rd.log
 	touch $@
 
+# UNIT BENCH OF THE CROSSING FIFO
+# A short bench with free clocks, run at many seeds on one thread each
+ASYNC_FIFO_RTL := $(addprefix rtl/,scb_icg.v scb_sync.v scb_async_fifo.v)
+ASYNC_FIFO_BENCH := models/ICGx1_ASAP7_75t_R.v tests/unit/tb_async_fifo.sv
+FIFO_SEEDS ?= 20
+fifo_sim = poppy sim $(1) $(ASYNC_FIFO_BENCH) --top tb_async_fifo --timescale 1ps/1ps --threads 1 --seed $(2) > $(3) 2>&1
+
+$(UNIT_DIR)/async_fifo.pass: $(ASYNC_FIFO_RTL) $(ASYNC_FIFO_BENCH)
+	mkdir -p $(UNIT_DIR)/async_fifo
+	for seed in $$(seq 1 $(FIFO_SEEDS)); do \
+	  log=$(UNIT_DIR)/async_fifo/seed$$seed.log; \
+	  $(call fifo_sim,$(ASYNC_FIFO_RTL),$$seed,$$log) || { tail -n 20 $$log; exit 1; }; \
+	  grep -qx 'PASS tb_async_fifo' $$log && ! grep -q '^ERROR' $$log || { echo "seed $$seed"; tail -n 20 $$log; exit 1; }; \
+	done
+	windows=$$(cat $(UNIT_DIR)/async_fifo/seed*.log | awk '/^FIGURE read_exit_held_by_own_pointer/ { n += $$3 } END { print n + 0 }'); \
+	echo "tb_async_fifo passed at seeds 1 to $(FIFO_SEEDS), read end held by its own pointer $$windows times"; \
+	[ $$windows -gt 0 ] || { echo "no seed held the read end by its own pointer"; exit 1; }
+	touch $@
+
 # MUTANTS
 # A copy of the RTL with one mutant of the sign-off draw. The unit bench must fail on it;
 # the equivalence job compares the copy with the RTL inside tests/mutants/axi_rd_harness.v.
@@ -99,6 +118,24 @@ $(MUTANT_DIR)/axi_rd.caught: $(MUTANT_DIR)/changed $(AXI_RD_BENCH)
 	grep -q '^PASS tb_axi_rd' $(MUTANT_DIR)/axi_rd.log && { echo "mutant $(MUTANT) survived the unit bench"; exit 1; } || true
 	grep -m 1 '^ERROR' $(MUTANT_DIR)/axi_rd.log
 	tail -n 1 $(MUTANT_DIR)/axi_rd.log | grep -x 'FAIL tb_axi_rd all (.*errors)'
+	touch $@
+
+mutant_fifo = $(foreach file,$(ASYNC_FIFO_RTL),$(if $(filter $(notdir $(file)),$(notdir $(shell cat $(MUTANT_DIR)/changed 2>/dev/null))),$(MUTANT_DIR)/$(notdir $(file)),$(file)))
+
+# Caught when at least one seed fails and every seed ends with a verdict
+$(MUTANT_DIR)/async_fifo.caught: $(MUTANT_DIR)/changed $(ASYNC_FIFO_BENCH)
+	mkdir -p $(MUTANT_DIR)/async_fifo
+	failed=0; for seed in $$(seq 1 $(FIFO_SEEDS)); do \
+	  log=$(MUTANT_DIR)/async_fifo/seed$$seed.log; \
+	  $(call fifo_sim,$(mutant_fifo),$$seed,$$log); \
+	  grep -q '^\(PASS\|FAIL\) tb_async_fifo' $$log || { echo "seed $$seed ended without a verdict"; tail -n 20 $$log; exit 1; }; \
+	  grep -q '^FAIL tb_async_fifo' $$log && failed=$$((failed + 1)); \
+	done; \
+	grep -m 1 '^ERROR' $(MUTANT_DIR)/async_fifo/seed1.log; \
+	grep -h -m 1 'ERROR.*left reset' $(MUTANT_DIR)/async_fifo/seed*.log | head -n 1; \
+	grep -h '^errors' $(MUTANT_DIR)/async_fifo/seed*.log | awk '{ w += $$2; e += $$4; f += $$6 } END { print "errors over all seeds:", w, "words,", e, "exits,", f, "clear flags" }'; \
+	echo "mutant $(MUTANT) failed tb_async_fifo at $$failed of $(FIFO_SEEDS) seeds"; \
+	[ $$failed -gt 0 ] || { echo "mutant $(MUTANT) survived the FIFO bench"; exit 1; }
 	touch $@
 
 MUTANT_EQ_DIR := $(BUILD)/eqcheck/mutant-$(MUTANT)
