@@ -42,11 +42,13 @@ equivalence: $(EQ_DIR)/pass
 
 bench: $(BENCH_DIR)/pass
 
-unit-bench: $(UNIT_DIR)/axi_rd.pass
+unit-bench: $(UNIT_DIR)/axi_rd.pass $(UNIT_DIR)/async_fifo.pass
 
-# Sign-off mutants that its own draw left alive (MUTANT=91 or 95): the unit bench must
-# fail on the changed copy, or the equivalence check must prove the copy equal to the RTL
-mutant-bench: $(MUTANT_DIR)/axi_rd.caught
+# Sign-off mutants that its own draw left alive (MUTANT=91 or 95): a unit bench must
+# fail on the changed copy, or the equivalence check must prove the copy equal to the RTL.
+# Mutant 91 changes the crossing FIFO alone and runs its bench, the others the AXI4 read side's.
+MUTANT_BENCH = $(if $(filter 91,$(MUTANT)),async_fifo,axi_rd)
+mutant-bench: $(MUTANT_DIR)/$(MUTANT_BENCH).caught
 
 mutant-equivalence: $(MUTANT_EQ_DIR)/pass
 
