@@ -496,14 +496,14 @@ Each survivor was applied to a copy of the RTL, where the runs were repeated alo
      - ``latency`` run. On every bank, the quadrant granted last yields to another quadrant whose request arrives in the same cycle, after idle gaps of 0 to 3 cycles
      - Caught. The run failed on the copy with 10 errors (the quadrant granted last was taken first) and passes on the RTL
    * - The R FIFO's read-side clear ignores its own read pointer (mutant 91, ``read_gray == 0`` stuck at 1 in ``rclear`` of ``u_axi_rd.u_r_fifo``, scb_async_fifo.v)
-     - Equivalence check of the copy against the RTL on the AXI4 read side, ``make mutant-equivalence MUTANT=91``. Both sides are read inside tests/mutants/axi_rd_harness.v, which holds the resets for 16 edges of each clock and masks the outputs once the clock edges fall in an order that a 1.2 GHz and a 1.0 GHz clock cannot make. Both clocks are listed, ``scan_en`` is held at 0 and ``control_rule`` is off, so glitches and crossings are not judged
-     - Open, neither proved nor caught. The check ended without an answer (exit 2): no relation between the registers was found in 1,248 s of a 1,800 s budget. Without the harness, with any order of clock edges allowed and the synchronizers unset at the start, it reported a difference (exit 1) whose witness, marked incomplete, did not reproduce in simulation. The core end reads nothing while it is in reset, and it clears its pointers while it sees the fabric end in reset. With free-running clocks of fixed periods that clear comes at least one ``core_clk`` edge before the handshake and the other pointers can release the core end, so the term never decides a release. The argument fails only if three ``core_clk`` edges fall within one ``fabric_clk`` cycle and the next ``core_clk`` period is longer than a ``fabric_clk`` cycle. The slice's bench and the unit bench pass on the copy. The FIFO alone cannot be proved, because the mutant changes its ``rclear`` output whenever the write pointer is seen at zero and the read pointer is not
+     - Unit bench ``tb_async_fifo`` of the FIFO alone with the R FIFO's parameters, ``make mutant-bench MUTANT=91`` at seeds 1 to 20. Each run draws its clocks (read 0.3 to 3.5 times the write frequency, jitter, stretched periods) and applies 200 resets of either side or both in traffic. ``rclear`` may be high only with the read pointer at zero and ``rempty`` high, and the read end may leave the crossing reset only with its pointer at zero in the cycle before. The bench holds back a request that starts while the previous acknowledge is still high. With the slice's own rule, which ends such a request on the stale acknowledge, it fails on the RTL at 9 of 20 seeds (tests/unit/README.rst). The equivalence check against the RTL on the AXI4 read side (``make mutant-equivalence MUTANT=91``) ended undecided (exit 2) after 1,248 s
+     - Caught by ``tb_async_fifo`` at all 20 seeds, with 155 to 359 errors a seed (125 to 416 under Verilator), the first ``rclear high with the read pointer at 14 and rempty 0``. It passes on the RTL at the same seeds in both simulators. The clear check fails at any clock ratio, the slice's 1.2 and 1.0 GHz included, whenever the write pointer comes round to zero with words in the FIFO. The exit check fails once each at seeds 1, 19 and 20, where three read clock edges fall within one write clock cycle after the write end has seen the read end's request, and the next read period spans a whole write cycle. The copy's read end then leaves reset at the edge that clears its pointer, one edge before the RTL's, and the pointers agree afterwards, so no word is lost, repeated or stale. In the slice ``rclear`` counts only while the core end is in reset, and the core end's clear also needs the AR FIFO's pointers at zero, which the same pointer reset clears. The slice's bench and ``tb_axi_rd`` pass on the copy
    * - Beats are read from the R FIFO while the core end is in reset (mutant 95, ``~core_end_rst`` stuck at 1 in ``fifo_read``, scb_axi_rd.v)
      - Unit bench ``tb_axi_rd``, all tests. No beat leaves the R FIFO after the edge at which the core end enters reset, up to and including the edge at which it leaves (Interface of the slice, Crossing reset). ``make mutant-bench MUTANT=95`` runs it on the copy
      - Caught. The unit bench failed on the copy with 78 errors at seed 1, the first ``a beat left the R FIFO with the core end in reset (read pointer 10 to 11)``, and with 81 to 94 at seeds 2 to 6. It passes on the RTL at seeds 1 to 6, where the core end entered reset with beats waiting 11 to 19 times. The twelve runs of the slice's bench still pass on the copy, because the beats read early are dropped as the pointer reset drops them in the RTL. The rule was settled from the frozen RTL, where the read pointer holds for the whole stay, so the fabric end sees it at zero either from its entry or two ``fabric_clk`` edges after the pointer reset. On the copy the pointer moves, which in lockstep moved the end of the crossing reset by one ``fabric_clk`` cycle and the replay pulse with it
 
 In the last whole sign-off run its check caught 30 of the general draw and 18 of the 20 in control logic, with the two R FIFO mutants left.
-Since then, copies of the RTL with mutants 91 and 95 (``tests/mutants/mutate.py``) were run by the project's bench and unit bench, and mutant 91 by the equivalence check.
+Since then, copies of the RTL with mutants 91 and 95 (``tests/mutants/mutate.py``) were run by the project's bench and unit benches, and mutant 91 also by the equivalence check.
 Sign-off redraws its mutants, and its whole run has not been made on these checks, so its own count is not restated here.
 
 The units also have benches of their own (tb/scb_bank_tb.sv for the bank, tests/unit/ for the ports, crossbars, configuration and AXI side).
