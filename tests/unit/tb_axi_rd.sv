@@ -309,6 +309,18 @@ module tb_axi_rd;
         errors = errors + 1;
       end
     end
+
+    // Once both ends are in reset, the slots and the AR FIFO are lost and only the AR output
+    // register can still present a read. Long runs of resets would otherwise fill the book.
+    if (dut.fabric_end_rst && dut.core_end_rst) begin
+      found_ar = 1'b0;
+      for (w = 0; w < handed_count; w = w + 1)
+        if (!found_ar && dut.ar_out_valid && !(axi_arvalid && axi_arready) && handed_line[w] == dut.ar_out_word) begin
+          found_ar = 1'b1;
+          handed_line[0] = handed_line[w];
+        end
+      handed_count = found_ar ? 1 : 0;
+    end
   end
 
   // ---------------------------------------------------------------------------------------
@@ -639,7 +651,9 @@ module tb_axi_rd;
 
   // CROSSING RESET ORDER
   // An end may leave reset only after the other end has entered it, and only once neither
-  // domain is in reset.
+  // domain is in reset. A leave is seen one edge late, so the pins are judged as sampled at the
+  // leaving edge. The other domain's reset counts only after four edges of this clock, because
+  // a reset that fell later cannot have crossed yet.
   reg     core_end_was = 1'b1;
   reg     fabric_end_was = 1'b1;
   reg     fabric_entered = 1'b1;
@@ -647,6 +661,12 @@ module tb_axi_rd;
   integer core_entries = 0;
   integer fabric_entries = 0;
   integer drained_beats = 0;
+  reg     core_pins_were_high = 1'b1;
+  reg     fabric_pin_was_high = 1'b1;
+  integer fabric_low_edges = 0;      // core edges since fabric_rst_n was last sampled high
+  integer fabric_low_edges_was = 0;
+  integer core_low_edges = 0;        // fabric edges since core_rst_n and rst_n were last both high
+  integer core_low_edges_was = 0;
 
   always @(posedge core_clk) begin
     if (dut.core_end_rst && !core_end_was) begin
@@ -656,12 +676,15 @@ module tb_axi_rd;
     if (dut.core_end_rst)
       core_entered = 1'b1;
     if (!dut.core_end_rst && core_end_was && ccycle > 4) begin
-      if (!fabric_entered || !rst_n || !fabric_rst_n) begin
+      if (!fabric_entered || !core_pins_were_high || fabric_low_edges_was >= 4) begin
         $display("ERROR c%0d: core end left reset early (fabric end entered %0d)", ccycle, fabric_entered);
         errors = errors + 1;
       end
     end
     core_end_was = dut.core_end_rst;
+    core_pins_were_high = core_rst_n && rst_n;
+    fabric_low_edges = fabric_rst_n ? 0 : fabric_low_edges + 1;
+    fabric_low_edges_was = fabric_low_edges;
   end
 
   always @(posedge fabric_clk) begin
@@ -672,11 +695,14 @@ module tb_axi_rd;
     if (dut.fabric_end_rst)
       fabric_entered = 1'b1;
     if (!dut.fabric_end_rst && fabric_end_was && fcycle > 4) begin
-      if (!core_entered || !rst_n || !fabric_rst_n) begin
+      if (!core_entered || !fabric_pin_was_high || core_low_edges_was >= 4) begin
         $display("ERROR f%0d: fabric end left reset early (core end entered %0d)", fcycle, core_entered);
         errors = errors + 1;
       end
     end
+    fabric_pin_was_high = fabric_rst_n;
+    core_low_edges = (core_rst_n && rst_n) ? 0 : core_low_edges + 1;
+    core_low_edges_was = core_low_edges;
     fabric_end_was = dut.fabric_end_rst;
     if (dut.drain && axi_rvalid && axi_rready)
       drained_beats = drained_beats + 1;
@@ -688,6 +714,105 @@ module tb_axi_rd;
   always @(posedge core_clk)
     if (beat_dropped)
       drops = drops + 1;
+
+  // RESET PAIRS
+  // The probe notes, at the edge that first samples the second reset's pin low, whether the
+  // first reset's request had fallen while its acknowledge was still high.
+  time     core_rise_at = 0;
+  time     fabric_rise_at = 0;
+  reg      pair_armed = 1'b0;
+  reg      pair_first_core = 1'b1;
+  reg      pair_second_core = 1'b1;
+  reg      pair_seen = 1'b0;
+  reg      pair_in_window = 1'b0;
+
+  function first_request_stale;
+    first_request_stale = pair_first_core ? (!dut.core_pend && dut.core_ack) : (!dut.fabric_pend && dut.fabric_ack);
+  endfunction
+
+  always @(posedge core_clk) begin
+    core_rise_at = $time;
+    if (pair_armed && pair_second_core && !core_rst_n) begin
+      pair_in_window = first_request_stale();
+      pair_seen = 1'b1;
+      pair_armed = 1'b0;
+    end
+  end
+
+  always @(posedge fabric_clk) begin
+    fabric_rise_at = $time;
+    if (pair_armed && !pair_second_core && !fabric_rst_n) begin
+      pair_in_window = first_request_stale();
+      pair_seen = 1'b1;
+      pair_armed = 1'b0;
+    end
+  end
+
+  // ENDS IN STEP
+  // Each end leaves reset with all four pointers at zero, and a pointer reset that moves a
+  // pointer comes only while the other end is in reset.
+  integer step_errors = 0;
+  reg     core_end_before = 1'b1;
+  reg     fabric_end_before = 1'b1;
+
+  function pointers_zero;
+    pointers_zero = dut.u_ar_fifo.write_bin == 0 && dut.u_ar_fifo.read_bin == 0 &&
+                    dut.u_r_fifo.write_bin == 0 && dut.u_r_fifo.read_bin == 0;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (core_end_before && !dut.core_end_rst && ccycle > 4 && !pointers_zero()) begin
+      $display("ERROR c%0d: core end left reset with pointers AR %0d/%0d, R %0d/%0d (write/read)", ccycle,
+               dut.u_ar_fifo.write_bin, dut.u_ar_fifo.read_bin, dut.u_r_fifo.write_bin, dut.u_r_fifo.read_bin);
+      errors = errors + 1;
+      step_errors = step_errors + 1;
+    end
+    if (dut.core_pointer_rst && (dut.u_ar_fifo.write_bin != 0 || dut.u_r_fifo.read_bin != 0) && !dut.fabric_end_rst) begin
+      $display("ERROR c%0d: core end cleared AR write pointer %0d, R read pointer %0d with the fabric end out of reset", ccycle,
+               dut.u_ar_fifo.write_bin, dut.u_r_fifo.read_bin);
+      errors = errors + 1;
+      step_errors = step_errors + 1;
+    end
+    core_end_before = dut.core_end_rst;
+  end
+
+  always @(posedge fabric_clk) begin
+    if (fabric_end_before && !dut.fabric_end_rst && fcycle > 4 && !pointers_zero()) begin
+      $display("ERROR f%0d: fabric end left reset with pointers AR %0d/%0d, R %0d/%0d (write/read)", fcycle,
+               dut.u_ar_fifo.write_bin, dut.u_ar_fifo.read_bin, dut.u_r_fifo.write_bin, dut.u_r_fifo.read_bin);
+      errors = errors + 1;
+      step_errors = step_errors + 1;
+    end
+    if (dut.fabric_pointer_rst && (dut.u_ar_fifo.read_bin != 0 || dut.u_r_fifo.write_bin != 0) && !dut.core_end_rst) begin
+      $display("ERROR f%0d: fabric end cleared AR read pointer %0d, R write pointer %0d with the core end out of reset", fcycle,
+               dut.u_ar_fifo.read_bin, dut.u_r_fifo.write_bin);
+      errors = errors + 1;
+      step_errors = step_errors + 1;
+    end
+    fabric_end_before = dut.fabric_end_rst;
+  end
+
+  // Returns at a falling edge of the chosen clock such that a pin driven at the next falling
+  // edge is first sampled between low and high ps after a rising edge of the other clock.
+  task wait_phase(input reg on_core, input integer low, input integer high);
+    integer phase;
+    begin
+      phase = -1;
+      while (phase < low || phase >= high) begin
+        if (on_core) begin
+          @(negedge core_clk);
+          phase = ($time + 833 + 416 - fabric_rise_at) % 1000;
+        end else begin
+          @(negedge fabric_clk);
+          phase = ($time + 3 * fabric_half - core_rise_at) % 833;
+        end
+      end
+    end
+  endtask
+
+  function [8*6-1:0] domain_name(input reg core);
+    domain_name = core ? "core" : "fabric";
+  endfunction
 
   // ---------------------------------------------------------------------------------------
   // SEQUENCES
@@ -801,6 +926,20 @@ module tb_axi_rd;
   integer held_reads;
   integer guard_cycles;
   reg     ar_held;
+  integer order;
+  integer pair_length;
+  integer pair_phase;
+  integer pair_offset;
+  integer pair_points;
+  integer pair_window_points;
+  integer pair_failed;
+  integer order_points;
+  integer order_window_points;
+  integer order_failed;
+  integer point_errors;
+  integer phase_period;
+  integer base_unmatched;
+  localparam PAIR_PHASES = 20;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -987,6 +1126,104 @@ module tb_axi_rd;
         errors = errors + 1;
       end
       expect_no_drops(expected_drops, "drain");
+    end
+
+    // Each order of two resets at 20 phases, with a second reset of 1 or 2 cycles started in
+    // every cycle of its clock from the fall of the first request until its acknowledge has
+    // fallen. Errors are charged to the point in which they appear.
+    if (test_name == "reset_pairs") begin
+      expected_drops = drops;
+      base_unmatched = unmatched;
+      pair_points = 0;
+      pair_window_points = 0;
+      pair_failed = 0;
+      for (order = 0; order < 4; order = order + 1) begin
+        pair_first_core = (order == 0 || order == 2);
+        pair_second_core = (order == 0 || order == 3);
+        phase_period = pair_first_core ? 1000 : 833;
+        order_points = 0;
+        order_window_points = 0;
+        order_failed = 0;
+        for (pair_length = 1; pair_length <= 2; pair_length = pair_length + 1) begin
+          for (pair_phase = 0; pair_phase < PAIR_PHASES; pair_phase = pair_phase + 1) begin
+            pair_offset = 0;
+            pair_in_window = 1'b1;
+            while (pair_in_window && pair_offset < 24) begin
+              point_errors = errors;
+              core_cycles(60);
+
+              // FIRST RESET
+              wait_phase(pair_first_core, pair_phase * phase_period / PAIR_PHASES, (pair_phase + 1) * phase_period / PAIR_PHASES);
+              if (pair_first_core) begin
+                pulse_core_reset(1);
+                wait (dut.core_pend === 1'b0);
+              end else begin
+                pulse_fabric_reset(1);
+                wait (dut.fabric_pend === 1'b0);
+              end
+
+              // SECOND RESET
+              pair_seen = 1'b0;
+              pair_in_window = 1'b0;
+              if (pair_second_core) begin
+                repeat (pair_offset) @(negedge core_clk);
+                pair_armed = 1'b1;
+                pulse_core_reset(pair_length);
+              end else begin
+                repeat (pair_offset) @(negedge fabric_clk);
+                pair_armed = 1'b1;
+                pulse_fabric_reset(pair_length);
+              end
+              if (!pair_seen) begin
+                $display("ERROR c%0d: the probe missed the second reset", ccycle);
+                errors = errors + 1;
+              end
+
+              // BOTH ENDS BACK AND REPLAYED
+              guard_cycles = 0;
+              core_cycles(4);
+              while ((dut.core_end_rst || dut.fabric_end_rst || awaiting_replay) && guard_cycles < 3000) begin
+                core_cycles(1);
+                guard_cycles = guard_cycles + 1;
+              end
+              if (guard_cycles == 3000) begin
+                $display("ERROR c%0d: crossing still in reset or waiting for its replay 3000 cycles after the second reset", ccycle);
+                errors = errors + 1;
+              end
+              core_cycles(40);
+
+              $display("reset_pairs: %0s then %0s, second reset %0d cycles, phase %0d, offset %0d: %0s%0s",
+                       domain_name(pair_first_core), domain_name(pair_second_core), pair_length, pair_phase, pair_offset,
+                       pair_in_window ? "request down, acknowledge up" : "acknowledge already down",
+                       errors != point_errors ? ", FAILED" : "");
+              order_points = order_points + 1;
+              if (pair_in_window)
+                order_window_points = order_window_points + 1;
+              if (errors != point_errors)
+                order_failed = order_failed + 1;
+              if (pair_offset == 0 && !pair_in_window) begin
+                $display("ERROR: %0s then %0s at phase %0d: the first point missed the window",
+                         domain_name(pair_first_core), domain_name(pair_second_core), pair_phase);
+                errors = errors + 1;
+              end
+              pair_offset = pair_offset + 1;
+            end
+            settle();
+          end
+        end
+        $display("reset_pairs: %0s then %0s, %0d points, %0d in the window, %0d failed",
+                 domain_name(pair_first_core), domain_name(pair_second_core), order_points, order_window_points, order_failed);
+        pair_points = pair_points + order_points;
+        pair_window_points = pair_window_points + order_window_points;
+        pair_failed = pair_failed + order_failed;
+      end
+      $display("reset_pairs: %0d points, %0d in the window, %0d failed, %0d ARs, %0d fills, %0d unmatched",
+               pair_points, pair_window_points, pair_failed, ar_total, fills, unmatched - base_unmatched);
+      if (unmatched != base_unmatched) begin
+        $display("ERROR: %0d fills matched no pending line", unmatched - base_unmatched);
+        errors = errors + 1;
+      end
+      expect_no_drops(expected_drops, "reset_pairs");
     end
 
     if (errors == 0)
