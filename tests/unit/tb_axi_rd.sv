@@ -797,16 +797,15 @@ module tb_axi_rd;
   task wait_phase(input reg on_core, input integer low, input integer high);
     integer phase;
     begin
-      phase = -1;
-      while (phase < low || phase >= high) begin
+      do begin
         if (on_core) begin
           @(negedge core_clk);
-          phase = ($time + 833 + 416 - fabric_rise_at) % 1000;
+          phase = 32'(($time + 833 + 416 - fabric_rise_at) % 1000);
         end else begin
           @(negedge fabric_clk);
-          phase = ($time + 3 * fabric_half - core_rise_at) % 833;
+          phase = 32'(($time + 3 * fabric_half - core_rise_at) % 833);
         end
-      end
+      end while (phase < low || phase >= high);
     end
   endtask
 
