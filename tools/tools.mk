@@ -83,6 +83,20 @@ $(UNIT_DIR)/axi_rd.pass: $(AXI_RD_RTL) $(AXI_RD_BENCH)
 	tail -n 1 $(UNIT_DIR)/axi_rd.log
 	touch $@
 
+# ONE TEST OF THE AXI4 READ SIDE'S BENCH ALONE
+# A test kept out of the bench's all run, such as a listed miss, on one thread
+TEST ?= reset_pairs
+CASE_LOG := $(UNIT_DIR)/case-$(TEST).log
+
+$(UNIT_DIR)/case-$(TEST).pass: $(AXI_RD_RTL) $(AXI_RD_BENCH)
+	mkdir -p $(UNIT_DIR)
+	poppy sim $(AXI_RD_RTL) $(AXI_RD_BENCH) --top tb_axi_rd --timescale 1ps/1ps --threads 1 --seed 1 +test=$(TEST) > $(CASE_LOG) 2>&1 \
+	  || { tail -n 20 $(CASE_LOG); exit 1; }
+	grep '^$(TEST): .*points' $(CASE_LOG) || true
+	tail -n 1 $(CASE_LOG) | grep -qx 'PASS tb_axi_rd $(TEST)' || { grep -m 5 '^ERROR' $(CASE_LOG); tail -n 1 $(CASE_LOG); exit 1; }
+	tail -n 1 $(CASE_LOG)
+	touch $@
+
 # UNIT BENCH OF THE CROSSING FIFO
 # A short bench with free clocks, run at many seeds on one thread each
 ASYNC_FIFO_RTL := $(addprefix rtl/,scb_icg.v scb_sync.v scb_async_fifo.v)
