@@ -23,7 +23,7 @@ THREADS := 4
 SIGNOFF_THREADS := 2
 
 .PHONY: all synth equivalence bench model signoff signoff-bench early
-.PHONY: unit-bench mutant-bench mutant-equivalence
+.PHONY: unit-bench unit-case mutant-bench mutant-equivalence
 all: synth equivalence bench
 
 include tools/tools.mk
@@ -43,6 +43,9 @@ equivalence: $(EQ_DIR)/pass
 bench: $(BENCH_DIR)/pass
 
 unit-bench: $(UNIT_DIR)/axi_rd.pass $(UNIT_DIR)/async_fifo.pass
+
+# One test of the AXI4 read side's bench outside its all run (TEST=reset_pairs, which fails on A0)
+unit-case: $(UNIT_DIR)/case-$(TEST).pass
 
 # Sign-off mutants that its own draw left alive (MUTANT=91 or 95): a unit bench must
 # fail on the changed copy, or the equivalence check must prove the copy equal to the RTL.
