@@ -505,6 +505,7 @@ Each survivor was applied to a copy of the RTL, where the runs were repeated alo
 In the last whole sign-off run its check caught 30 of the general draw and 18 of the 20 in control logic, with the two R FIFO mutants left.
 Since then, copies of the RTL with mutants 91 and 95 (``tests/mutants/mutate.py``) were run by the project's bench and unit benches, and mutant 91 also by the equivalence check.
 Sign-off redraws its mutants, and its whole run has not been made on these checks, so its own count is not restated here.
+The unit bench's ``reset_pairs`` case (``make unit-case TEST=reset_pairs``), which starts a second reset while the first request's acknowledge is still high, fails on A0.
 
 The units also have benches of their own (tb/scb_bank_tb.sv for the bank, tests/unit/ for the ports, crossbars, configuration and AXI side).
 Two Murphi models check the message protocol and one bank's miss unit cycle by cycle before the RTL (doc/models.rst, ``make model``, outside CI).
