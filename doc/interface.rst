@@ -419,6 +419,12 @@ The fabric end leaves reset by the same rule in its own domain.
 Because the core end's pointers stand still while it is in reset, the fabric end sees them at zero either from its entry, when they stood at zero already, or from the second ``fabric_clk`` edge after the core end clears them.
 The end of the crossing reset, and with it the replay of pending reads after a fabric reset, therefore depends on these pointers, which the ports do not show.
 
+A second reset of the same domain that starts while the crossing is still acknowledging the first one breaks this rule in A0.
+Its request rises while the other end's acknowledge of the first request is still high, and that stale acknowledge ends it after one cycle.
+The two ends' stays in reset then no longer overlap, an end clears its pointers while the other end is out of reset, and a second replay follows the first.
+The unit bench's ``reset_pairs`` case shows this at 88 of its 633 points, all with the second reset starting 0 to 2 cycles after the first request falls, and no port or pointer check failed in any of them.
+It is an open fault of A0. The integration notes give the rule that keeps a system clear of it, and B0 is to hold a new request back until the old acknowledge has fallen.
+
 Modes
 -----
 
