@@ -59,8 +59,8 @@ Bench runs are the ``+test=`` entries of design.json, run by ``make bench`` and 
    * - R9
      - 80 mW of macro power in the south row with one source point per bump scales to about 3.1% of drop, over the 3% limit.
      - serious
-     - Each bump given as points along the M9 straps under its pad, M9 straps under every bump column, denser M8 over the macro row, via stacks from the macro straps.
-     - Sign-off ``ir`` on route-7: 5.95% on VDD and VSS, over the limit, at the register files of the miss tables (41.7 mV), with 0.75% on average; listed in signoff/pending (runs/signoff-2.rst). Twice the M5 straps gave 4.85% in a trial layout. The dense grid (``SCB_PDN_DENSE = 1``: M8 over the whole core, M9 between the bump columns, M5 to M7 over each register file) gave 2.17% on VDD and 2.43% on VSS in a trial layout, which missed setup at sign-off by 3.1 ps on one input path; it is not the default yet (runs/grid-1.rst)
+     - Each bump given as points along the M9 straps under its pad, and a grid derived from where sign-off draws the current: M9 every 10 um per rail, M8 every 5.4 um over the macro row, and a grid of their own up to M7 over the register files (flow/README.rst, Power grid).
+     - Sign-off ``ir`` on route-8: 2.41% on VDD (16.9 mV at a miss table's register file) and 2.60% on VSS (18.2 mV beside bank 2's subentry store), against 5.95% on route-7 (runs/route-8.rst, runs/signoff-3.rst)
    * - R10
      - At 518 by 130 um the south row fills the width with no halo, and identical banks leave 12.3 um strips beside macros, under the 14 um row rule.
      - serious
