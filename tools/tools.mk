@@ -47,12 +47,14 @@ $(EQ_DIR)/pass: $(EQ_NETLIST) $(RTL_FILES) tools/eqcheck/$(EQ_JOB).yaml.in tools
 	touch $@
 
 # SIMULATION
+# The runs are the plusargs of DESIGN_FILE's bench section
 BENCH_DIR := $(BUILD)/bench
+DESIGN_FILE ?= design.json
 
 $(BENCH_DIR)/pass: $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES)
 	rm -rf $(BENCH_DIR)
 	mkdir -p $(BENCH_DIR)
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
 	run=0; while IFS= read -r plusargs; do \
 	  run=$$((run + 1)); \
 	  echo "run $$run: $$plusargs"; \
