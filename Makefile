@@ -86,3 +86,41 @@ layout-gate-case:
 	    --setup $(GATE_CASES)_$$case/6_final_ends_slow.rpt --hold $(GATE_CASES)_$$case/6_final_ends_fast.rpt \
 	    || exit 1; \
 	done
+
+# REVISION B0
+# B0 is A0 with every eco/b0_*.patch applied in name order, in a tree of its own. Its
+# synthesis, bench and equivalence check are A0's rules, given the tree's files.
+B0_DIR := $(BUILD)/b0
+B0_TREE := $(B0_DIR)/tree
+B0_PATCHES ?= $(sort $(wildcard eco/b0_*.patch))
+
+b0_design = $(shell python3 -c 'import json; d = json.load(open("$(B0_TREE)/design.json")); print(" ".join($(1)))')
+B0_FILES = RTL_FILES="$(addprefix $(B0_TREE)/,$(call b0_design,d["files"]))" \
+  BENCH_TOP=$(call b0_design,[d["bench"]["top"]]) \
+  BENCH_FILES="$(addprefix $(B0_TREE)/,$(call b0_design,d["bench"]["files"]))" \
+  MODEL_FILES="$(wildcard $(B0_TREE)/models/*.v)" DESIGN_FILE=$(B0_TREE)/design.json
+
+.PHONY: b0-tree b0-synth b0-bench b0-equivalence
+
+b0-tree: $(B0_TREE)/patches.txt
+
+# A hunk that does not apply, or a patch that looks applied already, fails the tree
+$(B0_TREE)/patches.txt: $(B0_PATCHES) $(wildcard rtl/* tb/* models/*) design.json
+	rm -rf $(B0_TREE)
+	mkdir -p $(B0_TREE)
+	cp -r rtl tb models design.json $(B0_TREE)/
+	for file in $(B0_PATCHES); do \
+	  echo "applying $$file"; \
+	  patch -p1 --forward --force --no-backup-if-mismatch -d $(B0_TREE) < $$file || exit 1; \
+	done
+	! find $(B0_TREE) -name '*.rej' | grep .
+	printf '%s\n' $(B0_PATCHES) > $@
+
+b0-synth: b0-tree
+	$(MAKE) synth SYNTH_DIR=$(B0_DIR)/synth $(B0_FILES)
+
+b0-bench: b0-tree
+	$(MAKE) bench BENCH_DIR=$(B0_DIR)/bench $(B0_FILES)
+
+b0-equivalence: b0-synth
+	$(MAKE) equivalence SYNTH_DIR=$(B0_DIR)/synth EQ_DIR=$(B0_DIR)/eqcheck/synth $(B0_FILES)
