@@ -22,6 +22,16 @@ $(SYNTH_DIR)/$(TOP).v: tools/synth.tcl $(RTL_FILES) $(FUNC_SDC)
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
 
+# MISS UNIT PATHS
+# The synthesized netlist timed again as it stands, for the worst endpoint of each miss unit,
+# each miss table's paths from its read data to the tables, and the stash registers
+$(SYNTH_DIR)/paths/run.log: $(SYNTH_DIR)/$(TOP).v tools/miss_paths.tcl $(FUNC_SDC)
+	rm -rf $(SYNTH_DIR)/paths
+	mkdir -p $(SYNTH_DIR)/paths
+	PATHS_OUT=$(SYNTH_DIR)/paths PATHS_NETLIST=$< PATHS_TOP=$(TOP) PATHS_SDC=$(FUNC_SDC) PATHS_THREADS=$(THREADS) \
+	  gatesyn tools/miss_paths.tcl > $@.tmp 2>&1 || { tail -n 20 $@.tmp; exit 1; }
+	mv $@.tmp $@
+
 # EQUIVALENCE
 # The checker refuses paths through links and inputs beside its job, so it runs
 # in the real folder with its inputs one level down. The synthesized netlist is proved
