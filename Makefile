@@ -100,7 +100,7 @@ B0_FILES = RTL_FILES="$(addprefix $(B0_TREE)/,$(call b0_design,d["files"]))" \
   BENCH_FILES="$(addprefix $(B0_TREE)/,$(call b0_design,d["bench"]["files"]))" \
   MODEL_FILES="$(wildcard $(B0_TREE)/models/*.v)" DESIGN_FILE=$(B0_TREE)/design.json
 
-.PHONY: b0-tree b0-synth b0-bench b0-equivalence
+.PHONY: b0-tree b0-synth b0-bench b0-equivalence b0-report
 
 b0-tree: $(B0_TREE)/patches.txt
 
@@ -124,3 +124,19 @@ b0-bench: b0-tree
 
 b0-equivalence: b0-synth
 	$(MAKE) equivalence SYNTH_DIR=$(B0_DIR)/synth EQ_DIR=$(B0_DIR)/eqcheck/synth $(B0_FILES)
+
+# Cells by unit and the worst paths of the miss units, A0 against B0. Unnamed gates are
+# counted in the unit of the nearest register or macro that they drive.
+b0-report: synth b0-synth
+	$(MAKE) $(SYNTH_DIR)/paths/run.log
+	$(MAKE) $(B0_DIR)/synth/paths/run.log SYNTH_DIR=$(B0_DIR)/synth
+	mkdir -p $(B0_DIR)/report
+	scripts/unit_cells A0=$(SYNTH_DIR)/$(TOP).v B0=$(B0_DIR)/synth/$(TOP).v > $(B0_DIR)/report/cells.txt
+	printf '%-22s %12s %12s\n' path A0 B0 > $(B0_DIR)/report/paths.txt
+	for file in $(B0_DIR)/synth/paths/bank*.txt; do \
+	  name=$$(basename $$file .txt); \
+	  a0=$$(grep -m1 -o 'slack \S*' $(SYNTH_DIR)/paths/$$name.txt | cut -d' ' -f2); \
+	  b0=$$(grep -m1 -o 'slack \S*' $$file | cut -d' ' -f2); \
+	  printf '%-22s %12s %12s\n' $$name $${a0:-none} $${b0:-none}; \
+	done >> $(B0_DIR)/report/paths.txt
+	cat $(B0_DIR)/report/cells.txt $(B0_DIR)/report/paths.txt
