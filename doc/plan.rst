@@ -695,42 +695,96 @@ Fills of reads issued before the reset find their entries or are dropped, as in 
 Sizes and cost
 ~~~~~~~~~~~~~~
 
-The cost is estimated from the A0 netlist at RTL freeze (106,459 cells, 30,210 flip-flops, 18,285 um2 of standard cells with every flip-flop at its scan area).
-A scan flip-flop (SDFHx1) is 0.3645 um2, and the other cells of that netlist average 0.095 um2.
+The cost is measured on two synthesized netlists made by the same synthesis script and SDC: A0 from rtl/ (the netlist of the RTL freeze) and B0 from eco/b0_rtl.patch at commit 81836ed, with ``make b0-report``.
+The netlist is flat, so each unnamed gate is counted in the unit of the nearest register or macro that it drives (scripts/unit_cells), and the counts include the macros.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part, per bank
-     - Flip-flops
-     - Other cells
-   * - Four entries of 42 bits and their load multiplexers
-     - 168
-     - 170
-   * - Issue-cycle compare (4 x 32 bits) and ``l1_stash_hit``
-     - 4
-     - 180
-   * - Merge and fill legs (first row and slot count of the matching entry)
-     - 0
-     - 80
-   * - Subentry write registers of a stash merge and the port multiplexer
-     - 31
-     - 60
-   * - Read issue (``stash_capture``, the AR key leg and its priority)
-     - 0
-     - 130
-   * - Move, room, stall register and control
-     - 2
-     - 60
-   * - Bank
-     - 205
-     - 680
+   * - Unit
+     - A0 cells
+     - B0 cells
+     - Change
+     - A0 flip-flops
+     - B0 flip-flops
+   * - ``g_bank[*].u_bank``, four banks
+     - 40,703
+     - 43,782
+     - +3,079
+     - 7,700
+     - 8,452
+   * - of which ``u_mshr``
+     - 13,294
+     - 16,351
+     - +3,057
+     - 1,732
+     - 2,484
+   * - of which ``u_subentry``
+     - 2,129
+     - 2,138
+     - +9
+     - 392
+     - 392
+   * - of which the rest of the bank
+     - 25,280
+     - 25,293
+     - +13
+     - 5,576
+     - 5,576
+   * - ``g_port[*]``, sixteen ports
+     - 8,387
+     - 8,324
+     - -63
+     - 2,415
+     - 2,415
+   * - ``u_req_xbar``
+     - 9,064
+     - 9,137
+     - +73
+     - 3,320
+     - 3,320
+   * - ``u_resp_xbar``
+     - 36,128
+     - 36,305
+     - +177
+     - 10,081
+     - 10,081
+   * - ``u_cfg``
+     - 2,541
+     - 2,540
+     - -1
+     - 607
+     - 612
+   * - ``u_axi_rd``
+     - 9,628
+     - 9,657
+     - +29
+     - 6,080
+     - 6,080
+   * - Reset tree at the top
+     - 8
+     - 9
+     - +1
+     - 7
+     - 7
+   * - Slice
+     - 106,459
+     - 109,754
+     - +3,295
+     - 30,210
+     - 30,967
 
-Four banks add 820 flip-flops and 2,720 other cells, and ``scb_cfg`` adds the enable and its four copies (5 flip-flops), about 3,545 cells and 560 um2 in all.
-That is 3.3% of A0's cells and 3.1% of its standard-cell area, under half of the 8% of the requirements, which we take as B0's budget (at most 114,976 cells and 19,748 um2 counted as above).
-At the frozen core of 82,700 um2 the utilization counted as at RTL freeze goes from 53.0% to 53.7%, and the routed 58% of route-7 to about 58.7%.
-The 32 core scan chains grow from 822 to about 848 flip-flops, under the limit of 1,000.
+Each miss unit gains 188 flip-flops: 168 in the four entries, 4 for ``l1_stash_hit``, 15 subentry write registers of a stash merge and the stall register.
+A stash merge shares A0's registered subentry with the table path and writes a constant last-row flag, which saves 16 flip-flops a bank.
+``scb_cfg`` adds the enable and its four copies.
+The RTL of the other units is unchanged, and their differences (+239 cells in all) come from synthesizing the flat netlist anew and from counting by the nearest register.
+
+B0 has 3.1% more cells than A0 and 18,864 um2 of standard cells with every flip-flop at the area of its scan twin, 3.2% more than A0's 18,285 um2.
+That is under half of the 8% of the requirements, which we take as B0's budget (at most 114,976 cells and 19,748 um2 counted the same way).
+At the frozen core of 82,700 um2 the utilization counted this way goes from 53.0% to 53.7%, and the routed 58% of route-7 to about 58.7%.
+The 32 core scan chains grow by 757 flip-flops to about 846 each, under the limit of 1,000.
 No pin, SRAM or clock gate is added.
+Synthesis meets the core clock by its own estimate of the layout with 12.3 ps to spare, against 19.1 ps for A0.
 
 Figures for verification
 ~~~~~~~~~~~~~~~~~~~~~~~~
