@@ -22,6 +22,16 @@ $(SYNTH_DIR)/$(TOP).v: tools/synth.tcl $(RTL_FILES) $(FUNC_SDC)
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
 
+# MISS UNIT PATHS
+# The synthesized netlist timed again as it stands, for the worst endpoint of each miss unit,
+# each miss table's paths from its read data to the tables, and the stash registers
+$(SYNTH_DIR)/paths/run.log: $(SYNTH_DIR)/$(TOP).v tools/miss_paths.tcl $(FUNC_SDC)
+	rm -rf $(SYNTH_DIR)/paths
+	mkdir -p $(SYNTH_DIR)/paths
+	PATHS_OUT=$(SYNTH_DIR)/paths PATHS_NETLIST=$< PATHS_TOP=$(TOP) PATHS_SDC=$(FUNC_SDC) PATHS_THREADS=$(THREADS) \
+	  gatesyn tools/miss_paths.tcl > $@.tmp 2>&1 || { tail -n 20 $@.tmp; exit 1; }
+	mv $@.tmp $@
+
 # EQUIVALENCE
 # The checker refuses paths through links and inputs beside its job, so it runs
 # in the real folder with its inputs one level down. The synthesized netlist is proved
@@ -47,12 +57,14 @@ $(EQ_DIR)/pass: $(EQ_NETLIST) $(RTL_FILES) tools/eqcheck/$(EQ_JOB).yaml.in tools
 	touch $@
 
 # SIMULATION
+# The runs are the plusargs of DESIGN_FILE's bench section
 BENCH_DIR := $(BUILD)/bench
+DESIGN_FILE ?= design.json
 
 $(BENCH_DIR)/pass: $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES)
 	rm -rf $(BENCH_DIR)
 	mkdir -p $(BENCH_DIR)
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
 	run=0; while IFS= read -r plusargs; do \
 	  run=$$((run + 1)); \
 	  echo "run $$run: $$plusargs"; \
