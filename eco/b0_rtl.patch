@@ -36,7 +36,7 @@ diff -ruN a/rtl/scb_mshr.v b/rtl/scb_mshr.v
  
    // MISS QUEUE HEAD
    input  wire        miss_valid,
-@@ -132,6 +133,14 @@
+@@ -132,6 +133,15 @@
    reg         held_issued;
    reg         retry_pending;
  
@@ -46,12 +46,13 @@ diff -ruN a/rtl/scb_mshr.v b/rtl/scb_mshr.v
 +  reg  [1:0]  stash_slots [0:3];
 +  reg  [3:0]  stash_issued;
 +  reg  [3:0]  l1_stash_hit;            // key compare of the issue cycle
-+  reg         stash_blocked;           // full or disabled in the cycle before
++  reg         stash_full_q;            // full in the cycle before
++  reg         move_wanted;             // a held entry may move into the stash
 +
    reg         bypass0;                 // the last write hit the word read at that edge
    reg         bypass1;
    reg  [45:0] last_data;
-@@ -185,8 +194,30 @@
+@@ -185,8 +195,30 @@
    wire [45:0] entry1 = bypass1 ? last_data : rdata1;
    /* verilator lint_on UNUSEDSIGNAL */
  
@@ -83,7 +84,7 @@ diff -ruN a/rtl/scb_mshr.v b/rtl/scb_mshr.v
    wire        l1_fill = l1_valid && (l1_op == OP_FILL);
    wire        l1_retry = l1_valid && (l1_op == OP_RETRY);
    wire        l1_scan = l1_valid && (l1_op == OP_SCAN);
-@@ -292,11 +323,23 @@
+@@ -292,11 +324,23 @@
    reg  [1:0]  sub_slot_q;              // 0 for a new row
    reg  [63:0] sub_mask;
  
@@ -109,7 +110,7 @@ diff -ruN a/rtl/scb_mshr.v b/rtl/scb_mshr.v
    end
  
    always @(posedge clk) begin
-@@ -305,21 +348,26 @@
+@@ -305,21 +349,26 @@
      sub_next_q <= merge_row;
      sub_last_q <= !merge;
      sub_slot_q <= sub_new_row ? 2'd0 : merge_slots;
@@ -141,7 +142,7 @@ diff -ruN a/rtl/scb_mshr.v b/rtl/scb_mshr.v
  
    // FILL DECISION
    wire        fill_free0 = l1_fill && match0;
-@@ -352,12 +400,28 @@
+@@ -352,12 +401,27 @@
    wire        scan_hit = l1_table ? (valid1[l1_index1] && !issued1[l1_index1]) : (valid0[l1_index0] && !issued0[l1_index0]);
    wire        scan_capture = l1_scan && scan_hit && !replay;
  
@@ -157,8 +158,7 @@ diff -ruN a/rtl/scb_mshr.v b/rtl/scb_mshr.v
 +  // The held entry moves into the lowest free entry in a cycle with no lookup in the compare
 +  // stage. Nothing is issued while it waits, so a lookup never sees the stash change between
 +  // its issue and its compare.
-+  wire        move_wanted = held_valid && cfg_stash_en && !(&stash_valid);
-+  wire        move = move_wanted && !l1_valid;
++  wire        move = move_wanted && cfg_stash_en && !l1_valid;
 +  wire [3:0]  move_entry = ~stash_valid & (stash_valid + 4'd1);  // lowest free
 +
    // ISSUE STAGE
@@ -173,22 +173,36 @@ diff -ruN a/rtl/scb_mshr.v b/rtl/scb_mshr.v
    wire        want_miss = miss_valid && !held_valid && !replay_scan && rows_ok;
  
    reg  [1:0]  issue_op;
-@@ -525,7 +589,7 @@
+@@ -517,16 +581,16 @@
+   end
+ 
+   // HELD ENTRY UPDATE
++  wire        held_leaves = (retry_live && !both_full) || (retry_live && run_start) || fill_free_held || move;
++  wire        held_valid_next = hold_new || step_hold || (held_valid && !held_leaves);
++
+   always @(posedge clk) begin
+     if (!rst_n) begin
+       held_valid <= 1'b0;
+       held_issued <= 1'b0;
+       retry_pending <= 1'b0;
      end else begin
-       if (hold_new || step_hold)
-         held_valid <= 1'b1;
+-      if (hold_new || step_hold)
+-        held_valid <= 1'b1;
 -      else if ((retry_live && !both_full) || (retry_live && run_start) || fill_free_held)
-+      else if ((retry_live && !both_full) || (retry_live && run_start) || fill_free_held || move)
-         held_valid <= 1'b0;
+-        held_valid <= 1'b0;
++      held_valid <= held_valid_next;
  
        if (replay)
-@@ -560,6 +624,60 @@
+         held_issued <= 1'b0;
+@@ -560,6 +624,65 @@
      end
    end
  
 +  // STASH ENTRIES
 +  // A moving entry keeps the held entry's issued bit, and a merge updates the first row and
 +  // its slot count as in a table.
++  wire [3:0]  stash_valid_next = (move ? move_entry : 4'd0) | (stash_valid & ~({4{l1_fill}} & stash_match));
++
 +  genvar e;
 +
 +  generate
@@ -198,15 +212,12 @@ diff -ruN a/rtl/scb_mshr.v b/rtl/scb_mshr.v
 +          stash_valid[e] <= 1'b0;
 +          stash_issued[e] <= 1'b0;
 +        end else begin
-+          if (move && move_entry[e])
-+            stash_valid[e] <= 1'b1;
-+          else if (l1_fill && stash_match[e])
-+            stash_valid[e] <= 1'b0;
++          stash_valid[e] <= stash_valid_next[e];
 +
-+          if (replay)
++          if (move && move_entry[e])
++            stash_issued[e] <= !replay && (held_issued || held_capture);
++          else if (replay && stash_valid[e])
 +            stash_issued[e] <= 1'b0;
-+          else if (move && move_entry[e])
-+            stash_issued[e] <= held_issued || held_capture;
 +          else if (stash_capture && capture_entry[e])
 +            stash_issued[e] <= 1'b1;
 +        end
@@ -234,16 +245,22 @@ diff -ruN a/rtl/scb_mshr.v b/rtl/scb_mshr.v
 +    end
 +  endgenerate
 +
-+  // The bank stalls on a held entry only while the stash could not take it a cycle ago,
-+  // which keeps the stash off the grant path
++  // STALL AND MOVE REGISTERS
++  // The grant path sees the stash as full a cycle late, and the enable directly. The move
++  // register is set from the next held and valid bits with the enable of this cycle, so
++  // a move waits a cycle after the enable rises and is stopped at once when it falls.
 +  always @(posedge clk) begin
-+    stash_blocked <= !cfg_stash_en || (&stash_valid);
++    if (!rst_n)
++      move_wanted <= 1'b0;
++    else
++      move_wanted <= held_valid_next && cfg_stash_en && !(&stash_valid_next);
++    stash_full_q <= &stash_valid;
 +  end
 +
    // FILL RESULT
    always @(posedge clk) begin
      if (!rst_n) begin
-@@ -580,13 +698,16 @@
+@@ -580,13 +703,16 @@
      fill_hash0 <= hash0(fill_key, cfg_seed0);
      fill_hash1 <= hash1(fill_key, cfg_seed1);
      if (l1_fill) begin
@@ -261,7 +278,7 @@ diff -ruN a/rtl/scb_mshr.v b/rtl/scb_mshr.v
        end else begin
          fill_row <= held_row;
          fill_slots <= held_slots;
-@@ -600,7 +721,7 @@
+@@ -600,7 +726,7 @@
        ar_valid <= 1'b0;
      else if (replay)
        ar_valid <= 1'b0;
@@ -270,7 +287,7 @@ diff -ruN a/rtl/scb_mshr.v b/rtl/scb_mshr.v
        ar_valid <= 1'b1;
      else if (ar_ready)
        ar_valid <= 1'b0;
-@@ -609,6 +730,8 @@
+@@ -609,6 +735,8 @@
    always @(posedge clk) begin
      if (held_capture)
        ar_key <= held_key;
@@ -279,19 +296,13 @@ diff -ruN a/rtl/scb_mshr.v b/rtl/scb_mshr.v
      else if (scan_capture)
        ar_key <= l1_table ? entry1[31:0] : entry0[31:0];
    end
-@@ -620,14 +743,14 @@
-       replay_scan <= 1'b0;
-     else if (replay)
-       replay_scan <= 1'b1;
--    else if (!run && !scan_found0 && !scan_found1 && !held_unissued && !l1_scan)
-+    else if (!run && !scan_found0 && !scan_found1 && !held_unissued && !stash_waiting && !l1_scan)
-       replay_scan <= 1'b0;
+@@ -625,9 +753,9 @@
    end
  
    // STATUS
 -  assign held_stall = held_valid;
 -  assign miss_busy = l1_miss || run;
-+  assign held_stall = held_valid && stash_blocked;
++  assign held_stall = held_valid && (!cfg_stash_en || stash_full_q);
 +  assign miss_busy = miss_lookup || run;
    assign fill_busy = fill_lock || fill_done;
 -  assign pending = (|valid0) || (|valid1) || held_valid || run;
