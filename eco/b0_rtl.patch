@@ -173,7 +173,7 @@ diff -ruN a/rtl/scb_mshr.v b/rtl/scb_mshr.v
    wire        want_miss = miss_valid && !held_valid && !replay_scan && rows_ok;
  
    reg  [1:0]  issue_op;
-@@ -517,16 +581,16 @@
+@@ -517,6 +581,9 @@
    end
  
    // HELD ENTRY UPDATE
@@ -183,18 +183,16 @@ diff -ruN a/rtl/scb_mshr.v b/rtl/scb_mshr.v
    always @(posedge clk) begin
      if (!rst_n) begin
        held_valid <= 1'b0;
-       held_issued <= 1'b0;
-       retry_pending <= 1'b0;
+@@ -525,7 +592,7 @@
      end else begin
--      if (hold_new || step_hold)
--        held_valid <= 1'b1;
+       if (hold_new || step_hold)
+         held_valid <= 1'b1;
 -      else if ((retry_live && !both_full) || (retry_live && run_start) || fill_free_held)
--        held_valid <= 1'b0;
-+      held_valid <= held_valid_next;
++      else if (held_leaves)
+         held_valid <= 1'b0;
  
        if (replay)
-         held_issued <= 1'b0;
-@@ -560,6 +624,65 @@
+@@ -560,6 +627,65 @@
      end
    end
  
@@ -260,7 +258,7 @@ diff -ruN a/rtl/scb_mshr.v b/rtl/scb_mshr.v
    // FILL RESULT
    always @(posedge clk) begin
      if (!rst_n) begin
-@@ -580,13 +703,16 @@
+@@ -580,13 +706,16 @@
      fill_hash0 <= hash0(fill_key, cfg_seed0);
      fill_hash1 <= hash1(fill_key, cfg_seed1);
      if (l1_fill) begin
@@ -278,7 +276,7 @@ diff -ruN a/rtl/scb_mshr.v b/rtl/scb_mshr.v
        end else begin
          fill_row <= held_row;
          fill_slots <= held_slots;
-@@ -600,7 +726,7 @@
+@@ -600,7 +729,7 @@
        ar_valid <= 1'b0;
      else if (replay)
        ar_valid <= 1'b0;
@@ -287,7 +285,7 @@ diff -ruN a/rtl/scb_mshr.v b/rtl/scb_mshr.v
        ar_valid <= 1'b1;
      else if (ar_ready)
        ar_valid <= 1'b0;
-@@ -609,6 +735,8 @@
+@@ -609,6 +738,8 @@
    always @(posedge clk) begin
      if (held_capture)
        ar_key <= held_key;
@@ -296,7 +294,7 @@ diff -ruN a/rtl/scb_mshr.v b/rtl/scb_mshr.v
      else if (scan_capture)
        ar_key <= l1_table ? entry1[31:0] : entry0[31:0];
    end
-@@ -625,9 +753,9 @@
+@@ -625,9 +756,9 @@
    end
  
    // STATUS
