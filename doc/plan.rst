@@ -745,7 +745,7 @@ Fills of reads issued before the reset find their entries or are dropped, as in 
 Sizes and cost
 ~~~~~~~~~~~~~~
 
-The cost is measured on two synthesized netlists made by the same synthesis script and SDC: A0 from rtl/ (the netlist of the RTL freeze) and B0 from eco/b0_rtl.patch at commit 81836ed, with ``make b0-report``.
+The cost is measured on two synthesized netlists made by the same synthesis script and SDC: A0 from rtl/ (the netlist of the RTL freeze) and B0 from eco/b0_rtl.patch at commit 3a781ec, with ``make b0-report``.
 The netlist is flat, so each unnamed gate is counted in the unit of the nearest register or macro that it drives (scripts/unit_cells), and the counts include the macros.
 
 .. list-table::
@@ -759,83 +759,84 @@ The netlist is flat, so each unnamed gate is counted in the unit of the nearest 
      - B0 flip-flops
    * - ``g_bank[*].u_bank``, four banks
      - 40,703
-     - 43,782
-     - +3,079
+     - 43,785
+     - +3,082
      - 7,700
-     - 8,452
+     - 8,456
    * - of which ``u_mshr``
      - 13,294
-     - 16,351
-     - +3,057
+     - 16,425
+     - +3,131
      - 1,732
-     - 2,484
+     - 2,488
    * - of which ``u_subentry``
      - 2,129
-     - 2,138
-     - +9
+     - 2,187
+     - +58
      - 392
      - 392
    * - of which the rest of the bank
      - 25,280
-     - 25,293
-     - +13
+     - 25,173
+     - -107
      - 5,576
      - 5,576
    * - ``g_port[*]``, sixteen ports
      - 8,387
-     - 8,324
-     - -63
+     - 8,355
+     - -32
      - 2,415
      - 2,415
    * - ``u_req_xbar``
      - 9,064
-     - 9,137
-     - +73
+     - 9,053
+     - -11
      - 3,320
      - 3,320
    * - ``u_resp_xbar``
      - 36,128
-     - 36,305
-     - +177
+     - 36,241
+     - +113
      - 10,081
      - 10,081
    * - ``u_cfg``
      - 2,541
-     - 2,540
-     - -1
+     - 2,556
+     - +15
      - 607
      - 612
    * - ``u_axi_rd``
      - 9,628
-     - 9,657
-     - +29
+     - 9,656
+     - +28
      - 6,080
      - 6,080
    * - Reset tree at the top
      - 8
-     - 9
-     - +1
+     - 8
+     - 0
      - 7
      - 7
    * - Slice
      - 106,459
-     - 109,754
-     - +3,295
+     - 109,654
+     - +3,195
      - 30,210
-     - 30,967
+     - 30,971
 
-Each miss unit gains 188 flip-flops: 168 in the four entries, 4 for ``l1_stash_hit``, 15 subentry write registers of a stash merge and the stall register.
+Each miss unit gains 189 flip-flops: 168 in the four entries, 4 for ``l1_stash_hit``, 15 subentry write registers of a stash merge, the stash-full register and ``move_wanted``.
 A stash merge shares A0's registered subentry with the table path and writes a constant last-row flag, which saves 16 flip-flops a bank.
 ``scb_cfg`` adds the enable and its four copies.
-The RTL of the other units is unchanged, and their differences (+239 cells in all) come from synthesizing the flat netlist anew and from counting by the nearest register.
+The RTL of the other units is unchanged, and their differences (+49 cells in all) come from synthesizing the flat netlist anew and from counting by the nearest register.
 
-B0 has 3.1% more cells than A0 and 18,864 um2 of standard cells with every flip-flop at the area of its scan twin, 3.2% more than A0's 18,285 um2.
-That is under half of the 8% of the requirements. The budget is set by sign-off instead, which fits about 110,000 synthesized cells in one level, so B0 must synthesize to at most 110,000 cells; it has 109,754.
+B0 has 3.0% more cells than A0 and about 18,850 um2 of standard cells with every flip-flop at the area of its scan twin, 3.1% more than A0's 18,285 um2.
+That is under half of the 8% of the requirements. The budget is set by sign-off instead, which fits about 110,000 synthesized cells in one level, so B0 must synthesize to at most 110,000 cells; it has 109,654.
 If a change to B0 takes it over that ceiling, the subentry write registers of a stash merge go first (the merge then waits a cycle when both paths write), then the stash's own read issue leg (the stash then issues through the scan's key leg).
 At the frozen core of 82,700 um2 the utilization counted this way goes from 53.0% to 53.7%, and the routed 58% of route-7 to about 58.7%.
-The 32 core scan chains grow by 757 flip-flops to about 846 each, under the limit of 1,000.
+The 32 core scan chains grow by 761 flip-flops to about 846 each, under the limit of 1,000.
 No pin, SRAM or clock gate is added.
-Synthesis meets the core clock by its own estimate of the layout with 12.3 ps to spare, against 19.1 ps for A0.
+Synthesis misses the core clock by 3 ps by its own estimate of the layout, against 19.1 ps to spare for A0, on a path from a miss table's read data to the free list's allocate input.
+The estimate moved by about 20 ps either way between equivalent codings of the stash changes (from a 57 ps miss to 6 ps to spare), and the RTL at 81836ed met it by 12.3 ps, so the miss lies within the estimate's spread and B0's layout timing has to settle it.
 
 Figures for verification
 ~~~~~~~~~~~~~~~~~~~~~~~~
