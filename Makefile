@@ -128,6 +128,9 @@ $(B0_TREE)/patches.txt: $(B0_PATCHES) $(wildcard rtl/* tb/* models/*) design.jso
 	  patch -p1 --forward --force --no-backup-if-mismatch -d $(B0_TREE) < $$file || exit 1; \
 	done
 	! find $(B0_TREE) -name '*.rej' | grep .
+	python3 -c 'import json; t = "$(B0_TREE)/"; d = json.load(open(t + "design.json")); \
+	  d["files"] = [t + f for f in d["files"]]; d["bench"]["files"] = [t + f for f in d["bench"]["files"]]; \
+	  d["model"] = t + d["model"]; json.dump(d, open("$(B0_DIR)/design.json", "w"), indent=2)'
 	printf '%s\n' $(B0_PATCHES) > $@
 
 b0-synth: b0-tree
@@ -138,6 +141,18 @@ b0-bench: b0-tree
 
 b0-equivalence: b0-synth
 	$(MAKE) equivalence SYNTH_DIR=$(B0_DIR)/synth EQ_DIR=$(B0_DIR)/eqcheck/synth $(B0_FILES)
+
+# B0's layout starts from A0's floorplan: the outline, rows, tracks, pins and macro places
+# are read from A0's floorplan DEF, and A0's scripts place, build the trees, route and repair
+B0_LAYOUT := $(B0_DIR)/layout
+.PHONY: b0-layout
+b0-layout: b0-synth layout-floorplan
+	mkdir -p $(B0_DIR)
+	scripts/floorplan_def $(LAYOUT_RESULTS)/2_floorplan.def -o $(B0_DIR)/a0_floorplan.def $(addprefix --macro ,$(MACROS))
+	scripts/floorplan_def $(LAYOUT_RESULTS)/2_floorplan.def -o $(B0_DIR)/a0_frozen.def $(addprefix --macro ,$(MACROS)) \
+	  --keep TAPCELL_ASAP7_75t_L
+	$(MAKE) layout-final LAYOUT_WORK=$(B0_LAYOUT) LAYOUT_NETLIST=$(B0_DIR)/synth/$(TOP).v \
+	  LAYOUT_SDC=$(B0_DIR)/synth/$(TOP).sdc FLOORPLAN_DEF=$(abspath $(B0_DIR)/a0_floorplan.def)
 
 # Cells by unit and the worst paths of the miss units, A0 against B0. Unnamed gates are
 # counted in the unit of the nearest register or macro that they drive.

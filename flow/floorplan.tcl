@@ -29,10 +29,15 @@ foreach inst [$block getInsts] {
 set core_width $::env(SCB_CORE_WIDTH)
 set core_height $::env(SCB_CORE_HEIGHT)
 set margin $::env(SCB_CORE_MARGIN)
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
-  [expr { $margin + $core_width }] [expr { $margin + $core_height }]]
-set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 \
-  [expr { 2 * $margin + $core_width }] [expr { 2 * $margin + $core_height }]]
+
+# A later revision reads the outline, rows, tracks, pins and macro places from A0's
+# floorplan (FLOORPLAN_DEF) instead
+if { ![env_var_exists_and_non_empty FLOORPLAN_DEF] } {
+  set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
+    [expr { $margin + $core_width }] [expr { $margin + $core_height }]]
+  set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 \
+    [expr { 2 * $margin + $core_width }] [expr { 2 * $margin + $core_height }]]
+}
 
 puts [format "Outline: macros %.0f um2, cells %.0f um2 (%d flops at scan area)" $macro_area $cell_area $flops]
 puts [format "Outline: core %.3f x %.3f um, utilization %.1f%%" $core_width $core_height \

@@ -59,7 +59,17 @@ proc snap_up { value } {
   return [expr { ceil($value / $step - 1e-6) * $step }]
 }
 
+# A macro read with A0's floorplan (FLOORPLAN_DEF) keeps its place, which must be the one
+# that the rules below give
 proc put { inst x y orientation } {
+  if { [env_var_exists_and_non_empty FLOORPLAN_DEF] } {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$inst getLocation] at_x at_y
+    if { $at_x != round($x * $dbu) || $at_y != round($y * $dbu) || [$inst getOrient] != $orientation } {
+      utl::error FLW 920 "[$inst getName] stands at [expr { $at_x / double($dbu) }] [expr { $at_y / double($dbu) }] [$inst getOrient] in A0's floorplan, not at $x $y $orientation."
+    }
+    return
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
 }

@@ -1,5 +1,16 @@
 # PIN PLACEMENT
 set block [ord::get_db_block]
+
+# Pins read with A0's floorplan stay where A0 has them
+if { [env_var_exists_and_non_empty FLOORPLAN_DEF] } {
+  foreach bterm [$block getBTerms] {
+    set shapes [$bterm getBPins]
+    if { ![llength $shapes] || [[lindex $shapes 0] getPlacementStatus] ni {PLACED FIRM LOCKED COVER} } {
+      utl::error FLW 903 "[$bterm getName] has no place in $::env(FLOORPLAN_DEF)."
+    }
+  }
+  return
+}
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]

@@ -139,6 +139,28 @@ One row for each run that decided something. Slacks are in ps at the SS corner, 
      - 0
      - 48,986 (59%)
      - `grid-1.rst <grid-1.rst>`_
+   * - route-8 (layout-n)
+     - 6b9596a
+     - GDS, ECO, whole sign-off (`signoff-3.rst <signoff-3.rst>`_)
+     - 158,104
+     - one corner: +4.1 (input path). sign-off SS: +1.8
+     - final, both corners: -402 (reset port paths, read short)
+     - one corner: +15.6. sign-off FF: +16.0
+     - 0
+     - 0
+     - 48,316 (58%)
+     - `route-8.rst <route-8.rst>`_
+   * - b0-route-1
+     - B0 81836ed
+     - GDS, ECO, sign-off ``frozen`` passed against route-8's floorplan
+     - 159,241
+     - one corner: +3.0 (input path)
+     - final, both corners: -407
+     - one corner: +17.4
+     - 0
+     - 0
+     - 48,755 (59%)
+     - `b0-route-1.rst <b0-route-1.rst>`_
 
 Other records: `reset-probe.rst <reset-probe.rst>`_ (the reset pin budgets).
 
