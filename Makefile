@@ -145,7 +145,7 @@ b0-equivalence: b0-synth
 # B0's layout starts from A0's floorplan: the outline, rows, tracks, pins and macro places
 # are read from A0's floorplan DEF, and A0's scripts place, build the trees, route and repair
 B0_LAYOUT := $(B0_DIR)/layout
-.PHONY: b0-layout
+.PHONY: b0-layout b0-compare
 b0-layout: b0-synth layout-floorplan
 	mkdir -p $(B0_DIR)
 	scripts/floorplan_def $(LAYOUT_RESULTS)/2_floorplan.def -o $(B0_DIR)/a0_floorplan.def $(addprefix --macro ,$(MACROS))
@@ -153,6 +153,11 @@ b0-layout: b0-synth layout-floorplan
 	  --keep TAPCELL_ASAP7_75t_L
 	$(MAKE) layout-final LAYOUT_WORK=$(B0_LAYOUT) LAYOUT_NETLIST=$(B0_DIR)/synth/$(TOP).v \
 	  LAYOUT_SDC=$(B0_DIR)/synth/$(TOP).sdc FLOORPLAN_DEF=$(abspath $(B0_DIR)/a0_floorplan.def)
+
+# Outline, pins and each macro's place in both final layouts, as a table for the run record
+b0-compare:
+	scripts/compare_floorplans A0=$(LAYOUT_RESULTS)/6_final.def B0=$(B0_LAYOUT)/results/asap7/$(TOP)/base/6_final.def \
+	  $(addprefix --macro ,$(MACROS)) > $(B0_DIR)/compare.rst
 
 # Cells by unit and the worst paths of the miss units, A0 against B0. Unnamed gates are
 # counted in the unit of the nearest register or macro that they drive.

@@ -50,8 +50,128 @@ Sign-off's ``frozen`` check on it, against ``a0_frozen.def``::
 
 Outline, pins, pin order and placement showed 0 changes, and none of A0's macros or taps was moved or removed (the check counts 159,217 cells added).
 
+Both final layouts, as ``make b0-compare`` (``scripts/compare_floorplans``) reads them from the DEFs; the script exits 1 if any item differs, and did so on a copy of B0's DEF with one data SRAM moved by 0.54 um::
+
+    make b0-compare LAYOUT_WORK=build/layout-n B0_LAYOUT=build/b0/layout-1
+    27 items, 0 differ
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A0
+     - B0
+     - Compared
+   * - Die (um)
+     - 603.720 x 142.290
+     - 603.720 x 142.290
+     - same
+   * - Core rows (um)
+     - (2.160, 2.160) to (601.560, 139.860)
+     - (2.160, 2.160) to (601.560, 139.860)
+     - same
+   * - Pins
+     - 2431
+     - 2431
+     - same
+   * - g_bank[0].u_bank.u_data_high.u_ram
+     - fakeram7_256x256 (2.160, 2.160) FN
+     - fakeram7_256x256 (2.160, 2.160) FN
+     - same
+   * - g_bank[0].u_bank.u_data_low.u_ram
+     - fakeram7_256x256 (59.410, 2.160) N
+     - fakeram7_256x256 (59.410, 2.160) N
+     - same
+   * - g_bank[0].u_bank.u_mshr.u_table0.u_rf
+     - fakeregfile_32x46 (92.660, 47.040) FN
+     - fakeregfile_32x46 (92.660, 47.040) FN
+     - same
+   * - g_bank[0].u_bank.u_mshr.u_table1.u_rf
+     - fakeregfile_32x46 (92.660, 30.240) FN
+     - fakeregfile_32x46 (92.660, 30.240) FN
+     - same
+   * - g_bank[0].u_bank.u_subentry.u_store.u_rf
+     - fakeregfile_64x64 (92.660, 2.160) FN
+     - fakeregfile_64x64 (92.660, 2.160) FN
+     - same
+   * - g_bank[0].u_bank.u_tag.u_ram
+     - fakeram7_128x64 (92.660, 63.840) FN
+     - fakeram7_128x64 (92.660, 63.840) FN
+     - same
+   * - g_bank[1].u_bank.u_data_high.u_ram
+     - fakeram7_256x256 (203.350, 2.160) N
+     - fakeram7_256x256 (203.350, 2.160) N
+     - same
+   * - g_bank[1].u_bank.u_data_low.u_ram
+     - fakeram7_256x256 (146.100, 2.160) FN
+     - fakeram7_256x256 (146.100, 2.160) FN
+     - same
+   * - g_bank[1].u_bank.u_mshr.u_table0.u_rf
+     - fakeregfile_32x46 (140.020, 47.040) N
+     - fakeregfile_32x46 (140.020, 47.040) N
+     - same
+   * - g_bank[1].u_bank.u_mshr.u_table1.u_rf
+     - fakeregfile_32x46 (140.020, 30.240) N
+     - fakeregfile_32x46 (140.020, 30.240) N
+     - same
+   * - g_bank[1].u_bank.u_subentry.u_store.u_rf
+     - fakeregfile_64x64 (137.740, 2.160) N
+     - fakeregfile_64x64 (137.740, 2.160) N
+     - same
+   * - g_bank[1].u_bank.u_tag.u_ram
+     - fakeram7_128x64 (129.380, 63.840) N
+     - fakeram7_128x64 (129.380, 63.840) N
+     - same
+   * - g_bank[2].u_bank.u_data_high.u_ram
+     - fakeram7_256x256 (367.120, 2.160) FN
+     - fakeram7_256x256 (367.120, 2.160) FN
+     - same
+   * - g_bank[2].u_bank.u_data_low.u_ram
+     - fakeram7_256x256 (424.370, 2.160) N
+     - fakeram7_256x256 (424.370, 2.160) N
+     - same
+   * - g_bank[2].u_bank.u_mshr.u_table0.u_rf
+     - fakeregfile_32x46 (457.620, 47.040) FN
+     - fakeregfile_32x46 (457.620, 47.040) FN
+     - same
+   * - g_bank[2].u_bank.u_mshr.u_table1.u_rf
+     - fakeregfile_32x46 (457.620, 30.240) FN
+     - fakeregfile_32x46 (457.620, 30.240) FN
+     - same
+   * - g_bank[2].u_bank.u_subentry.u_store.u_rf
+     - fakeregfile_64x64 (457.620, 2.160) FN
+     - fakeregfile_64x64 (457.620, 2.160) FN
+     - same
+   * - g_bank[2].u_bank.u_tag.u_ram
+     - fakeram7_128x64 (457.620, 63.840) FN
+     - fakeram7_128x64 (457.620, 63.840) FN
+     - same
+   * - g_bank[3].u_bank.u_data_high.u_ram
+     - fakeram7_256x256 (568.310, 2.160) N
+     - fakeram7_256x256 (568.310, 2.160) N
+     - same
+   * - g_bank[3].u_bank.u_data_low.u_ram
+     - fakeram7_256x256 (511.060, 2.160) FN
+     - fakeram7_256x256 (511.060, 2.160) FN
+     - same
+   * - g_bank[3].u_bank.u_mshr.u_table0.u_rf
+     - fakeregfile_32x46 (504.980, 47.040) N
+     - fakeregfile_32x46 (504.980, 47.040) N
+     - same
+   * - g_bank[3].u_bank.u_mshr.u_table1.u_rf
+     - fakeregfile_32x46 (504.980, 30.240) N
+     - fakeregfile_32x46 (504.980, 30.240) N
+     - same
+   * - g_bank[3].u_bank.u_subentry.u_store.u_rf
+     - fakeregfile_64x64 (502.700, 2.160) N
+     - fakeregfile_64x64 (502.700, 2.160) N
+     - same
+   * - g_bank[3].u_bank.u_tag.u_ram
+     - fakeram7_128x64 (494.340, 63.840) N
+     - fakeram7_128x64 (494.340, 63.840) N
+     - same
+
 Not done
 --------
 
 - The reviewed RTL was not laid out, and no other sign-off check was run on B0.
-- The comparison table of die, core, pin count and each macro's origin and orientation from both final databases is not written yet; the ``frozen`` check above compared them.
