@@ -80,6 +80,7 @@ signoff-bench:
 signoff: synth layout-final
 	$(MAKE) checks
 	$(MAKE) layout-skew SKEW_STAGE=6_final SKEW_SPEF_slow=$(LAYOUT_RESULTS)/6_final.spef SKEW_SPEF_fast=$(LAYOUT_RESULTS)/6_final.spef
+	$(MAKE) handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff
 
 # LAYOUT GATE
@@ -145,14 +146,19 @@ b0-equivalence: b0-synth
 # B0's layout starts from A0's floorplan: the outline, rows, tracks, pins and macro places
 # are read from A0's floorplan DEF, and A0's scripts place, build the trees, route and repair
 B0_LAYOUT := $(B0_DIR)/layout
-.PHONY: b0-layout b0-compare
+.PHONY: b0-layout b0-handoff b0-compare
+B0_LAYOUT_SETTINGS = LAYOUT_WORK=$(B0_LAYOUT) LAYOUT_NETLIST=$(B0_DIR)/synth/$(TOP).v \
+  LAYOUT_SDC=$(B0_DIR)/synth/$(TOP).sdc FLOORPLAN_DEF=$(abspath $(B0_DIR)/a0_floorplan.def)
+
 b0-layout: b0-synth layout-floorplan
 	mkdir -p $(B0_DIR)
 	scripts/floorplan_def $(LAYOUT_RESULTS)/2_floorplan.def -o $(B0_DIR)/a0_floorplan.def $(addprefix --macro ,$(MACROS))
 	scripts/floorplan_def $(LAYOUT_RESULTS)/2_floorplan.def -o $(B0_DIR)/a0_frozen.def $(addprefix --macro ,$(MACROS)) \
 	  --keep TAPCELL_ASAP7_75t_L
-	$(MAKE) layout-final LAYOUT_WORK=$(B0_LAYOUT) LAYOUT_NETLIST=$(B0_DIR)/synth/$(TOP).v \
-	  LAYOUT_SDC=$(B0_DIR)/synth/$(TOP).sdc FLOORPLAN_DEF=$(abspath $(B0_DIR)/a0_floorplan.def)
+	$(MAKE) layout-final $(B0_LAYOUT_SETTINGS)
+
+b0-handoff: b0-layout
+	$(MAKE) handoff $(B0_LAYOUT_SETTINGS) HANDOFF_DIR=$(abspath $(B0_DIR)/handoff)
 
 # Outline, pins and each macro's place in both final layouts, as a table for the run record
 b0-compare:

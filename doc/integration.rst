@@ -9,8 +9,30 @@ The ports and their behaviour are in doc/interface.rst.
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, the LEF abstract, Liberty views at the slow and fast corners, the netlist, the SPEF and the SDC of each revision under ``build/handoff/``.
-The Liberty views are written one corner per session, from constraints without the driving cells of the ports.
+``make handoff`` writes the GDS, the LEF abstract, Liberty views at the slow and fast corners, the netlist, the SPEF and the SDC of A0 under ``build/handoff/``, and ``make b0-handoff`` those of B0 under ``build/b0/handoff/``.
+The Liberty views are written one corner per session, from constraints without the driving cells of the ports, with the source latency of the clocks set to 0 so that the SoC adds its own.
+The abstract, the Liberty views and the SDC of each revision are committed in views/a0/ and views/b0/, and sign-off's ``rebuilt`` check compares them with the ones just built; the GDS, netlist and SPEF are built again from the committed files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made by
+   * - Abstract
+     - ``scb_slice.lef``
+     - ``write_abstract_lef`` on the routed database, occupied layers bloated
+   * - Timing, SS and FF
+     - ``scb_slice_slow.lib``, ``scb_slice_fast.lib``
+     - ``write_timing_model`` on the routed database with its extracted wires, one corner a session
+   * - Constraints
+     - ``scb_slice.sdc``
+     - The flow's final constraints, with the port budgets counted from a register's clock pin
+   * - Layout, netlist, wires
+     - ``scb_slice.gds``, ``scb_slice.v``, ``scb_slice_slow.spef``, ``scb_slice_fast.spef``
+     - The flow's GDS merge, its final netlist, and extraction with the kit's one set of rules
+
+B0 has the same pins, outline and macro places as A0 (runs/b0-route-1.rst), so its abstract differs only in the obstruction of the routing inside, and the SoC places either revision in the same slot. Its timing views differ in the arcs of the ports, because the two revisions are separate layouts.
 
 Engines
 -------

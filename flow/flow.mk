@@ -98,7 +98,7 @@ layout-final: layout-route
 # HAND-OFF
 # GDS, netlist and constraints as closed, the abstract, and for each corner the SPEF and
 # a timing view, written by flow/write_views.tcl in a session with that corner alone.
-HANDOFF_DIR := $(abspath build/handoff)
+HANDOFF_DIR ?= $(abspath $(BUILD)/handoff)
 
 define views_at
 HANDOFF_DIR=$(HANDOFF_DIR) $(ORFS) run CORNERS= CORNER=$(1) RUN_SCRIPT=$(abspath flow/write_views.tcl) \
@@ -113,6 +113,7 @@ handoff: layout-final
 	cp $(LAYOUT_RESULTS)/6_final.sdc $(HANDOFF_DIR)/scb_slice.sdc
 	$(call views_at,WC,slow)
 	$(call views_at,BC,fast)
+	sed -i '1{/generated-by:/d}' $(HANDOFF_DIR)/*.lef $(HANDOFF_DIR)/*.lib $(HANDOFF_DIR)/*.sdc
 	ls -l $(HANDOFF_DIR)
 
 # CLOCK SKEW

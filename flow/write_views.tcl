@@ -27,6 +27,8 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/$::env(DESIGN_NAME)_$corner.spef
 read_spef $out/$::env(DESIGN_NAME)_$corner.spef
 set_propagated_clock [all_clocks]
+source $::env(SCB_TOOL_HOOKS)/timer.tcl
+scb_timer_settings
 
 # TIMING VIEW
 # The model includes the source latency, which belongs to the top

@@ -11,6 +11,20 @@ synth = "build/synth/scb_slice.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
+# HAND-OFF VIEWS
+# The committed abstract, timing views and constraints equal those that make handoff builds
+[[rebuilt]]
+committed = "views/a0/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/a0/*.lib"
+built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/a0/*.sdc"
+built = "build/handoff/*.sdc"
+
 # MODES
 [[mode]]
 name = "func"

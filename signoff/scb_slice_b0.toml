@@ -20,6 +20,20 @@ start = "build/b0/a0_frozen.def"
 keep = ["outline", "pins", "pin_order", "placement"]
 reason = "B0 keeps A0's outline, pin positions and macro placement"
 
+# HAND-OFF VIEWS
+# The committed abstract, timing views and constraints equal those that make b0-handoff builds
+[[rebuilt]]
+committed = "views/b0/*.lef"
+built = "build/b0/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/b0/*.lib"
+built = "build/b0/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/b0/*.sdc"
+built = "build/b0/handoff/*.sdc"
+
 # MODES
 [[mode]]
 name = "func"
