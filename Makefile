@@ -146,7 +146,7 @@ b0-equivalence: b0-synth
 # B0's layout starts from A0's floorplan: the outline, rows, tracks, pins and macro places
 # are read from A0's floorplan DEF, and A0's scripts place, build the trees, route and repair
 B0_LAYOUT := $(B0_DIR)/layout
-.PHONY: b0-layout b0-handoff b0-compare
+.PHONY: b0-layout b0-handoff b0-compare b0-equivalence-layout b0-layout-gate
 B0_LAYOUT_SETTINGS = LAYOUT_WORK=$(B0_LAYOUT) LAYOUT_NETLIST=$(B0_DIR)/synth/$(TOP).v \
   LAYOUT_SDC=$(B0_DIR)/synth/$(TOP).sdc FLOORPLAN_DEF=$(abspath $(B0_DIR)/a0_floorplan.def)
 
@@ -156,6 +156,14 @@ b0-layout: b0-synth layout-floorplan
 	scripts/floorplan_def $(LAYOUT_RESULTS)/2_floorplan.def -o $(B0_DIR)/a0_frozen.def $(addprefix --macro ,$(MACROS)) \
 	  --keep TAPCELL_ASAP7_75t_L
 	$(MAKE) layout-final $(B0_LAYOUT_SETTINGS)
+
+# The routed netlist against the synthesized one, which b0-equivalence proves against the RTL
+b0-equivalence-layout: b0-synth
+	$(MAKE) equivalence SYNTH_DIR=$(B0_DIR)/synth EQ_JOB=layout EQ_DIR=$(B0_DIR)/eqcheck/layout \
+	  EQ_NETLIST=$(B0_LAYOUT)/results/asap7/$(TOP)/base/6_final.v $(B0_FILES)
+
+b0-layout-gate:
+	$(MAKE) layout-gate LAYOUT_WORK=$(B0_LAYOUT)
 
 b0-handoff: b0-layout
 	$(MAKE) handoff $(B0_LAYOUT_SETTINGS) HANDOFF_DIR=$(abspath $(B0_DIR)/handoff)
