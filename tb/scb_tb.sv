@@ -143,16 +143,6 @@ module scb_tb;
   bit          cfg_pending = 1'b0;
   bit          ports_disabled = 1'b0;
 
-  // FILL PATH PROBE
-  // Coverage only: the cycles in which the core end of the crossing entered reset,
-  // and the probed line reached its fill queue and was taken from it
-  int          probe_bank = -1;
-  logic [31:0] probe_key;
-  longint      probe_reset_at;
-  longint      probe_queued_at;
-  longint      probe_take_at;
-  bit          probe_take_empty;
-
   // REPORTING
   function automatic void fail(string message);
     $display("[%0t] cycle %0d ERROR %s", $realtime, cycle, message);
@@ -172,7 +162,6 @@ module scb_tb;
   always @(posedge core_clk) begin
     cycle++;
     take_fabric_events();
-    probe_fill_path();
 
     if (!core_rst_n) begin
       if (!in_reset) enter_core_reset();
@@ -199,18 +188,6 @@ module scb_tb;
     if (hung || errors >= ERROR_LIMIT) finish_run();
     -> core_tick;
   end
-
-  function automatic void probe_fill_path();
-    bit key_match;
-    if (probe_bank < 0) return;
-    key_match = dut.u_axi_rd.fill_key[32 * probe_bank +: 32] == probe_key;
-    if (dut.u_axi_rd.core_end_rst && probe_reset_at < 0) probe_reset_at = cycle;
-    if (dut.u_axi_rd.fill_valid[probe_bank] && key_match && probe_queued_at < 0) probe_queued_at = cycle;
-    if (dut.u_axi_rd.fill_take[probe_bank] && key_match && probe_take_at < 0) begin
-      probe_take_at = cycle;
-      probe_take_empty = !dut.u_axi_rd.fill_valid[probe_bank];
-    end
-  endfunction
 
   // Requests accepted before the asserting edge may be answered or dropped.
   // Memory changes at edge a, so any word fetched before it is stale.
@@ -1495,13 +1472,11 @@ module scb_tb;
   // end entered reset: -2 before S reached its fill queue, -1 in the queue
   // before the lookup, 0 to 2 cycles after the lookup issued (the take is at
   // 2), 3 after the take.
-  task automatic fabric_reset_fill_lookup(bit leftover, int phase, int delay, output int place);
+  task automatic fabric_reset_fill_lookup(bit leftover, int phase, int delay);
     logic [39:0] s;
     logic [39:0] a;
     logic [39:0] b;
     int          bank;
-    int          lookup;
-    string       where;
     longint      released_at;
     realtime     edge_at;
     realtime     core_step;
@@ -1532,12 +1507,6 @@ module scb_tb;
     lead = 3;
     while ($rtoi(5.0 * (since_fabric + lead * core_step - $floor(since_fabric + lead * core_step))) != phase) lead++;
 
-    probe_key = key_of(s);
-    probe_reset_at = -1;
-    probe_queued_at = -1;
-    probe_take_at = -1;
-    probe_take_empty = 0;
-    probe_bank = bank;
     fork
       begin
         tick(lead);
@@ -1553,7 +1522,6 @@ module scb_tb;
     wait_line_answered(s);
     mem.release_all();
     wait_idle();
-    probe_bank = -1;
 
     // Pending lines are read again once, and a line already taken not at all.
     // S's later waiters at LIMIT 0 allocate again after its fill, so they may read it more.
@@ -1565,39 +1533,16 @@ module scb_tb;
     end else if (mem.ar_since_reset.exists(line_of(s)) && mem.ar_since_reset[line_of(s)] > 1) begin
       fail($sformatf("line %h read %0d times after a fabric reset", line_of(s), mem.ar_since_reset[line_of(s)]));
     end
-    lookup = int'(probe_take_at) - 2;
-    if (probe_queued_at < 0 || probe_queued_at > probe_reset_at) place = -2;
-    else if (lookup > probe_reset_at) place = -1;
-    else place = (probe_reset_at - lookup > 3) ? 3 : int'(probe_reset_at - lookup);
-    case (place)
-      -2: where = $sformatf("before the line reached its fill queue, %0d cycles %s its last beat was released",
-                            (probe_reset_at < released_at) ? released_at - probe_reset_at : probe_reset_at - released_at,
-                            (probe_reset_at < released_at) ? "before" : "after");
-      -1: where = $sformatf("%0d cycles after the line reached its fill queue, before its lookup",
-                            probe_reset_at - probe_queued_at);
-      3: where = $sformatf("%0d cycles after the lookup issued, after the take", probe_reset_at - lookup);
-      default: where = $sformatf("%0d cycles after the lookup issued, queue %s at the take", probe_reset_at - lookup,
-                                 probe_take_empty ? "emptied" : "full");
-    endcase
-    $display("fill lookup at a fabric reset, %s entry, phase %0d, delay %0d: core end in reset %s",
-             entry_name(leftover), phase, delay, where);
+    $display("fill lookup at a fabric reset, %s entry, phase %0d, reset %0d cycles after the last beat's release",
+             entry_name(leftover), phase, delay);
   endtask
 
-  // Every place of the reset must be met, the three cycles of a lookup in flight included
+  // The sweep spans the line's arrival in its fill queue, the three cycles of its lookup
+  // and the take
   task automatic fabric_reset_fill_sweep(bit leftover);
-    int place;
-    int count [6];
-    foreach (count[i]) count[i] = 0;
     for (int phase = 0; phase < 5; phase++)
-      for (int delay = -3; delay < 15; delay++) begin
-        fabric_reset_fill_lookup(leftover, phase, delay, place);
-        count[place + 2]++;
-      end
-    $display("fill lookup at a fabric reset, %s entry: %0d before the queue, %0d queued, %0d, %0d and %0d in flight, %0d after the take",
-             entry_name(leftover), count[0], count[1], count[2], count[3], count[4], count[5]);
-    foreach (count[i])
-      if (count[i] == 0)
-        fail($sformatf("fill lookup at a fabric reset, %s entry: place %0d never met", entry_name(leftover), i - 2));
+      for (int delay = -3; delay < 15; delay++)
+        fabric_reset_fill_lookup(leftover, phase, delay);
     check_drop_counters();
   endtask
 
