@@ -122,7 +122,7 @@ The fixes are in the plan and the interface, and the cases in the plan's B0 test
      - A fabric reset reaches the core end in the cycle after a fill's lookup has freed its entry and before ``fill_take``. The fill queue is emptied, and the walker would get a chain and no data, with the line in no entry at the replay.
      - none
      - Not a fault of A0, which B0 keeps. The core end's reset clears only the queue's valid bit one edge after it rises, the queue's data is never reset and cannot be loaded again while the core end is in reset, and the take after the lookup does not look at the valid bit, so the walker gets the held line.
-     - ``fabric_reset`` (a one-cycle reset swept from 3 cycles before to 14 after the last beat, for a table entry and a held entry, 90 points each, every place around the lookup hit). A copy whose reset also clears the queue's data fails at the 16 points in the window
+     - ``fabric_reset`` (a one-cycle reset swept from 3 cycles before to 14 after the last beat, for a table entry and a held entry, 90 points each). A probe inside the slice showed once that the sweep hits every place around the lookup; the bench no longer keeps it, because sign-off's bench may not reach inside the slice. A copy whose reset also clears the queue's data fails at the 16 points in the window
    * - T3
      - With only a stash entry pending, a seed write after eight quiet cycles was applied by the plan's rule and refused by the interface's.
      - minor

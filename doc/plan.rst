@@ -469,7 +469,7 @@ The runs are the ``plusargs`` of design.json and all pass on the RTL.
      - Core reset in mid-traffic with valid held across the asserting edge, one-cycle resets at several phases, a reset between the beats of a fill, memory changed across the reset, an access in the first accepting cycle (R6, R7, S4, S5)
    * - ``fabric_reset``
      - Fabric reset in mid-traffic with misses pending and displacement active, likewise (R5, R6, R7, S4).
-       A one-cycle reset swept in core cycles around the fill lookup of a line with three waiters, in a table and held at ``LIMIT`` 0, so that the core end enters reset before the line reaches its fill queue, while it waits there, in each cycle of its lookup and after the take
+       A one-cycle reset swept in core cycles around the fill lookup of a line with three waiters, in a table and held at ``LIMIT`` 0, from before the line reaches its fill queue to after the take (a probe inside the slice showed once that every cycle of the lookup is hit)
    * - ``config``
      - Enable, guarded writes accepted and refused, a seed write right after a port-0 read of an uncached line, counters, refusals (S2)
    * - ``axi``
