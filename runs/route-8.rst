@@ -57,7 +57,30 @@ From each request pin to the first register it reaches, in the final layouts:
      - 29.0 um
      - 37.8 um
 
-The worst input path did not gain: in both layouts it is 1 to 5 ps after the ECO's 5 ps setup margin, because it is made of the input buffer and hold buffers, not wire.
+In the flow's timer the worst input path did not gain: in both layouts it is 1 to 5 ps after the ECO's 5 ps setup margin, because it is made of the input buffer and hold buffers, not wire.
+At sign-off the worst request input path gained (setup at SS, functional mode, from the per-endpoint slacks of each run's timing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Worst request input path
+     - Slack (ps)
+   * - route-7 (whole run, runs/signoff-2.rst)
+     - ``req_id[65]`` to port 8's ``entry0[1]``
+     - +1.2
+   * - layout-e, dense grid, no ECO margin (runs/grid-1.rst)
+     - ``req_addr[8]`` to port 0's ``entry0[13]``
+     - -3.1
+   * - layout-f, dense grid, 5 ps ECO margin
+     - ``req_valid[0]`` to port 0's ``held[1]``
+     - +5.5
+   * - route-8, port registers under their pins (runs/signoff-3.rst)
+     - ``req_addr[51]`` to port 1's ``entry0[16]``
+     - +11.0
+
+Route-8's worst setup path at sign-off is a scan input instead, ``scan_in[12]`` to port 7's ``skid1[9]/SI`` at +1.8 ps, timed in the functional mode because the ``SI`` pin has its own setup check.
+
 The input delay's reference pin and the capturing register are both on the clock tree, and the hold check at FF with its 15 ps margin puts hold buffers on the request pins, which setup at SS then pays for (the worst path of layout-j: input buffer 62 ps, three hold buffers 140 ps, logic 141 ps).
 
 Timer
