@@ -161,6 +161,17 @@ One row for each run that decided something. Slacks are in ps at the SS corner, 
      - 0
      - 48,755 (59%)
      - `b0-route-1.rst <b0-route-1.rst>`_
+   * - b0-route-2
+     - B0 3a781ec
+     - GDS, ECO; sign-off ``frozen`` passed, ``slack`` failed, ``ir`` did not run
+     - 160,428
+     - one corner: +3.2. sign-off SS: -14.8 (20 port register endpoints)
+     - sign-off: -70
+     - sign-off FF: +16.0
+     - 1
+     - 0
+     - 48,834 (59%)
+     - `b0-route-2.rst <b0-route-2.rst>`_
 
 Other records: `reset-probe.rst <reset-probe.rst>`_ (the reset pin budgets).
 
