@@ -78,6 +78,24 @@ $(BENCH_DIR)/pass: $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES)
 	done < $(BENCH_DIR)/runs.txt
 	touch $@
 
+# A0 LOCKSTEP
+# B0's bench with the renamed copy of A0 beside the slice, for the one run that compares them
+LOCKSTEP_DIR := $(BUILD)/lockstep
+LOCKSTEP_COPY ?= tb/scb_a0_slice.v
+
+$(LOCKSTEP_DIR)/pass: $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES) $(LOCKSTEP_COPY)
+	rm -rf $(LOCKSTEP_DIR)
+	mkdir -p $(LOCKSTEP_DIR)
+	poppy sim $(MODEL_FILES) $(RTL_FILES) $(LOCKSTEP_COPY) $(BENCH_FILES) --top $(BENCH_TOP) --timescale 1ns/1ps \
+	  --threads $(THREADS) --seed 1 -D SCB_A0_LOCKSTEP +test=a0_lockstep +seed=1 +period_ns=$(CORE_PERIOD_NS) \
+	  > $(LOCKSTEP_DIR)/run.log 2>&1; \
+	status=$$?; \
+	grep -q 'BENCH FAIL' $(LOCKSTEP_DIR)/run.log && status=1; \
+	tail -n 1 $(LOCKSTEP_DIR)/run.log | grep -qx 'BENCH PASS' || status=1; \
+	grep '^lockstep with A0' $(LOCKSTEP_DIR)/run.log; \
+	[ $$status -eq 0 ] || { tail -n 20 $(LOCKSTEP_DIR)/run.log; exit 1; }
+	touch $@
+
 # CHECK BENCHES
 # Four states from X, cell timing off: $(call sim_check,FILES,TOP,LOG,PLUSARGS)
 sim_check = poppy sim $(1) --top $(2) --threads $(CHECK_THREADS) --seed 1 -nospecify $(4) > $(3) 2>&1
