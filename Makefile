@@ -115,7 +115,7 @@ B0_FILES = RTL_FILES="$(addprefix $(B0_TREE)/,$(call b0_design,d["files"]))" \
   BENCH_FILES="$(addprefix $(B0_TREE)/,$(call b0_design,d["bench"]["files"]))" \
   MODEL_FILES="$(wildcard $(B0_TREE)/models/*.v)" DESIGN_FILE=$(B0_TREE)/design.json
 
-.PHONY: b0-tree b0-synth b0-bench b0-equivalence b0-report
+.PHONY: b0-tree b0-synth b0-bench b0-lockstep b0-equivalence b0-report
 
 b0-tree: $(B0_TREE)/patches.txt
 
@@ -139,6 +139,11 @@ b0-synth: b0-tree
 
 b0-bench: b0-tree
 	$(MAKE) bench BENCH_DIR=$(B0_DIR)/bench $(B0_FILES)
+
+# B0 with the stash disabled against a renamed copy of A0, every output in every cycle.
+# The copy stays out of design.json's bench, so that no other build of the bench compiles it.
+b0-lockstep: b0-tree
+	$(MAKE) $(B0_DIR)/lockstep/pass LOCKSTEP_DIR=$(B0_DIR)/lockstep LOCKSTEP_COPY=$(B0_TREE)/tb/scb_a0_slice.v $(B0_FILES)
 
 b0-equivalence: b0-synth
 	$(MAKE) equivalence SYNTH_DIR=$(B0_DIR)/synth EQ_DIR=$(B0_DIR)/eqcheck/synth $(B0_FILES)
