@@ -931,32 +931,57 @@ The bench uses these figures as follows.
 
 - ``stash``: with lines A to G at ``LIMIT`` 4, the bank never raises ``held_stall`` through F, raises it after G, and grants again by the second cycle after the compare cycle of A's fill, while E moves into A's stash entry.
 - ``miss_load``: every port keeps ten misses to random lines outstanding (about 40 lines pending a bank), the router answers after 100 to 300 fabric cycles at random, and the run takes 20,000 requests at ``LIMIT`` 4 and the reset seeds, once with ``CTRL.stash_enable`` at 1 and once at 0. It prints ``FIGURE held_stall_cycles`` for each, summed over the banks. It passes if the figure with the stash is at most half of the one without, and the one without is at least 1% of the bank cycles of its run.
-- ``workload``: ``FIGURE accepts_per_cycle`` stays 4.000 and ``hit_latency_cycles`` 7 with the stash enabled.
+- ``workload`` and ``latency``: ``FIGURE accepts_per_cycle`` stays 4.000 and ``hit_latency_cycles`` 7 with the stash enabled, and ``latency`` checks both again while stash entries are pending.
 
 B0 tests
 ~~~~~~~~
 
-The B0 runs add to the A0 runs, which all pass on B0 unchanged with the stash enabled.
+B0's bench keeps to sign-off's twelve runs, so the B0 cases join A0's runs.
+The bench reads ``INFO`` at power-up, and on a slice that reports revision 1 the ``latency``, ``core_reset``, ``fabric_reset`` and ``config`` runs add their stash cases after A0's.
+B0's list gives every run with stash cases ``+revision=1``, which fails the run where ``INFO`` reports another revision, so these runs also fail on a slice without a stash.
+All of A0's cases pass on B0 unchanged with the stash enabled.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - What it covers
-   * - ``stash``
-     - The limit reached with a free stash entry (no stall), a full stash (the bank stalls and resumes when a stash entry's fill returns), a held entry retried into a table slot while the stash is full, a miss that merges into a stash entry, a fill that finds its entry in the stash and walks a chain of four waiters over two rows, ``LIMIT`` 0, 1 and 4 with lines A to G
-   * - ``stash_enable``
-     - ``CTRL.stash_enable`` cleared with four entries in the stash, which drain by their fills while the next leftover stalls the bank, and set again with an entry held, which moves. Writes every 50 to 200 cycles in random traffic with colliding lines
-   * - ``core_reset``
-     - Core reset with a full stash and a held entry, and a one-cycle reset in the cycle of a move. Memory changes across the reset, and requests for the stashed lines afterwards get the new words
-   * - ``fabric_reset``
-     - Fabric reset with four stash entries, two of them unissued (limit 0 leftovers during the reset), and a held entry. Every stashed line is read again exactly once and all waiters are answered
-   * - ``miss_load``
-     - The miss-heavy workload above, with and without the stash
    * - ``workload``
-     - Sustained hits at four accepted requests a cycle with the stash enabled
-   * - ``a0_lockstep``
-     - B0 with ``CTRL.stash_enable`` written to 0 first, in lockstep with A0 over the random traffic of ``random``. Every output is equal in every cycle, except ``resp_data`` of accesses to ``CTRL`` and ``INFO``
+     - A0's run alone. It gives ``FIGURE accepts_per_cycle`` and the activity for power, so no case is added to it
+   * - ``quadrant``
+     - A0's run, with ``FIGURE quadrant_accepts_per_cycle``
+   * - ``latency +revision=1``
+     - A0's run, with ``FIGURE hit_latency_cycles``, then sustained hits at four accepted a cycle and isolated hits answered in 7 cycles while A, B and C of every bank are pending, A in the stash
+   * - ``miss``
+     - A0's ``miss`` and then A0's ``displace``, whose flooded bank holds at most four entries more in B0
+   * - ``core_reset +revision=1``
+     - A0's run, then a core reset with a full stash and a held entry, and a one-cycle reset in the cycle of a move. Memory changes across the reset, and requests for the stashed lines afterwards get the new words
+   * - ``fabric_reset +revision=1``
+     - A0's run, then a fabric reset with four stash entries, two of them unissued (limit 0 leftovers during the reset), and a held entry. Every stashed line is read again exactly once and all waiters are answered
+   * - ``config +revision=1``
+     - A0's run, then a guarded write refused while only a stash entry is pending
+   * - ``axi``
+     - A0's run
+   * - ``starve``
+     - A0's run
+   * - ``random``
+     - A0's two runs in turn, seed 1 and then seed 2
+   * - ``stash +revision=1``
+     - The limit reached with a free stash entry (no stall), a full stash (the bank stalls and resumes when a stash entry's fill returns), a held entry retried into a table slot while the stash is full, a miss that merges into a stash entry, a fill that finds its entry in the stash and walks a chain of four waiters over two rows, ``LIMIT`` 0, 1 and 4 with lines A to G.
+       Then the ``stash_enable`` cases: ``CTRL.stash_enable`` cleared with four entries in the stash, which drain by their fills while the next leftover stalls the bank, and set again with an entry held, which moves, and writes every 50 to 200 cycles in random traffic with colliding lines
+   * - ``miss_load +revision=1``
+     - The miss-heavy workload above, with and without the stash, with ``FIGURE held_stall_cycles_stash_on`` and ``held_stall_cycles_stash_off``
+
+A part of a run that was once a run of its own starts on an idle slice with the reset values of ``SEED0``, ``SEED1`` and ``LIMIT``.
+Its random draws restart from that run's seeds, and ``fabric_clk`` stretches one low phase to take that run's phase, because several sweeps were set up for the clocks' alignment in their own run.
+``+test=displace``, ``+test=stash_enable`` and ``+test=random +seed=N`` still run alone.
+The stash cases of ``latency`` print their rate and latency without ``FIGURE``, so each figure comes from a single run.
+Built as sign-off builds it (Verilator with ``--binary --timing``), the bench took 13 minutes 51 seconds to compile on three jobs, almost all of it in the one C++ file of the bench's main block, and the twelve runs took 13.3 seconds together, of which ``miss_load`` took 8.7.
+
+The lockstep comparison with A0 stays out of the bench, because sign-off's gate and mutant checks would compile the renamed copy of A0 into every build of the bench.
+``make b0-lockstep`` compiles tb/scb_a0_slice.v (written by tb/a0_copy) into the bench with ``SCB_A0_LOCKSTEP`` defined and runs ``+test=a0_lockstep``.
+B0 runs with ``CTRL.stash_enable`` written to 0 first, in lockstep with A0 over the random traffic of ``random``, and every output must be equal in every cycle, except ``resp_data`` of accesses to ``CTRL`` and ``INFO``.
+Without the define the run fails at once.
 
 The review of the stash (doc/design_review.rst, T1 to T9) adds these cases:
 
@@ -965,7 +990,7 @@ The review of the stash (doc/design_review.rst, T1 to T9) adds these cases:
 - ``config``: a guarded write refused while only a stash entry is pending.
 - ``stash_enable``: the enable cleared in the cycle of a leftover, after which the bank grants nothing until the entry leaves.
 
-Each counterexample of the stash model (Protocol models, section Stash model) is a case of the ``stash`` or ``stash_enable`` run, with all rules in place.
+Each counterexample of the stash model (Protocol models, section Stash model) is a case of the ``stash`` run, in its own cases or in its ``stash_enable`` cases, with all rules in place.
 In each the testbench also checks that every accepted request gets one response with the word of current memory, that no ``axi_arid`` is presented while a read of that ID is outstanding, and that ``FILL_UNMATCHED`` reads 0 at the end.
 
 Miss to a stashed line (``stash``, stash compare)
