@@ -142,7 +142,7 @@ The fixes are in the plan and the interface, and the cases in the plan's B0 test
      - ``cfg_stash_en`` falls in the cycle of a leftover. The "full or disabled" register still reads enabled, so the bank grants one request that A0 would not.
      - minor
      - ``held_stall`` takes ``~cfg_stash_en`` directly, beside the registered "stash full".
-     - ``stash_enable`` (enable cleared at the leftover's edge)
+     - ``stash`` (its stash_enable part, the enable cleared at the leftover's edge)
    * - T7
      - The plan's A0 part says the step register needs no comparator, and the B0 part listed it among the places a lookup and a fill compare.
      - minor
@@ -152,7 +152,7 @@ The fixes are in the plan and the interface, and the cases in the plan's B0 test
      - The interface released a stall when a fill freed a stash entry with the stash disabled, where the plan keeps the entry held.
      - minor
      - The interface says a table slot, or with the stash enabled a stash entry.
-     - ``stash_enable`` (cleared with four entries in the stash)
+     - ``stash`` (its stash_enable part, cleared with four entries in the stash)
    * - T9
      - No case covered a stash merge that takes the last free row, one that starts a new row in the cycle before its fill's lookup, or the replay pulse and a held capture in a move cycle.
      - minor

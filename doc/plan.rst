@@ -930,7 +930,7 @@ The stash helps most between 30 and 45 pending lines a bank, and little above 48
 The bench uses these figures as follows.
 
 - ``stash``: with lines A to G at ``LIMIT`` 4, the bank never raises ``held_stall`` through F, raises it after G, and grants again by the second cycle after the compare cycle of A's fill, while E moves into A's stash entry.
-- ``miss_load``: every port keeps ten misses to random lines outstanding (about 40 lines pending a bank), the router answers after 100 to 300 fabric cycles at random, and the run takes 20,000 requests at ``LIMIT`` 4 and the reset seeds, once with ``CTRL.stash_enable`` at 1 and once at 0. It prints ``FIGURE held_stall_cycles`` for each, summed over the banks. It passes if the figure with the stash is at most half of the one without, and the one without is at least 1% of the bank cycles of its run.
+- ``miss_load``: ports 0, 4, 8 and 12 send one hit probe each to their own bank and the other twelve ports keep 13 misses to random lines outstanding each (32 to 36 lines pending a bank), the router answers after 100 to 300 fabric cycles at random, and the run takes 20,000 requests at ``LIMIT`` 4 and the reset seeds, once with ``CTRL.stash_enable`` at 1 and once at 0. It prints ``FIGURE held_stall_cycles`` for each, summed over the banks. It passes if the figure with the stash is at most half of the one without, and the one without is at least 1% of the bank cycles of its run.
 - ``workload`` and ``latency``: ``FIGURE accepts_per_cycle`` stays 4.000 and ``hit_latency_cycles`` 7 with the stash enabled, and ``latency`` checks both again while stash entries are pending.
 
 B0 tests
