@@ -48,7 +48,7 @@ These paths are the same in A0 and B0, so the stash does not lengthen them; the 
 
     error run: the bench does not build: %Error: build/b0/tree/tb/scb_tb.sv:260:21: Can't find definition of 'u_axi_rd' in dotted scope/variable: 'dut.u_axi_rd'
 
-That probe has since left the bench (A0 and B0), and B0's bench is being cut to the twelve runs that sign-off allows.
+That probe has since left the bench (A0 and B0), and B0's bench now has the twelve runs that sign-off allows. Its Verilator build takes about 14 minutes against A0's 4.6, which sign-off's gate and mutant checks will repeat.
 
 Not done
 --------
