@@ -42,7 +42,13 @@ Results
 
 The 20 setup misses at sign-off are all at the port registers: ``core_rst_n`` into ``ready_q``, ``held`` and ``skid_write`` of ports 1, 4 and 12 (-14.8 to -0.6 ps) and request inputs into ``skid`` and ``entry`` registers (-5.6 to 0 ps).
 The flow's timer read the worst of them at +3.2 ps, 18 ps kinder, where on route-8 the two timers read the input paths within a few ps of each other.
-These paths are the same in A0 and B0, so the stash does not lengthen them; the difference is in how this layout's repair left them, and B0's closure must find why sign-off reads the reset pin's path 18 ps slower here before it repairs (runs/route-8.rst, Timer).
+These paths are the same in A0 and B0, so the stash does not lengthen them.
+The 18 ps between the two timers on ``core_rst_n`` to port 1's ``ready_q`` split into two terms when each timer was given the other's parasitics and reference latency, after which they agreed within 0.2 ps:
+
+- 10.1 ps: the input delay's reference pin. The flow picks it when it reads the constraints again after the clock tree, and keeps it through routing, where it ended 10 ps earlier than the routed mean; sign-off picks its pin afresh on the routed wires. On route-8 the kept pin was 0.6 ps from the routed mean, so the term did not arise there.
+- 7.9 ps: extraction. Sign-off reads 6 to 9% more capacitance on the reset spine's and clock trunk's long wires on M5 to M7, with the same resistance; the router's extraction options tried (coupling model, context depth, threshold) did not change those nets.
+
+For the next B0 layout the ECO stage is to extract, read the constraints again so that the reference pin is picked on the routed wires, and only then repair, and the setup aim is to cover the extraction term.
 
 ``ir`` did not run: its activity run builds the bench against the netlist, and the bench then still read signals inside the slice, which a netlist does not have::
 
