@@ -141,7 +141,7 @@ One row for each run that decided something. Slacks are in ps at the SS corner, 
      - `grid-1.rst <grid-1.rst>`_
    * - route-8 (layout-n)
      - 6b9596a
-     - GDS, ECO, whole sign-off (`signoff-3.rst <signoff-3.rst>`_)
+     - GDS, ECO, whole sign-off: PASS, 27 passed (`signoff-3.rst <signoff-3.rst>`_)
      - 158,104
      - one corner: +4.1 (input path). sign-off SS: +1.8
      - final, both corners: -402 (reset port paths, read short)
@@ -175,4 +175,4 @@ One row for each run that decided something. Slacks are in ps at the SS corner, 
 
 Other records: `reset-probe.rst <reset-probe.rst>`_ (the reset pin budgets).
 
-``signoff.csv`` is written by the sign-off command (``signoff run ... --record``, which ``make signoff`` runs) and holds the figures of the whole run in `signoff-2.rst <signoff-2.rst>`_; later runs compare their figures with it.
+``signoff.csv`` is written by the sign-off command (``signoff run ... --record``, which ``make signoff`` runs) and holds the figures of the whole run in `signoff-3.rst <signoff-3.rst>`_; later runs compare their figures with it.
