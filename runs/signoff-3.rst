@@ -14,6 +14,7 @@ The whole target took 5 h 11 min, nearly all of it in the sign-off command on th
     SIGNOFF PASS scb_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 It recorded its figures in runs/signoff.csv.
+The machine's memory in use, sampled every minute, peaked at 30.5 GB of 47 GB, with trial layouts and partial sign-off runs beside it, so three jobs leave room; four were not tried.
 
 The clone stood outside the project's parent folder, so ``lock`` found no locked limits to compare and was not applicable there.
 The same commit, checked out beside the locked limits, passed it alone::
