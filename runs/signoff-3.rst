@@ -16,7 +16,7 @@ The whole target took 5 h 11 min, nearly all of it in the sign-off command on th
 It recorded its figures in runs/signoff.csv.
 The machine's memory in use, sampled every minute, peaked at 30.5 GB of 47 GB, with trial layouts and partial sign-off runs beside it, so three jobs leave room; four were not tried.
 
-The clone stood outside the project's parent folder, so ``lock`` found no locked limits to compare and was not applicable there.
+The clone stood where no locked limits lay beside it, so ``lock`` had nothing to compare and was not applicable there.
 The same commit, checked out beside the locked limits, passed it alone::
 
     signoff run signoff/scb_slice.toml --only lock --out ...
@@ -55,7 +55,7 @@ Checks
      - no [[rebuilt]] view is listed
    * - ``lock``
      - N/A
-     - there is no ../shared/lock, so nothing was compared
+     - no locked limits beside the clone to compare with
    * - ``size``
      - PASS
      - 2 of 2 items passed
