@@ -153,9 +153,21 @@ b0-equivalence: b0-synth
 B0_LAYOUT := $(B0_DIR)/layout
 .PHONY: b0-layout b0-handoff b0-compare b0-equivalence-layout b0-layout-gate
 B0_LAYOUT_SETTINGS = LAYOUT_WORK=$(B0_LAYOUT) LAYOUT_NETLIST=$(B0_DIR)/synth/$(TOP).v \
-  LAYOUT_SDC=$(B0_DIR)/synth/$(TOP).sdc FLOORPLAN_DEF=$(abspath $(B0_DIR)/a0_floorplan.def)
+  LAYOUT_SDC=$(B0_DIR)/synth/$(TOP).sdc FLOORPLAN_DEF=$(abspath $(B0_DIR)/a0_floorplan.def) \
+  $(B0_ECO_SETTINGS)
 
-b0-layout: b0-synth layout-floorplan
+# B0's ECO picks the port delays' reference pin again on the routed wires and aims 13 ps
+# above the setup limit, 8 ps for sign-off's higher capacitance on the long M5 to M7 wires
+# on top of A0's 5 (runs/b0-route-2.rst). A change here routes B0 again.
+B0_ECO_SETTINGS = SCB_ECO_REFERENCE_AGAIN=1 SCB_ECO_SETUP_MARGIN=13
+B0_ECO_STAMP := $(B0_LAYOUT)/stamps/b0-eco
+$(B0_ECO_STAMP): FORCE
+	mkdir -p $(@D)
+	echo '$(B0_ECO_SETTINGS)' > $@.new
+	cmp -s $@.new $@ && rm $@.new || { mv $@.new $@; rm -f $(B0_LAYOUT)/results/asap7/$(TOP)/base/5_2_route.odb; }
+FORCE:
+
+b0-layout: b0-synth layout-floorplan $(B0_ECO_STAMP)
 	mkdir -p $(B0_DIR)
 	scripts/floorplan_def $(LAYOUT_RESULTS)/2_floorplan.def -o $(B0_DIR)/a0_floorplan.def $(addprefix --macro ,$(MACROS))
 	scripts/floorplan_def $(LAYOUT_RESULTS)/2_floorplan.def -o $(B0_DIR)/a0_frozen.def $(addprefix --macro ,$(MACROS)) \
