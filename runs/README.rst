@@ -172,6 +172,17 @@ One row for each run that decided something. Slacks are in ps at the SS corner, 
      - 0
      - 48,834 (59%)
      - `b0-route-2.rst <b0-route-2.rst>`_
+   * - b0-route-3
+     - 2c50a8d, B0 3a781ec
+     - GDS, ECO with the reference pin picked on routed wires; sign-off frozen, slack, clocks, placement, macros, grid, routing, drc and lvs passed
+     - not counted
+     - one corner: +16.7. sign-off SS: +14.0
+     - not read
+     - sign-off FF: +15.8
+     - 1
+     - 0
+     - 48,987 (59%)
+     - `b0-route-3.rst <b0-route-3.rst>`_
 
 Other records: `reset-probe.rst <reset-probe.rst>`_ (the reset pin budgets).
 
