@@ -115,7 +115,7 @@ B0_FILES = RTL_FILES="$(addprefix $(B0_TREE)/,$(call b0_design,d["files"]))" \
   BENCH_FILES="$(addprefix $(B0_TREE)/,$(call b0_design,d["bench"]["files"]))" \
   MODEL_FILES="$(wildcard $(B0_TREE)/models/*.v)" DESIGN_FILE=$(B0_TREE)/design.json
 
-.PHONY: b0-tree b0-synth b0-bench b0-lockstep b0-equivalence b0-report
+.PHONY: b0-tree b0-synth b0-bench b0-lockstep b0-equivalence b0-report b0-unit-bench b0-unit-case
 
 b0-tree: $(B0_TREE)/patches.txt
 
@@ -147,6 +147,16 @@ b0-lockstep: b0-tree
 
 b0-equivalence: b0-synth
 	$(MAKE) equivalence SYNTH_DIR=$(B0_DIR)/synth EQ_DIR=$(B0_DIR)/eqcheck/synth $(B0_FILES)
+
+# The unit benches, and one test alone (TEST=reset_pairs), on the tree's copies of the units
+B0_UNIT_FILES = UNIT_DIR=$(B0_DIR)/unit AXI_RD_RTL="$(addprefix $(B0_TREE)/,$(AXI_RD_RTL))" \
+  ASYNC_FIFO_RTL="$(addprefix $(B0_TREE)/,$(ASYNC_FIFO_RTL))"
+
+b0-unit-bench: b0-tree
+	$(MAKE) unit-bench $(B0_UNIT_FILES)
+
+b0-unit-case: b0-tree
+	$(MAKE) unit-case TEST=$(TEST) $(B0_UNIT_FILES)
 
 # B0's layout starts from A0's floorplan: the outline, rows, tracks, pins and macro places
 # are read from A0's floorplan DEF, and A0's scripts place, build the trees, route and repair

@@ -237,7 +237,7 @@ A miss to a stashed line merges into it, and the fill answers every request wait
 - With ``CTRL.stash_enable`` at 1 and a free stash entry, such an insertion stalls no grant. The miss unit takes one cycle more before its next lookup.
 - With the stash full or ``CTRL.stash_enable`` at 0, the bank stalls as A0 does, until a fill frees a table slot for the entry or, with the stash enabled, a stash entry.
 - Entries in the stash are answered normally whatever the value of ``CTRL.stash_enable``.
-- With ``CTRL.stash_enable`` written to 0 before the first miss, B0 behaves at every port exactly as A0 does, cycle for cycle, except in ``CTRL[1]`` and ``INFO``.
+- With ``CTRL.stash_enable`` written to 0 before the first miss, B0 behaves at every port exactly as A0 does, cycle for cycle, except in ``CTRL[1]`` and ``INFO``, and after a second reset of one domain that starts while the crossing still acknowledges the first (see Crossing reset).
 
 The stash has no counter of its own. ``MISSES`` counts misses that merge into a stash entry, and ``FILL_UNMATCHED`` counts fills that match no entry in the tables or the stash.
 
@@ -423,7 +423,14 @@ A second reset of the same domain that starts while the crossing is still acknow
 Its request rises while the other end's acknowledge of the first request is still high, and that stale acknowledge ends it after one cycle.
 The two ends' stays in reset then no longer overlap, an end clears its pointers while the other end is out of reset, and a second replay follows the first.
 The unit bench's ``reset_pairs`` case shows this at 88 of its 633 points, all with the second reset starting 0 to 2 cycles after the first request falls, and no port or pointer check failed in any of them.
-It is an open fault of A0. The integration notes give the rule that keeps a system clear of it, and B0 is to hold a new request back until the old acknowledge has fallen.
+It is an open fault of A0, and the integration notes give the rule that keeps a system clear of it.
+
+B0 mends it and keeps the entry and leaving rules above.
+A reset first sets a wanted bit on its own side, which holds that side's end in reset and reaches the other side through a synchronizer of its own, so both ends enter reset at the same edges as in A0.
+The request itself rises only when the acknowledge of the previous request is low, and the wanted bit falls when the new request is acknowledged.
+An end therefore stays in reset until its own new request has been acknowledged and the acknowledge has been seen low again, and a stale acknowledge can no longer end a request.
+In the leaving rule the other side's wanted bit counts as its request.
+``reset_pairs`` passes on B0 at all of its points.
 
 Modes
 -----

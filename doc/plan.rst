@@ -506,6 +506,7 @@ In the last whole sign-off run its check caught 30 of the general draw and 18 of
 Since then, copies of the RTL with mutants 91 and 95 (``tests/mutants/mutate.py``) were run by the project's bench and unit benches, and mutant 91 also by the equivalence check.
 Sign-off redraws its mutants, and its whole run has not been made on these checks, so its own count is not restated here.
 The unit bench's ``reset_pairs`` case (``make unit-case TEST=reset_pairs``), which starts a second reset while the first request's acknowledge is still high, fails on A0.
+B0's crossing reset holds such a request back until the old acknowledge has fallen, and the case passes on B0 (``make b0-unit-case TEST=reset_pairs``), as do ``tb_axi_rd`` and ``tb_async_fifo`` (``make b0-unit-bench``).
 
 The units also have benches of their own (tb/scb_bank_tb.sv for the bank, tests/unit/ for the ports, crossbars, configuration and AXI side).
 Two Murphi models check the message protocol and one bank's miss unit cycle by cycle before the RTL (doc/models.rst, ``make model``, outside CI).
@@ -516,6 +517,7 @@ Revisions
 A0 is the base.
 B0 adds a four-entry, fully associative stash to each bank's miss unit, which takes the entry left over when displacement reaches its limit, so the bank stalls only when the stash is full.
 Every miss lookup and every fill also compares the stash, and ``CTRL.stash_enable`` turns it on.
+B0 also mends the AXI4 read side's crossing reset (eco/b0_reset.patch), whose fault A0 keeps (Interface of the slice, Crossing reset).
 B0 is a patch in eco/ applied to a copy of the frozen A0 RTL, with the same outline, pins and macro placement, and a sign-off configuration of its own with the same limits and a ``[frozen]`` table.
 The stash is specified in the next section.
 
@@ -831,6 +833,7 @@ The RTL of the other units is unchanged, and their differences (+49 cells in all
 
 B0 has 3.0% more cells than A0 and about 18,850 um2 of standard cells with every flip-flop at the area of its scan twin, 3.1% more than A0's 18,285 um2.
 That is under half of the 8% of the requirements. The budget is set by sign-off instead, which fits about 110,000 synthesized cells in one level, so B0 must synthesize to at most 110,000 cells; it has 109,654.
+With eco/b0_reset.patch it has 109,820 cells, and the estimate of the layout misses the core clock by 4 ps instead of 3. The AXI4 read side gains 15 cells, six of them flip-flops, and the other 151 are the spread of synthesizing the flat netlist anew.
 If a change to B0 takes it over that ceiling, the subentry write registers of a stash merge go first (the merge then waits a cycle when both paths write), then the stash's own read issue leg (the stash then issues through the scan's key leg).
 At the frozen core of 82,700 um2 the utilization counted this way goes from 53.0% to 53.7%, and the routed 58% of route-7 to about 58.7%.
 The 32 core scan chains grow by 761 flip-flops to about 846 each, under the limit of 1,000.
