@@ -183,6 +183,17 @@ One row for each run that decided something. Slacks are in ps at the SS corner, 
      - 0
      - 48,987 (59%)
      - `b0-route-3.rst <b0-route-3.rst>`_
+   * - b0-route-4
+     - 1db9a75, B0 with the crossing reset fix
+     - GDS, ECO; sign-off frozen, slack, crossings, structure and size passed
+     - not counted
+     - one corner: +10.0. sign-off SS: +6.8
+     - not read
+     - sign-off FF: +14.2
+     - 0
+     - 0
+     - 48,997 (59%)
+     - `b0-route-4.rst <b0-route-4.rst>`_
 
 Other records: `reset-probe.rst <reset-probe.rst>`_ (the reset pin budgets).
 
