@@ -71,7 +71,7 @@ Sign-off, in partial runs::
     signoff run signoff/scb_slice_b0.toml --only crossings,structure,size -j 2 --out ...
 
     PASS  frozen       4 of 4 items passed, 118 s
-    PASS  slack        36 of 36 items passed
+    PASS  slack        36 of 36 items passed, 1018 s
     figures: period_ns=0.8333 setup_slack_ns=0.006846 hold_slack_ns=0.014152
 
     PASS  size         2 of 2 items passed, 33 s
