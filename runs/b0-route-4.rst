@@ -79,6 +79,10 @@ Sign-off, in partial runs::
     PASS  crossings    5 of 5 items passed, 117 s
     figures: synth_cells=1.098e+05
 
+Both partial runs ended ``SIGNOFF PARTIAL scb_slice-b0 (not signed off)``, with every check that they ran passing.
+
+The routed layout is in b0-layout-route.png and its global route congestion in b0-congestion-route.png, both drawn by ``make layout-images LAYOUT_WORK=build/b0/layout``.
+
 The hand-off views were built again (``make b0-handoff``), and the constraints and both Liberty views are committed anew in views/b0.
 
 Not done
