@@ -22,7 +22,7 @@ THREADS := 4
 # A whole sign-off run of this size fits the machine's memory only a few jobs at a time
 SIGNOFF_THREADS := 2
 
-.PHONY: all synth equivalence bench model signoff signoff-bench early
+.PHONY: all synth equivalence bench model signoff signoff-bench early handoff a0-handoff
 .PHONY: unit-bench unit-case mutant-bench mutant-equivalence
 all: synth equivalence bench
 
@@ -77,11 +77,21 @@ signoff-bench:
 
 # Everything from the RTL to GDS, our own checks and clock skew on the routed layout,
 # then the whole sign-off run, which records its figures in runs/signoff.csv
+# (SIGNOFF_ARGS=--release for the release run)
+SIGNOFF_ARGS ?=
 signoff: synth layout-final
 	$(MAKE) checks
 	$(MAKE) layout-skew SKEW_STAGE=6_final SKEW_SPEF_slow=$(LAYOUT_RESULTS)/6_final.spef SKEW_SPEF_fast=$(LAYOUT_RESULTS)/6_final.spef
-	$(MAKE) handoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff
+	$(MAKE) a0-handoff
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff $(SIGNOFF_ARGS)
+
+# HAND-OFF VIEWS
+# Both revisions, one after the other, since B0's layout starts from A0's floorplan
+handoff:
+	$(MAKE) a0-handoff
+	$(MAKE) b0-handoff
+
+a0-handoff: layout-handoff
 
 # LAYOUT GATE
 # Router violations, and every setup endpoint at SS and hold endpoint at FF that fails in
@@ -161,7 +171,7 @@ b0-unit-case: b0-tree
 # B0's layout starts from A0's floorplan: the outline, rows, tracks, pins and macro places
 # are read from A0's floorplan DEF, and A0's scripts place, build the trees, route and repair
 B0_LAYOUT := $(B0_DIR)/layout
-.PHONY: b0-layout b0-handoff b0-compare b0-equivalence-layout b0-layout-gate
+.PHONY: b0-layout b0-handoff b0-compare b0-equivalence-layout b0-layout-gate b0-checks b0-signoff
 B0_LAYOUT_SETTINGS = LAYOUT_WORK=$(B0_LAYOUT) LAYOUT_NETLIST=$(B0_DIR)/synth/$(TOP).v \
   LAYOUT_SDC=$(B0_DIR)/synth/$(TOP).sdc FLOORPLAN_DEF=$(abspath $(B0_DIR)/a0_floorplan.def) \
   $(B0_ECO_SETTINGS)
@@ -193,7 +203,23 @@ b0-layout-gate:
 	$(MAKE) layout-gate LAYOUT_WORK=$(B0_LAYOUT)
 
 b0-handoff: b0-layout
-	$(MAKE) handoff $(B0_LAYOUT_SETTINGS) HANDOFF_DIR=$(abspath $(B0_DIR)/handoff)
+	$(MAKE) layout-handoff $(B0_LAYOUT_SETTINGS) HANDOFF_DIR=$(abspath $(B0_DIR)/handoff)
+
+# A0's own checks (scan shift, unknown outputs after reset, SLVT share, their bad cases)
+# on B0's synthesized and routed netlists
+B0_RESULTS := $(B0_LAYOUT)/results/asap7/$(TOP)/base
+b0-checks: b0-layout
+	$(MAKE) checks CHECKS_DIR=$(B0_DIR)/oc SYNTH_DIR=$(B0_DIR)/synth LAYOUT_WORK=$(B0_LAYOUT) $(B0_FILES)
+
+# B0's layout, own checks, clock skew and hand-off views, then its whole sign-off run,
+# which records its figures in runs/signoff.csv under the name scb_slice-b0
+B0_SIGNOFF_CONFIG := signoff/scb_slice_b0.toml
+b0-signoff: b0-layout
+	$(MAKE) b0-checks
+	$(MAKE) layout-skew LAYOUT_WORK=$(B0_LAYOUT) SKEW_STAGE=6_final \
+	  SKEW_SPEF_slow=$(abspath $(B0_RESULTS))/6_final.spef SKEW_SPEF_fast=$(abspath $(B0_RESULTS))/6_final.spef
+	$(MAKE) b0-handoff
+	signoff run $(B0_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(B0_DIR)/signoff $(SIGNOFF_ARGS)
 
 # Outline, pins and each macro's place in both final layouts, as a table for the run record
 b0-compare:

@@ -9,7 +9,7 @@ The ports and their behaviour are in doc/interface.rst.
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, the LEF abstract, Liberty views at the slow and fast corners, the netlist, the SPEF and the SDC of A0 under ``build/handoff/``, and ``make b0-handoff`` those of B0 under ``build/b0/handoff/``.
+``make handoff`` writes the GDS, the LEF abstract, Liberty views at the slow and fast corners, the netlist, the SPEF and the SDC of A0 under ``build/handoff/`` and then those of B0 under ``build/b0/handoff/``; ``make a0-handoff`` and ``make b0-handoff`` write one revision's.
 The Liberty views are written one corner per session, from constraints without the driving cells of the ports, with the source latency of the clocks set to 0 so that the SoC adds its own.
 The abstract, the Liberty views and the SDC of each revision are committed in views/a0/ and views/b0/, and sign-off's ``rebuilt`` check compares them with the ones just built; the GDS, netlist and SPEF are built again from the committed files.
 

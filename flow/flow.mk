@@ -64,7 +64,7 @@ $(eval $(call restart_from,5_2_route,$(LAYOUT_STAMPS)/settings-route flow/eco.tc
 $(eval $(call restart_from,6_1_fill,$(LAYOUT_STAMPS)/settings-final flow/layer_rc.tcl))
 
 # STAGES
-.PHONY: layout-floorplan layout-place layout-ends layout-report layout-cts layout-grt layout-route layout-final handoff layout-skew layout-power-sources layout-check layout-images
+.PHONY: layout-floorplan layout-place layout-ends layout-report layout-cts layout-grt layout-route layout-final layout-handoff layout-skew layout-power-sources layout-check layout-images
 # Sign-off and the open tools read DEF, because they can't read the router's database
 define write_def
 	test $(LAYOUT_RESULTS)/$(1).def -nt $(LAYOUT_RESULTS)/$(1).odb \
@@ -105,7 +105,7 @@ HANDOFF_DIR=$(HANDOFF_DIR) $(ORFS) run CORNERS= CORNER=$(1) RUN_SCRIPT=$(abspath
 	  RUN_LOG_NAME_STEM=views_$(2)
 endef
 
-handoff: layout-final
+layout-handoff: layout-final
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(LAYOUT_RESULTS)/6_final.gds $(HANDOFF_DIR)/scb_slice.gds
