@@ -428,7 +428,10 @@ It is an open fault of A0, and the integration notes give the rule that keeps a 
 B0 mends it and keeps the entry and leaving rules above.
 A reset first sets a wanted bit on its own side, which holds that side's end in reset and reaches the other side through a synchronizer of its own, so both ends enter reset at the same edges as in A0.
 The request itself rises only when the acknowledge of the previous request is low, and the wanted bit falls when the new request is acknowledged.
-An end therefore stays in reset until its own new request has been acknowledged and the acknowledge has been seen low again, and a stale acknowledge can no longer end a request.
+An end therefore stays in reset until its own new request has been acknowledged and the acknowledge has been seen low again, and a stale acknowledge can no longer end a request of a reset that the other side does not share.
+While the other side's wanted bit is seen high, its end enters reset anyway, and the request follows the wanted bit whatever the acknowledge, as in A0.
+That rule also gives the handshake known values when both sides are reset at power-up: the synchronizers have no reset, so the acknowledges are unknown in a four-state simulation until then, while the wanted bits are known from the first edges of the reset.
+A first form of the fix, without that rule, left the request and the acknowledge unknown in the four-state simulation of B0's synthesized netlist (``make b0-checks``: ``axi_arvalid``, ``axi_rready`` and ``resp_valid`` unknown after reset); the RTL simulation had hidden it, since it takes an unknown condition as false.
 In the leaving rule the other side's wanted bit counts as its request.
 ``reset_pairs`` passes on B0 at all of its points.
 

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/scb_axi_rd.v b/rtl/scb_axi_rd.v
 --- a/rtl/scb_axi_rd.v
 +++ b/rtl/scb_axi_rd.v
-@@ -51,37 +51,62 @@
+@@ -51,37 +51,63 @@
    // never lost. An end clears its pointers only while it sees the other end in reset too, and
    // leaves reset only after it has seen every pointer of both FIFOs at zero. Neither end can
    // then read a pointer that jumped.
@@ -48,13 +48,14 @@ diff -ruN a/rtl/scb_axi_rd.v b/rtl/scb_axi_rd.v
    wire       core_pointer_rst = core_end_rst & core_sees_fabric_end;
    wire       fabric_pointer_rst = fabric_end_rst & fabric_sees_core_end;
  
-+  // The synchronizers have no reset, so the acknowledge is unknown at power-up. Written as an
-+  // if, the request takes an unknown acknowledge as low and rises with the reset, which fills
-+  // the synchronizers with known values in simulation. The logic is the same either way.
++  // While the other side wants a reset too, its end enters reset anyway, and the request
++  // follows the wanted bit whatever the acknowledge. This also gives the requests known values
++  // when both sides are reset at power-up: the synchronizers have no reset, so the
++  // acknowledges are unknown then, while the wanted bits are known from the first edges.
    always @(posedge core_clk) begin
 -    core_pend <= core_pend_next;
 +    core_pend_wanted <= core_pend_wanted_next;
-+    if (core_ack)
++    if (core_ack & ~core_sees_fabric_wanted)
 +      core_pend <= core_pend & core_reset;
 +    else
 +      core_pend <= core_pend_wanted_next;
@@ -64,14 +65,14 @@ diff -ruN a/rtl/scb_axi_rd.v b/rtl/scb_axi_rd.v
    always @(posedge fabric_clk) begin
 -    fabric_pend <= fabric_pend_next;
 +    fabric_pend_wanted <= fabric_pend_wanted_next;
-+    if (fabric_ack)
++    if (fabric_ack & ~fabric_sees_core_wanted)
 +      fabric_pend <= fabric_pend & fabric_reset;
 +    else
 +      fabric_pend <= fabric_pend_wanted_next;
      fabric_end_rst <= fabric_end_rst_next;
    end
  
-@@ -109,6 +134,18 @@
+@@ -109,6 +135,18 @@
      .req_out (fabric_ack)
    );
  
@@ -90,7 +91,7 @@ diff -ruN a/rtl/scb_axi_rd.v b/rtl/scb_axi_rd.v
    scb_reset_sync u_core_end_to_fabric (
      .clk     (fabric_clk),
      .req_in  (core_end_rst),
-@@ -128,7 +165,8 @@
+@@ -128,7 +166,8 @@
    // read from the cycle the core end enters reset up to and including that pulse.
    reg        replay_wait;
    reg        replay_q;
@@ -100,7 +101,7 @@ diff -ruN a/rtl/scb_axi_rd.v b/rtl/scb_axi_rd.v
    wire       replay_wait_next = (replay_wait | core_end_rst) & ~replay_go;
  
    always @(posedge core_clk) begin
-@@ -459,7 +497,8 @@
+@@ -459,7 +498,8 @@
    // AR OUTPUT REGISTER
    // The word register follows the FIFO head whenever it is free, also when no AR may leave, so
    // axi_arready reaches the 34 word enables through one gate.
