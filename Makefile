@@ -77,13 +77,14 @@ signoff-bench:
 
 # Everything from the RTL to GDS, our own checks and clock skew on the routed layout,
 # then the whole sign-off run, which records its figures in runs/signoff.csv
-# (SIGNOFF_ARGS=--release for the release run)
-SIGNOFF_ARGS ?=
+# (SIGNOFF_ARGS=--release for the release run, which compares its figures with the
+# record and cannot write it)
+SIGNOFF_ARGS ?= --record
 signoff: synth layout-final
 	$(MAKE) checks
 	$(MAKE) layout-skew SKEW_STAGE=6_final SKEW_SPEF_slow=$(LAYOUT_RESULTS)/6_final.spef SKEW_SPEF_fast=$(LAYOUT_RESULTS)/6_final.spef
 	$(MAKE) a0-handoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff $(SIGNOFF_ARGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS)
 
 # HAND-OFF VIEWS
 # Both revisions, one after the other, since B0's layout starts from A0's floorplan
@@ -219,7 +220,7 @@ b0-signoff: b0-layout
 	$(MAKE) layout-skew LAYOUT_WORK=$(B0_LAYOUT) SKEW_STAGE=6_final \
 	  SKEW_SPEF_slow=$(abspath $(B0_RESULTS))/6_final.spef SKEW_SPEF_fast=$(abspath $(B0_RESULTS))/6_final.spef
 	$(MAKE) b0-handoff
-	signoff run $(B0_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(B0_DIR)/signoff $(SIGNOFF_ARGS)
+	signoff run $(B0_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(B0_DIR)/signoff $(SIGNOFF_ARGS)
 
 # Outline, pins and each macro's place in both final layouts, as a table for the run record
 b0-compare:

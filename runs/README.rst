@@ -194,6 +194,17 @@ One row for each run that decided something. Slacks are in ps at the SS corner, 
      - 0
      - 48,997 (59%)
      - `b0-route-4.rst <b0-route-4.rst>`_
+   * - b0-route-5
+     - a9ceb8c, B0 whose crossing reset starts from known values
+     - GDS, ECO; own checks, gate and proofs passed
+     - 109,910 synthesized
+     - one corner: +9.8
+     - not read
+     - one corner FF: +17.6
+     - 2
+     - 0
+     - 48,990 (59%)
+     - `b0-route-5.rst <b0-route-5.rst>`_
 
 Other records: `reset-probe.rst <reset-probe.rst>`_ (the reset pin budgets).
 
