@@ -938,6 +938,9 @@ module tb_axi_rd;
   integer point_errors;
   integer phase_period;
   integer base_unmatched;
+  reg     triples;
+  integer third_delay;
+  integer third_delays;
   localparam PAIR_PHASES = 20;
 
   initial begin
@@ -1130,13 +1133,18 @@ module tb_axi_rd;
     // Each order of two resets at 20 phases, with a second reset of 1 or 2 cycles started in
     // every cycle of its clock from the fall of the first request until its acknowledge has
     // fallen. Errors are charged to the point in which they appear.
-    if (test_name == "reset_pairs") begin
+    // reset_triples takes the two orders of one domain, and resets the other domain for three
+    // of its cycles beside the second reset, from the same count of its own edges, or two
+    // edges later, so that the other side wants a reset while the first acknowledge is stale.
+    if (test_name == "reset_pairs" || test_name == "reset_triples") begin
+      triples = (test_name == "reset_triples");
+      third_delays = triples ? 2 : 1;
       expected_drops = drops;
       base_unmatched = unmatched;
       pair_points = 0;
       pair_window_points = 0;
       pair_failed = 0;
-      for (order = 0; order < 4; order = order + 1) begin
+      for (order = 0; order < (triples ? 2 : 4); order = order + 1) begin
         pair_first_core = (order == 0 || order == 2);
         pair_second_core = (order == 0 || order == 3);
         phase_period = pair_first_core ? 1000 : 833;
@@ -1144,7 +1152,8 @@ module tb_axi_rd;
         order_window_points = 0;
         order_failed = 0;
         for (pair_length = 1; pair_length <= 2; pair_length = pair_length + 1) begin
-          for (pair_phase = 0; pair_phase < PAIR_PHASES; pair_phase = pair_phase + 1) begin
+          for (pair_phase = 0; pair_phase < PAIR_PHASES * third_delays; pair_phase = pair_phase + 1) begin
+            third_delay = 2 * (pair_phase / PAIR_PHASES);
             pair_offset = 0;
             pair_in_window = 1'b1;
             while (pair_in_window && pair_offset < 24) begin
@@ -1152,7 +1161,8 @@ module tb_axi_rd;
               core_cycles(60);
 
               // FIRST RESET
-              wait_phase(pair_first_core, pair_phase * phase_period / PAIR_PHASES, (pair_phase + 1) * phase_period / PAIR_PHASES);
+              wait_phase(pair_first_core, (pair_phase % PAIR_PHASES) * phase_period / PAIR_PHASES,
+                         (pair_phase % PAIR_PHASES + 1) * phase_period / PAIR_PHASES);
               if (pair_first_core) begin
                 pulse_core_reset(1);
                 wait (dut.core_pend === 1'b0);
@@ -1164,15 +1174,26 @@ module tb_axi_rd;
               // SECOND RESET
               pair_seen = 1'b0;
               pair_in_window = 1'b0;
-              if (pair_second_core) begin
-                repeat (pair_offset) @(negedge core_clk);
-                pair_armed = 1'b1;
-                pulse_core_reset(pair_length);
-              end else begin
-                repeat (pair_offset) @(negedge fabric_clk);
-                pair_armed = 1'b1;
-                pulse_fabric_reset(pair_length);
-              end
+              fork
+                if (pair_second_core) begin
+                  repeat (pair_offset) @(negedge core_clk);
+                  pair_armed = 1'b1;
+                  pulse_core_reset(pair_length);
+                end else begin
+                  repeat (pair_offset) @(negedge fabric_clk);
+                  pair_armed = 1'b1;
+                  pulse_fabric_reset(pair_length);
+                end
+                if (triples) begin
+                  if (pair_second_core) begin
+                    repeat (pair_offset + third_delay) @(negedge fabric_clk);
+                    pulse_fabric_reset(3);
+                  end else begin
+                    repeat (pair_offset + third_delay) @(negedge core_clk);
+                    pulse_core_reset(3);
+                  end
+                end
+              join
               if (!pair_seen) begin
                 $display("ERROR c%0d: the probe missed the second reset", ccycle);
                 errors = errors + 1;
@@ -1191,8 +1212,8 @@ module tb_axi_rd;
               end
               core_cycles(40);
 
-              $display("reset_pairs: %0s then %0s, second reset %0d cycles, phase %0d, offset %0d: %0s%0s",
-                       domain_name(pair_first_core), domain_name(pair_second_core), pair_length, pair_phase, pair_offset,
+              $display("%0s: %0s then %0s, second reset %0d cycles, phase %0d, offset %0d: %0s%0s",
+                       test_name, domain_name(pair_first_core), domain_name(pair_second_core), pair_length, pair_phase, pair_offset,
                        pair_in_window ? "request down, acknowledge up" : "acknowledge already down",
                        errors != point_errors ? ", FAILED" : "");
               order_points = order_points + 1;
@@ -1210,19 +1231,19 @@ module tb_axi_rd;
             settle();
           end
         end
-        $display("reset_pairs: %0s then %0s, %0d points, %0d in the window, %0d failed",
-                 domain_name(pair_first_core), domain_name(pair_second_core), order_points, order_window_points, order_failed);
+        $display("%0s: %0s then %0s, %0d points, %0d in the window, %0d failed",
+                 test_name, domain_name(pair_first_core), domain_name(pair_second_core), order_points, order_window_points, order_failed);
         pair_points = pair_points + order_points;
         pair_window_points = pair_window_points + order_window_points;
         pair_failed = pair_failed + order_failed;
       end
-      $display("reset_pairs: %0d points, %0d in the window, %0d failed, %0d ARs, %0d fills, %0d unmatched",
-               pair_points, pair_window_points, pair_failed, ar_total, fills, unmatched - base_unmatched);
+      $display("%0s: %0d points, %0d in the window, %0d failed, %0d ARs, %0d fills, %0d unmatched",
+               test_name, pair_points, pair_window_points, pair_failed, ar_total, fills, unmatched - base_unmatched);
       if (unmatched != base_unmatched) begin
         $display("ERROR: %0d fills matched no pending line", unmatched - base_unmatched);
         errors = errors + 1;
       end
-      expect_no_drops(expected_drops, "reset_pairs");
+      expect_no_drops(expected_drops, test_name);
     end
 
     if (errors == 0)
