@@ -60,7 +60,7 @@ Clocks and resets
 - ``core_rst_n`` gates ``req_ready`` and ``resp_valid`` combinationally at every port along the north edge, so that no request is taken in a reset cycle. Its input budget is therefore tighter than a data input's: it must arrive within 120 ps of the mean register clock, against 330 ps for a data input.
 - ``fabric_rst_n`` gates ``axi_arvalid`` and ``axi_rready`` in the same way.
 - In A0 a reset of either domain must not start again until 32 cycles of its own clock after its release. A second reset of the same domain inside the crossing's acknowledge of the first can leave the two ends of the AXI crossing out of step (doc/interface.rst, Crossing reset). The failures were seen only with the second reset starting up to two cycles after the first request falls. With two synchronizer stages each way, that point lies about 12 cycles after a one-cycle first reset by count of the handshake's registers (not measured), so 32 cycles leave margin.
-- B0 needs no such spacing. Its new request waits for the previous acknowledge to fall while the end enters reset at once, and ``reset_pairs`` passes on it with second resets of one and two cycles started in every cycle of the acknowledge window.
+- B0 needs no such spacing. Its new request waits for the previous acknowledge to fall while the end enters reset at once, unless the other side is in a reset of its own, and ``reset_pairs`` passes on it with second resets of one and two cycles started in every cycle of the acknowledge window.
 
 Test
 ----

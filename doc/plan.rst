@@ -833,7 +833,8 @@ The RTL of the other units is unchanged, and their differences (+49 cells in all
 
 B0 has 3.0% more cells than A0 and about 18,850 um2 of standard cells with every flip-flop at the area of its scan twin, 3.1% more than A0's 18,285 um2.
 That is under half of the 8% of the requirements. The budget is set by sign-off instead, which fits about 110,000 synthesized cells in one level, so B0 must synthesize to at most 110,000 cells; it has 109,654.
-With eco/b0_reset.patch it has 109,820 cells, and the estimate of the layout misses the core clock by 4 ps instead of 3. The AXI4 read side gains 15 cells, six of them flip-flops, and the other 151 are the spread of synthesizing the flat netlist anew.
+With eco/b0_reset.patch it has 109,820 cells, and the estimate of the layout misses the core clock by 4 ps instead of 3.
+With the crossing reset's request following the other side's wanted bit (b0-route-5) it has 109,910 cells by the synthesis tool's count and 109,886 by sign-off's, and the estimate of the layout meets the core clock with 31 ps to spare. The AXI4 read side gains 15 cells, six of them flip-flops, and the other 151 are the spread of synthesizing the flat netlist anew.
 If a change to B0 takes it over that ceiling, the subentry write registers of a stash merge go first (the merge then waits a cycle when both paths write), then the stash's own read issue leg (the stash then issues through the scan's key leg).
 At the frozen core of 82,700 um2 the utilization counted this way goes from 53.0% to 53.7%, and the routed 58% of route-7 to about 58.7%.
 The 32 core scan chains grow by 761 flip-flops to about 846 each, under the limit of 1,000.

@@ -205,7 +205,29 @@ One row for each run that decided something. Slacks are in ps at the SS corner, 
      - 0
      - 48,990 (59%)
      - `b0-route-5.rst <b0-route-5.rst>`_
+   * - signoff-4
+     - 6b9596a (A0), at a9ceb8c and 8a7ac96
+     - whole sign-off with the release bars: PASS, 30 passed, at both commits
+     - 158,080 placed
+     - sign-off SS: +1.8
+     - not read
+     - sign-off FF: +16.0
+     - 0
+     - 0
+     - 22,534 cells (58.4%)
+     - `signoff-4.rst <signoff-4.rst>`_
+   * - b0-signoff-1
+     - B0 at a9ceb8c, and 8a7ac96
+     - whole sign-off: PASS, 30 passed, recorded at a9ceb8c; with the release bars at 8a7ac96: PASS, 31 passed
+     - 109,886 synthesized
+     - sign-off SS: +6.7
+     - not read
+     - sign-off FF: +16.2
+     - 2
+     - 0
+     - 23,208 cells (59%)
+     - `b0-signoff-1.rst <b0-signoff-1.rst>`_
 
 Other records: `reset-probe.rst <reset-probe.rst>`_ (the reset pin budgets).
 
-``signoff.csv`` is written by the sign-off command (``signoff run ... --record``, which ``make signoff`` runs) and holds the figures of the whole run in `signoff-3.rst <signoff-3.rst>`_; later runs compare their figures with it.
+``signoff.csv`` is written by the sign-off command (``signoff run ... --record``, which ``make signoff`` and ``make b0-signoff`` run unless told otherwise) and holds the figures of A0's whole run in `signoff-3.rst <signoff-3.rst>`_ (rows ``scb_slice``) and of B0's recorded run in `b0-signoff-1.rst <b0-signoff-1.rst>`_ (rows ``scb_slice-b0``); later runs, and every release run, compare their figures with it.
