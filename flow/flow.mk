@@ -99,6 +99,8 @@ layout-final: layout-route
 # GDS, netlist and constraints as closed, the abstract, and for each corner the SPEF and
 # a timing view, written by flow/write_views.tcl in a session with that corner alone.
 HANDOFF_DIR ?= $(abspath $(BUILD)/handoff)
+# The functional constraints are the flow's own, as routed; shift mode's are read on the routed layout
+SHIFT_SDC ?= constraints/scb_slice_shift.sdc
 
 define views_at
 HANDOFF_DIR=$(HANDOFF_DIR) $(ORFS) run CORNERS= CORNER=$(1) RUN_SCRIPT=$(abspath flow/write_views.tcl) \
@@ -113,6 +115,8 @@ layout-handoff: layout-final
 	cp $(LAYOUT_RESULTS)/6_final.sdc $(HANDOFF_DIR)/scb_slice.sdc
 	$(call views_at,WC,slow)
 	$(call views_at,BC,fast)
+	HANDOFF_DIR=$(HANDOFF_DIR) SCB_SHIFT_SDC=$(abspath $(SHIFT_SDC)) $(ORFS) run CORNERS= CORNER=WC \
+	  RUN_SCRIPT=$(abspath flow/write_shift_sdc.tcl) RUN_LOG_NAME_STEM=views_shift
 	sed -i '1{/generated-by:/d}' $(HANDOFF_DIR)/*.lef $(HANDOFF_DIR)/*.lib $(HANDOFF_DIR)/*.sdc
 	ls -l $(HANDOFF_DIR)
 

@@ -21,9 +21,14 @@ built = "build/handoff/*.lef"
 committed = "views/a0/*.lib"
 built = "build/handoff/*.lib"
 
+# Constraints of each mode: functional, as routed, and scan shift, read on the routed layout
 [[rebuilt]]
-committed = "views/a0/*.sdc"
-built = "build/handoff/*.sdc"
+committed = "views/a0/scb_slice.sdc"
+built = "build/handoff/scb_slice.sdc"
+
+[[rebuilt]]
+committed = "views/a0/scb_slice_shift.sdc"
+built = "build/handoff/scb_slice_shift.sdc"
 
 # MODES
 [[mode]]

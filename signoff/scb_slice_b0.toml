@@ -30,9 +30,14 @@ built = "build/b0/handoff/*.lef"
 committed = "views/b0/*.lib"
 built = "build/b0/handoff/*.lib"
 
+# Constraints of each mode: functional, as routed, and scan shift, read on the routed layout
 [[rebuilt]]
-committed = "views/b0/*.sdc"
-built = "build/b0/handoff/*.sdc"
+committed = "views/b0/scb_slice.sdc"
+built = "build/b0/handoff/scb_slice.sdc"
+
+[[rebuilt]]
+committed = "views/b0/scb_slice_shift.sdc"
+built = "build/b0/handoff/scb_slice_shift.sdc"
 
 # MODES
 [[mode]]
