@@ -20,7 +20,7 @@ BUILD := build
 SYNTH_DIR := $(BUILD)/synth
 THREADS := 4
 # A whole sign-off run of this size fits the machine's memory only a few jobs at a time
-SIGNOFF_THREADS := 2
+SIGNOFF_THREADS := 3
 
 .PHONY: all synth equivalence bench model signoff signoff-bench early handoff a0-handoff
 .PHONY: unit-bench unit-case mutant-bench mutant-equivalence
@@ -75,16 +75,47 @@ early: $(EARLY_INPUT)
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench -j $(THREADS)
 
-# Everything from the RTL to GDS, our own checks and clock skew on the routed layout,
-# then the whole sign-off run, which records its figures in runs/signoff.csv
-# (SIGNOFF_ARGS=--release for the release run, which compares its figures with the
-# record and cannot write it)
+# Both revisions from the RTL to GDS, ECOs included, their own checks, clock skew on the
+# routed layouts and hand-off views, then one whole sign-off run for each. The runs record
+# their figures in runs/signoff.csv (SIGNOFF_ARGS=--release for a release run, which compares
+# its figures with the record and cannot write it). A run ends with its verdict line, and
+# anything but SIGNOFF PASS fails the target.
+#
+# B0's layout reads A0's floorplan, so A0 is built first. B0's build then runs in the
+# background beside A0's sign-off run (its log in build/b0-built.log), and B0's sign-off run
+# waits for A0's: one whole run at a time, since two side by side come near the machine's
+# memory (README, Building). The layout flow does not take make -j: run this without it.
 SIGNOFF_ARGS ?= --record
-signoff: synth layout-final
+.PHONY: a0-built b0-built a0-signoff-run b0-signoff-run a0-signoff
+signoff:
+	$(MAKE) a0-built
+	mkdir -p $(BUILD)
+	$(MAKE) b0-built > $(BUILD)/b0-built.log 2>&1 & b0_build=$$!; \
+	$(MAKE) a0-signoff-run; a0_verdict=$$?; \
+	wait $$b0_build || { tail -n 30 $(BUILD)/b0-built.log; echo "B0's build failed (build/b0-built.log)"; exit 1; }; \
+	$(MAKE) b0-signoff-run; b0_verdict=$$?; \
+	echo "A0: $$([ $$a0_verdict -eq 0 ] && echo signed off || echo not signed off); B0: $$([ $$b0_verdict -eq 0 ] && echo signed off || echo not signed off)"; \
+	[ $$a0_verdict -eq 0 ] && [ $$b0_verdict -eq 0 ]
+
+# The verdict is the last line of the run's log, which stands beside its report folder
+define whole_run
+	@echo "$(1): sign-off run started $$(date -u '+%F %T UTC')"
+	set -o pipefail; signoff run $(1) -j $(SIGNOFF_THREADS) --out $(2) $(SIGNOFF_ARGS) 2>&1 | tee $(2).log
+	@echo "$(1): sign-off run ended $$(date -u '+%F %T UTC')"
+	tail -n 1 $(2).log | grep -q '^SIGNOFF PASS' || { echo "$(1): not signed off"; exit 1; }
+endef
+
+# A0 alone
+a0-signoff: a0-built
+	$(MAKE) a0-signoff-run
+
+a0-built: synth layout-final
 	$(MAKE) checks
 	$(MAKE) layout-skew SKEW_STAGE=6_final SKEW_SPEF_slow=$(LAYOUT_RESULTS)/6_final.spef SKEW_SPEF_fast=$(LAYOUT_RESULTS)/6_final.spef
 	$(MAKE) a0-handoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS)
+
+a0-signoff-run:
+	$(call whole_run,$(SIGNOFF_CONFIG),$(BUILD)/signoff)
 
 # HAND-OFF VIEWS
 # Both revisions, one after the other, since B0's layout starts from A0's floorplan
@@ -215,12 +246,17 @@ b0-checks: b0-layout
 # B0's layout, own checks, clock skew and hand-off views, then its whole sign-off run,
 # which records its figures in runs/signoff.csv under the name scb_slice-b0
 B0_SIGNOFF_CONFIG := signoff/scb_slice_b0.toml
-b0-signoff: b0-layout
+b0-signoff: b0-built
+	$(MAKE) b0-signoff-run
+
+b0-built: b0-layout
 	$(MAKE) b0-checks
 	$(MAKE) layout-skew LAYOUT_WORK=$(B0_LAYOUT) SKEW_STAGE=6_final \
 	  SKEW_SPEF_slow=$(abspath $(B0_RESULTS))/6_final.spef SKEW_SPEF_fast=$(abspath $(B0_RESULTS))/6_final.spef
 	$(MAKE) b0-handoff
-	signoff run $(B0_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(B0_DIR)/signoff $(SIGNOFF_ARGS)
+
+b0-signoff-run:
+	$(call whole_run,$(B0_SIGNOFF_CONFIG),$(B0_DIR)/signoff)
 
 # Outline, pins and each macro's place in both final layouts, as a table for the run record
 b0-compare:
