@@ -147,9 +147,11 @@ layout-gate-case:
 # REVISION B0
 # B0 is A0 with every eco/b0_*.patch applied in name order, in a tree of its own. Its
 # synthesis, bench and equivalence check are A0's rules, given the tree's files.
-B0_DIR := $(BUILD)/b0
+# With B0_POWER=1 the power patches of eco/power follow, in a build folder of their own
+B0_POWER ?= 0
+B0_DIR := $(BUILD)/b0$(if $(filter 1,$(B0_POWER)),-power)
 B0_TREE := $(B0_DIR)/tree
-B0_PATCHES ?= $(sort $(wildcard eco/b0_*.patch))
+B0_PATCHES ?= $(sort $(wildcard eco/b0_*.patch)) $(if $(filter 1,$(B0_POWER)),$(sort $(wildcard eco/power/*.patch)))
 
 b0_design = $(shell python3 -c 'import json; d = json.load(open("$(B0_TREE)/design.json")); print(" ".join($(1)))')
 B0_FILES = RTL_FILES="$(addprefix $(B0_TREE)/,$(call b0_design,d["files"]))" \
