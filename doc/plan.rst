@@ -1024,3 +1024,151 @@ Fill of a held entry in the cycle the enable is set (``stash_enable``, move only
   2. ``CTRL.stash_enable`` is written to 1 so that ``cfg_stash_en`` rises in the compare cycle of C's fill lookup. The testbench sweeps the write in steps of one cycle over a window around the arrival of C's last beat.
 
   C's waiters are answered once, the bank grants again, and a later miss to C inserts anew and reads C once.
+
+Macro clock gates (B0 power build)
+----------------------------------
+
+In B0's power build every macro clock port is clocked through a clock gate of its own, placed in the macro's wrapper.
+The gate is an ``scb_icg`` whose enable is the signal that the wrapper already drives into the port's enable pin, and whose test enable is ``scan_en``, as for the other gates.
+``scb_mshr`` and ``scb_subentry`` pass ``scan_en`` down to their register files.
+The enable pins keep their drivers, and nothing else in the slice changes.
+The change is eco/power/b0_macro_clocks.patch, which ``B0_POWER=1`` applies after B0's own patches in a build folder of its own (build/b0-power), so the released B0 is untouched.
+
+Each bank has the nine gates below, 36 in the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Port
+     - Gate enable (macro pin)
+     - Open when
+   * - Tag SRAM (``u_tag``)
+     - ``clk``
+     - ``take || install_slot`` (``ce_in``)
+     - A request is granted, or one of a fill's two slots is in the request stage
+   * - Data SRAM, words 0 to 3 (``u_data_low``)
+     - ``clk``
+     - ``(s2_request && !s2_word[2]) || fill_write`` (``ce_in``)
+     - The request in the tag stage wants a word of this half, or a fill writes its line
+   * - Data SRAM, words 4 to 7 (``u_data_high``)
+     - ``clk``
+     - ``(s2_request && s2_word[2]) || fill_write`` (``ce_in``)
+     - As for the lower half
+   * - Miss tables (``u_table0``, ``u_table1``)
+     - ``rclk``
+     - ``read0``, ``read1`` (``ren_in``)
+     - A lookup, retry or scan is issued (both tables), a displacement step reads the next table, or an insertion that finds both slots full reads table 1
+   * - Miss tables
+     - ``wclk``
+     - ``write0``, ``write1`` (``wen_in``)
+     - An insertion, merge, retry or displacement step writes an entry of that table
+   * - Subentry store (``u_store``)
+     - ``rclk``
+     - ``read_enable`` (``ren_in``)
+     - A fill's chain walk starts, and in every cycle of the walk, which reads its current row again each cycle
+   * - Subentry store
+     - ``wclk``
+     - ``sub_write`` (``wen_in``)
+     - A subentry is written, in the cycle after the compare of a miss lookup
+
+A request already reads only the data half that holds its word.
+``s2_word[2]`` picks the half in the tag stage, and the word register takes the word from the half that ``s3_word[2]`` picks a cycle later.
+Both halves open together only for a fill's write.
+The enable does not wait for the tag compare, so a request that misses also clocks its half once.
+
+Behaviour
+~~~~~~~~~
+
+A gated port sees no edge in a cycle in which its enable is low, and the macro models do nothing at such an edge.
+In the SRAM models both actions need the enable:
+
+.. code-block:: verilog
+
+   if (ce_in && we_in)
+     mem[addr_in] <= wd_in;
+   else if (ce_in)
+     rd_out <= mem[addr_in];
+
+In the register file models the write needs ``wen_in`` at ``wclk`` and the read needs ``ren_in`` at ``rclk`` (``if (ren_in) rdata_out <= mem[raddr_in];``), and the read data holds otherwise.
+A gated macro therefore behaves exactly as the ungated one in every cycle.
+The gate latches its enable while the clock is low, so an open gate passes the edge in the same time step as the ungated clock, and the macro samples the same inputs.
+
+The two clocks of a register file now come from two gates, so a read and a write at one edge can reach the macro a little apart.
+No such read is used, because the miss unit takes an entry written at the edge of its read from its bypass register, and the walker reads a chain two edges after its last write at the earliest.
+
+Scan shift and reset
+~~~~~~~~~~~~~~~~~~~~
+
+- In scan shift ``scan_en`` holds all 36 gates open, so every macro is clocked at each shift edge as in B0 and acts on its enable pins, which are driven from registers on the chains. The macros are not on the chains.
+- While a core reset is held, every macro enable is low from the first edge at which the bank takes its reset, so every gate stays closed until the reset is released. ``take`` is gated by the bank's reset, and every other term comes from registers that the reset clears: the fill slots, ``s2_request``, ``s2_write``, the lookup stage, ``run``, the valid bits, the held entry, the fill result, the miss queue count, the walk state and the subentry write registers.
+- The check of unknown outputs after reset passes on the power build's RTL and synthesized netlist (7 control outputs known in 763 samples, the four-state reset check run on build/b0-power at 851e123).
+
+Timing
+~~~~~~
+
+The gate's latch closes at the rising edge, so each enable must settle before the edge reaches the gate's clock pin, which comes earlier than the macro's pin by the gate's delay.
+Synthesis and layout time it at SS as a clock-gating check, like the enables of the other gates, and the macro's enable pin keeps its own checks.
+The latest of these enables are the miss tables' write enables, which come from the merge compare on the table read data, and their read enables, which come from the issue decision.
+
+The gate's delay lies in the macro's clock path, so the hold of the macro inputs at FF must be met with the macro clocked that much later, unless the tree clocks the gate early by as much.
+An ``ICGx1`` that drives a 25 fF macro pin alone takes about 180 ps at SS and 77 ps at FF by its Liberty tables, far more than the buffer that each macro has on the tree today, so layout will have to buffer or size the gate's output.
+The data SRAMs, whose inputs already need 50 ps of hold, are the most exposed.
+
+Synthesis of the power build (``make b0-synth B0_POWER=1`` at 851e123) gives 109,495 cells with the 36 gates, against 109,910 for B0, and its estimate of the layout meets the core clock with 1 ps to spare, against 31 ps.
+The latest path runs in bank 0's miss unit from the displacement step's index to the issued bits of table 1, and passes no gate.
+A loss of this size on such paths lies within the spread that the estimate showed between equivalent codings of the stash (Stash (B0), Sizes and cost), and the layout's timing has to settle it.
+
+Saving
+~~~~~~
+
+The saving rests on the placeholder views' clock-pin energy.
+Each macro clock pin draws 1.345 pJ at every rising and every falling edge, accessed or not, which is 2.69 pJ a cycle and 3.23 mW at 1.2 GHz, or 116.2 mW for the 36 pins.
+A gate's own clock energy is about 1.5 fJ a cycle in the TT view, under 0.1 mW for all 36, and is left out below.
+
+In the workload's steady hit stream every bank takes one request a cycle (``FIGURE accepts_per_cycle`` 4.000 in the ``workload`` run of ``make b0-bench B0_POWER=1`` at 851e123).
+A hit clocks the tag SRAM and one data half, and the miss tables and the subentry store stay idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Clock pins
+     - Clocked in the hit stream
+     - Ungated (mW)
+     - Saved (mW)
+   * - Tag SRAM
+     - 4
+     - Every cycle
+     - 12.9
+     - 0
+   * - Data SRAMs
+     - 8
+     - One half of each bank a cycle
+     - 25.8
+     - 12.9
+   * - Miss tables
+     - 16
+     - Never
+     - 51.6
+     - 51.6
+   * - Subentry stores
+     - 8
+     - Never
+     - 25.8
+     - 25.8
+   * - All
+     - 36
+     - 
+     - 116.2
+     - 90.4
+
+The ``workload`` run first warms its lines with misses, which clock the miss tables and subentry stores, and sign-off's power check adds the clock tree and the gates themselves.
+Sign-off's power check on the power build's layout will therefore give the figure for the whole run.
+
+Open points
+~~~~~~~~~~~
+
+- The power build has no layout yet. The layout flow takes every macro clock pin off its net before the tree and rejoins it afterwards to the register tree of that net's clock, through a buffer of its own, and it knows no such tree for a pin on a gated net. It has to join the gates to the tree instead and leave each macro on its gated net. Until then the enables' gating checks are only estimated by synthesis, and hold at FF is not checked.
+- A change that opens a gate more often than its enable asks, up to a gate tied open, changes only power. The bench, the lockstep run and the equivalence check all take the RTL as it stands, so no functional check can catch it, and sign-off's mutant draw may count such a mutant as a survivor. A gate that stays closed when its macro must act changes what the macro holds or returns, which the bench sees.
+- ``scan_en`` is 0 in every functional run, and the scan shift check follows the chains, which hold no macro. A gate that loses its test enable would not be seen by either.
