@@ -1102,7 +1102,7 @@ Scan shift and reset
 
 - In scan shift ``scan_en`` holds all 36 gates open, so every macro is clocked at each shift edge as in B0 and acts on its enable pins, which are driven from registers on the chains. The macros are not on the chains.
 - While a core reset is held, every macro enable is low from the first edge at which the bank takes its reset, so every gate stays closed until the reset is released. ``take`` is gated by the bank's reset, and every other term comes from registers that the reset clears: the fill slots, ``s2_request``, ``s2_write``, the lookup stage, ``run``, the valid bits, the held entry, the fill result, the miss queue count, the walk state and the subentry write registers.
-- The check of unknown outputs after reset passes on the power build's RTL and synthesized netlist (7 control outputs known in 763 samples, the four-state reset check run on build/b0-power at 851e123).
+- The check of unknown outputs after reset passes on the power build's RTL and synthesized netlist (7 control outputs known in 763 samples, the four-state reset check run on build/b0-power at d15521f).
 
 Timing
 ~~~~~~
@@ -1115,7 +1115,7 @@ The gate's delay lies in the macro's clock path, so the hold of the macro inputs
 An ``ICGx1`` that drives a 25 fF macro pin alone takes about 180 ps at SS and 77 ps at FF by its Liberty tables, far more than the buffer that each macro has on the tree today, so layout will have to buffer or size the gate's output.
 The data SRAMs, whose inputs already need 50 ps of hold, are the most exposed.
 
-Synthesis of the power build (``make b0-synth B0_POWER=1`` at 851e123) gives 109,495 cells with the 36 gates, against 109,910 for B0, and its estimate of the layout meets the core clock with 1 ps to spare, against 31 ps.
+Synthesis of the power build (``make b0-synth B0_POWER=1`` at d15521f) gives 109,495 cells with the 36 gates, against 109,910 for B0, and its estimate of the layout meets the core clock with 1 ps to spare, against 31 ps.
 The latest path runs in bank 0's miss unit from the displacement step's index to the issued bits of table 1, and passes no gate.
 A loss of this size on such paths lies within the spread that the estimate showed between equivalent codings of the stash (Stash (B0), Sizes and cost), and the layout's timing has to settle it.
 
@@ -1126,7 +1126,7 @@ The saving rests on the placeholder views' clock-pin energy.
 Each macro clock pin draws 1.345 pJ at every rising and every falling edge, accessed or not, which is 2.69 pJ a cycle and 3.23 mW at 1.2 GHz, or 116.2 mW for the 36 pins.
 A gate's own clock energy is about 1.5 fJ a cycle in the TT view, under 0.1 mW for all 36, and is left out below.
 
-In the workload's steady hit stream every bank takes one request a cycle (``FIGURE accepts_per_cycle`` 4.000 in the ``workload`` run of ``make b0-bench B0_POWER=1`` at 851e123).
+In the workload's steady hit stream every bank takes one request a cycle (``FIGURE accepts_per_cycle`` 4.000 in the ``workload`` run of ``make b0-bench B0_POWER=1`` at d15521f).
 A hit clocks the tag SRAM and one data half, and the miss tables and the subentry store stay idle.
 
 .. list-table::
