@@ -258,7 +258,7 @@ b0-built: b0-layout
 	$(MAKE) b0-handoff
 
 b0-signoff-run:
-	$(call whole_run,$(B0_SIGNOFF_CONFIG),$(B0_DIR)/signoff)
+	$(call whole_run,$(B0_SIGNOFF_CONFIG) -D b0=$(B0_DIR),$(B0_DIR)/signoff)
 
 # Outline, pins and each macro's place in both final layouts, as a table for the run record
 b0-compare:

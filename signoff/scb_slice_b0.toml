@@ -1,22 +1,24 @@
 include = ["signoff/scb_slice.limits.toml", "signoff/scb_slice.power.toml"]
 name = "scb_slice-b0"
 # Revision B0: the stash patches applied to a copy of A0 (make b0-tree), laid out from A0's floorplan
-design = "build/b0/design.json"
+design = "$b0/design.json"
 # The slice is near the largest flat size that sign-off fits on this machine
 patience = 3
 
 [vars]
-layout = "build/b0/layout/results/asap7/scb_slice/base"
+# B0's build folder; the power build is judged with -D b0=build/b0-power
+b0 = "build/b0"
+layout = "$b0/layout/results/asap7/scb_slice/base"
 
 [files]
-synth = "build/b0/synth/scb_slice.v"
+synth = "$b0/synth/scb_slice.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
 # A0'S FLOORPLAN
 # Outline, pins, pin order and the places of A0's macros and taps (make b0-layout writes the start)
 [frozen]
-start = "build/b0/a0_frozen.def"
+start = "$b0/a0_frozen.def"
 keep = ["outline", "pins", "pin_order", "placement"]
 reason = "B0 keeps A0's outline, pin positions and macro placement"
 
@@ -24,20 +26,20 @@ reason = "B0 keeps A0's outline, pin positions and macro placement"
 # The committed abstract, timing views and constraints equal those that make b0-handoff builds
 [[rebuilt]]
 committed = "views/b0/*.lef"
-built = "build/b0/handoff/*.lef"
+built = "$b0/handoff/*.lef"
 
 [[rebuilt]]
 committed = "views/b0/*.lib"
-built = "build/b0/handoff/*.lib"
+built = "$b0/handoff/*.lib"
 
 # Constraints of each mode: functional, as routed, and scan shift, read on the routed layout
 [[rebuilt]]
 committed = "views/b0/scb_slice.sdc"
-built = "build/b0/handoff/scb_slice.sdc"
+built = "$b0/handoff/scb_slice.sdc"
 
 [[rebuilt]]
 committed = "views/b0/scb_slice_shift.sdc"
-built = "build/b0/handoff/scb_slice_shift.sdc"
+built = "$b0/handoff/scb_slice_shift.sdc"
 
 # MODES
 [[mode]]
