@@ -146,6 +146,30 @@ $(UNIT_DIR)/async_fifo.pass: $(ASYNC_FIFO_RTL) $(ASYNC_FIFO_BENCH)
 	[ $$windows -gt 0 ] || { echo "no seed held the read end by its own pointer"; exit 1; }
 	touch $@
 
+# UNIT BENCH OF THE MACRO CLOCK GATES
+# Two banks of a tree with the power patches: one under the bank testbench's test, one under
+# random inputs and scan. Each test runs at two limits, on one thread each.
+GATE_TREE ?= $(BUILD)/b0-power/tree
+GATE_FILES = $(addprefix $(GATE_TREE)/,models/ICGx1_ASAP7_75t_R.v models/fakeram7_128x64.v models/fakeram7_256x256.v \
+  models/fakeregfile_32x46.v models/fakeregfile_64x64.v rtl/scb_icg.v rtl/scb_rr_arb.v rtl/scb_sram_tag.v \
+  rtl/scb_sram_data.v rtl/scb_rf_mshr.v rtl/scb_rf_sub.v rtl/scb_subentry.v rtl/scb_mshr.v rtl/scb_bank.v)
+GATE_BENCH := tests/unit/gate_check.sv tests/unit/tb_gates.sv
+GATE_TESTS ?= stress random
+GATE_LIMITS ?= 4 0
+
+$(UNIT_DIR)/gates.pass: $(GATE_FILES) $(GATE_BENCH) $(GATE_TREE)/tb/scb_bank_tb.sv
+	mkdir -p $(UNIT_DIR)/gates
+	for test in $(GATE_TESTS); do \
+	  for limit in $(GATE_LIMITS); do \
+	    log=$(UNIT_DIR)/gates/$$test-$$limit.log; \
+	    poppy sim $(GATE_FILES) $(GATE_BENCH) $(GATE_TREE)/tb/scb_bank_tb.sv --top tb_gates --timescale 1ps/1ps \
+	      --threads 1 --seed 1 +test=$$test +limit=$$limit > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	    tail -n 1 $$log | grep -qx "PASS tb_gates $$test" || { grep -m 5 '^ERROR' $$log; tail -n 1 $$log; exit 1; }; \
+	    echo "$$test at limit $$limit: $$(tail -n 1 $$log)"; \
+	  done; \
+	done
+	touch $@
+
 # MUTANTS
 # A copy of the RTL with one mutant of the sign-off draw. The unit bench must fail on it;
 # the equivalence job compares the copy with the RTL inside tests/mutants/axi_rd_harness.v.
