@@ -159,7 +159,7 @@ B0_FILES = RTL_FILES="$(addprefix $(B0_TREE)/,$(call b0_design,d["files"]))" \
   BENCH_FILES="$(addprefix $(B0_TREE)/,$(call b0_design,d["bench"]["files"]))" \
   MODEL_FILES="$(wildcard $(B0_TREE)/models/*.v)" DESIGN_FILE=$(B0_TREE)/design.json
 
-.PHONY: b0-tree b0-synth b0-bench b0-lockstep b0-equivalence b0-report b0-unit-bench b0-unit-case
+.PHONY: b0-tree b0-synth b0-bench b0-lockstep b0-equivalence b0-report b0-unit-bench b0-unit-case b0-gate-bench
 
 b0-tree: $(B0_TREE)/patches.txt
 
@@ -201,6 +201,11 @@ b0-unit-bench: b0-tree
 
 b0-unit-case: b0-tree
 	$(MAKE) unit-case TEST=$(TEST) $(B0_UNIT_FILES)
+
+# The macro clock gates of the power build against their enables, in traffic and in scan
+b0-gate-bench: b0-tree
+	@test "$(B0_POWER)" = 1 || { echo "b0-gate-bench runs on the power build: give B0_POWER=1"; exit 1; }
+	$(MAKE) $(B0_DIR)/unit/gates.pass UNIT_DIR=$(B0_DIR)/unit GATE_TREE=$(B0_TREE)
 
 # B0's layout starts from A0's floorplan: the outline, rows, tracks, pins and macro places
 # are read from A0's floorplan DEF, and A0's scripts place, build the trees, route and repair
