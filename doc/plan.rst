@@ -520,6 +520,7 @@ Every miss lookup and every fill also compares the stash, and ``CTRL.stash_enabl
 B0 also mends the AXI4 read side's crossing reset (eco/b0_reset.patch), whose fault A0 keeps (Interface of the slice, Crossing reset).
 B0 is a patch in eco/ applied to a copy of the frozen A0 RTL, with the same outline, pins and macro placement, and a sign-off configuration of its own with the same limits and a ``[frozen]`` table.
 The stash is specified in the next section.
+B0's power build, which is meant to become its release 1.1, also gates the macro clocks (Macro clock gates (B0 power build)).
 
 Stash (B0)
 ----------
@@ -563,7 +564,7 @@ A stash entry holds what a table entry holds except the index in the other table
 
 Only the valid and issued bits are reset.
 The four entries take 168 flip-flops a bank.
-They are loaded through enable multiplexers rather than clock gates, so the clock tree keeps A0's gates.
+They are loaded through enable multiplexers rather than clock gates, so the clock tree of B0's release 1.0 keeps A0's gates. The power build adds gates on macro clock ports alone (Macro clock gates).
 
 Entries in and out
 ~~~~~~~~~~~~~~~~~~
@@ -838,7 +839,7 @@ With the crossing reset's request following the other side's wanted bit (b0-rout
 If a change to B0 takes it over that ceiling, the subentry write registers of a stash merge go first (the merge then waits a cycle when both paths write), then the stash's own read issue leg (the stash then issues through the scan's key leg).
 At the frozen core of 82,700 um2 the utilization counted this way goes from 53.0% to 53.7%, and the routed 58% of route-7 to about 58.7%.
 The 32 core scan chains grow by 761 flip-flops to about 846 each, under the limit of 1,000.
-No pin, SRAM or clock gate is added.
+B0's release 1.0 adds no pin, SRAM or clock gate. Its power build, meant to become release 1.1, adds 32 macro clock gates and no pin or SRAM.
 Synthesis misses the core clock by 3 ps by its own estimate of the layout, against 19.1 ps to spare for A0, on a path from a miss table's read data to the free list's allocate input.
 The estimate moved by about 20 ps either way between equivalent codings of the stash changes (from a 57 ps miss to 6 ps to spare), and the RTL at 81836ed met it by 12.3 ps, so the miss lies within the estimate's spread and B0's layout timing has to settle it.
 
@@ -1028,59 +1029,86 @@ Fill of a held entry in the cycle the enable is set (``stash_enable``, move only
 Macro clock gates (B0 power build)
 ----------------------------------
 
-In B0's power build every macro clock port is clocked through a clock gate of its own, placed in the macro's wrapper.
-The gate is an ``scb_icg`` whose enable is the signal that the wrapper already drives into the port's enable pin, and whose test enable is ``scan_en``, as for the other gates.
-``scb_mshr`` and ``scb_subentry`` pass ``scan_en`` down to their register files.
-The enable pins keep their drivers, and nothing else in the slice changes.
-The change is eco/power/b0_macro_clocks.patch, which ``B0_POWER=1`` applies after B0's own patches in a build folder of its own (build/b0-power), so the released B0 is untouched.
+B0's power build clocks 32 of the 36 macro clock ports through a clock gate of their own, placed in the macro's wrapper.
+The tag SRAMs stay on the tree.
+Each gate is an ``scb_icg`` whose test enable is ``scan_en``, as for the other gates, and ``scb_mshr`` and ``scb_subentry`` pass ``scan_en`` down to their register files.
+The change is eco/power/b0_macro_clocks.patch, which ``B0_POWER=1`` applies after B0's own patches in a build folder of its own (build/b0-power).
+The power build is meant to become B0's release 1.1.
+Release 1.0 of B0 has no macro gate, and what the other sections say of B0's pins, SRAMs and clock gates holds for it.
 
-Each bank has the nine gates below, 36 in the slice.
+A gate is clocked about 180 ps ahead of its macro at SS (below, Timing), so an enable that settles late in the cycle cannot drive it.
+The miss tables and the subentry store are therefore gated by registers that are set a cycle ahead from every term that can raise the port's own enable in the next cycle.
+The gate is then open in every cycle in which the port is enabled and in a few more, and the macro's own enable pin still decides the access.
+The data halves are gated by their own enable, which comes from registers of the tag stage.
 
 .. list-table::
    :header-rows: 1
 
    * - Macro
      - Port
-     - Gate enable (macro pin)
-     - Open when
-   * - Tag SRAM (``u_tag``)
-     - ``clk``
-     - ``take || install_slot`` (``ce_in``)
-     - A request is granted, or one of a fill's two slots is in the request stage
+     - Gate enable
+     - Set at the edge after a cycle with
+     - Port's own enable
    * - Data SRAM, words 0 to 3 (``u_data_low``)
      - ``clk``
-     - ``(s2_request && !s2_word[2]) || fill_write`` (``ce_in``)
-     - The request in the tag stage wants a word of this half, or a fill writes its line
+     - ``(s2_request && !s2_word[2]) || fill_write`` (the ``ce_in`` pin itself)
+     - (not a register, see below)
+     - ``ce_in``
    * - Data SRAM, words 4 to 7 (``u_data_high``)
      - ``clk``
-     - ``(s2_request && s2_word[2]) || fill_write`` (``ce_in``)
-     - As for the lower half
+     - ``(s2_request && s2_word[2]) || fill_write``
+     - (not a register)
+     - ``ce_in``
    * - Miss tables (``u_table0``, ``u_table1``)
      - ``rclk``
-     - ``read0``, ``read1`` (``ren_in``)
-     - A lookup, retry or scan is issued (both tables), a displacement step reads the next table, or an insertion that finds both slots full reads table 1
+     - ``table_read_open``, one for both tables
+     - a lookup in the compare stage, a run, a replay pulse, an unissued table entry, a held entry waiting for its retry, a fill offered, or a miss queued or in the tag stage's miss register
+     - ``read0``, ``read1``
    * - Miss tables
      - ``wclk``
-     - ``write0``, ``write1`` (``wen_in``)
-     - An insertion, merge, retry or displacement step writes an entry of that table
+     - ``table_write_open``, one for both tables
+     - a miss or a retry issued, an insertion that finds both slots full, or a run
+     - ``write0``, ``write1``
    * - Subentry store (``u_store``)
      - ``rclk``
-     - ``read_enable`` (``ren_in``)
-     - A fill's chain walk starts, and in every cycle of the walk, which reads its current row again each cycle
+     - ``read_open``
+     - a fill lookup in the compare stage, a walk start, or a walk (``row_ready``)
+     - ``read_enable``
    * - Subentry store
      - ``wclk``
-     - ``sub_write`` (``wen_in``)
-     - A subentry is written, in the cycle after the compare of a miss lookup
+     - ``store_write_open``
+     - a miss lookup in the compare stage
+     - ``sub_write``
 
-A request already reads only the data half that holds its word.
-``s2_word[2]`` picks the half in the tag stage, and the word register takes the word from the half that ``s3_word[2]`` picks a cycle later.
-Both halves open together only for a fill's write.
-The enable does not wait for the tag compare, so a request that misses also clocks its half once.
+Every term in the third column is a register or comes from registers alone, except the issue of a miss or retry, which is the lookup stage's own load condition.
+The four gate registers are cleared by the core reset.
+The data halves' enables come from the flip-flops ``s2_request``, ``s2_word``, ``s2_write`` and ``s2_install`` through two gates.
+
+The tag SRAM is not gated.
+Its enable is the arbiter's grant (``take``) in a cycle that already carries up to 500 um of request wire and both hashes, and a tag is enabled in about 90% of the cycles of the ``workload`` run, so a gate would save about 1.3 mW.
+
+Why each register covers its port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A table read in a cycle needs one of these, each of which the cycle before shows:
+
+- A run step. A run continues from a run, and starts from an insertion that finds both slots full, which is a lookup.
+- An insertion that finds both slots full. Its lookup was issued in the cycle before, which needs one of the issue terms below in that cycle.
+- An issue of a fill. It needs the fill's hashes (``fill_hash_valid``), which are registered from a fill offered in the cycle before.
+- An issue of a retry. It needs a held entry with its retry pending, which were both set already or were set by a lookup or a run.
+- An issue of a scan. It needs an unissued entry, which was unissued already, was written by a lookup or a run, or lost its issued bit to a replay pulse.
+- An issue of a miss. It needs a queued miss, which was queued already or was in the tag stage's miss register (``s3_miss``).
+
+A table write needs a miss or retry lookup, issued in the cycle before, or a run.
+A store read needs a walk start, one cycle after its fill lookup, or ``row_ready``, which a start sets and a walk keeps.
+A store write is registered from a miss lookup, so ``store_write_open`` equals ``sub_write`` in every cycle.
+
+The unit bench of the gates (``make b0-gate-bench B0_POWER=1``, described in Unit benches of the units around the banks, Macro clock gates) checks every one of these against the port's own enable in every cycle, together with the gates themselves, scan and the idle miss unit.
 
 Behaviour
 ~~~~~~~~~
 
-A gated port sees no edge in a cycle in which its enable is low, and the macro models do nothing at such an edge.
+A gated port sees no edge in a cycle in which its gate is closed, and the macro models do nothing at an edge at which their own enable is low.
 In the SRAM models both actions need the enable:
 
 .. code-block:: verilog
@@ -1091,84 +1119,119 @@ In the SRAM models both actions need the enable:
      rd_out <= mem[addr_in];
 
 In the register file models the write needs ``wen_in`` at ``wclk`` and the read needs ``ren_in`` at ``rclk`` (``if (ren_in) rdata_out <= mem[raddr_in];``), and the read data holds otherwise.
-A gated macro therefore behaves exactly as the ungated one in every cycle.
-The gate latches its enable while the clock is low, so an open gate passes the edge in the same time step as the ungated clock, and the macro samples the same inputs.
+An edge through an open gate with the enable low therefore changes nothing, and a gated macro behaves exactly as the ungated one in every cycle.
+The gate latches its enable while the clock is low, so an open gate passes the edge in the same time step as the ungated clock in simulation.
 
-The two clocks of a register file now come from two gates, so a read and a write at one edge can reach the macro a little apart.
-No such read is used, because the miss unit takes an entry written at the edge of its read from its bypass register, and the walker reads a chain two edges after its last write at the earliest.
+The two clocks of a register file come from two gates, so a read and a write of one slot at one edge can reach the macro apart, and its read data is then undefined.
+The miss unit never uses it.
+At such an edge the bypass flag is set, and the last-write register replaces the whole entry of that table (``entry0 = bypass0 ? last_data : rdata0``), while the key compare takes the match registered a cycle early (``last_key_match``).
+The walker reads a chain two edges after its last write at the earliest.
 
 Scan shift and reset
 ~~~~~~~~~~~~~~~~~~~~
 
-- In scan shift ``scan_en`` holds all 36 gates open, so every macro is clocked at each shift edge as in B0 and acts on its enable pins, which are driven from registers on the chains. The macros are not on the chains.
-- While a core reset is held, every macro enable is low from the first edge at which the bank takes its reset, so every gate stays closed until the reset is released. ``take`` is gated by the bank's reset, and every other term comes from registers that the reset clears: the fill slots, ``s2_request``, ``s2_write``, the lookup stage, ``run``, the valid bits, the held entry, the fill result, the miss queue count, the walk state and the subentry write registers.
-- The check of unknown outputs after reset passes on the power build's RTL and synthesized netlist (7 control outputs known in 763 samples, the four-state reset check run on build/b0-power at d15521f).
+- In scan shift ``scan_en`` holds all 32 gates open, so every macro is clocked at each shift edge as in B0 and acts on its enable pins, which are driven from registers on the chains. The macros are not on the chains.
+- While a core reset is held, every gate is closed from the first edge at which the bank takes its reset. The four gate registers are reset flip-flops, and the data halves' enables come from ``s2_request`` and ``s2_write``, which the reset clears.
+- The ports' own enables are low from that edge too. ``take`` is gated by the bank's reset, and the other terms come from registers that the reset clears: the fill slots, ``s2_request``, ``s2_write``, the lookup stage, ``run``, the valid and issued bits, the held entry, ``fill_hash_valid``, the fill result, the miss queue count, the walk state and the subentry write registers. The issue decision's fill-waiting term (``fill_valid``) is cleared by the crossing's core end from the cycle after it enters reset, and a fill is not issued before then because ``fill_hash_valid`` is already low.
+- The tag valid bits (``valid_way0``, ``valid_way1``) are reset flip-flops. A fill writes its tag word in slot 2 and its data and valid bit a cycle later, so a reset between the two leaves a new tag over old data, and the cleared valid bit keeps that line from hitting.
+- The four-state reset check passes on the power build's RTL and synthesized netlist (7 control outputs known in 763 samples, at fe57209).
 
 Timing
 ~~~~~~
 
-The gate's latch closes at the rising edge, so each enable must settle before the edge reaches the gate's clock pin, which comes earlier than the macro's pin by the gate's delay.
-Synthesis and layout time it at SS as a clock-gating check, like the enables of the other gates, and the macro's enable pin keeps its own checks.
-The latest of these enables are the miss tables' write enables, which come from the merge compare on the table read data, and their read enables, which come from the issue decision.
+Each gate is placed beside its macro, and the core tree taps it early by the gate's own delay, so that every macro clock pin keeps the arrival it has in release 1.0.
+Macro clock pins count as sinks of the core tree in its skew limit of 60 ps, like register clock pins.
+Paths from the macros' read data and the hold of the macros' inputs then keep the figures of release 1.0.
+A gate joined where the macro pin was would clock the macro late by the gate's delay beyond the tree buffer it replaces (about 180 ps at SS and 77 ps at FF for an ``ICGx1`` driving a 25 fF pin alone), which no path from a miss table's read data can spare and which over 3,000 macro inputs would have to meet as hold at FF.
 
-The gate's delay lies in the macro's clock path, so the hold of the macro inputs at FF must be met with the macro clocked that much later, unless the tree clocks the gate early by as much.
-An ``ICGx1`` that drives a 25 fF macro pin alone takes about 180 ps at SS and 77 ps at FF by its Liberty tables, far more than the buffer that each macro has on the tree today, so layout will have to buffer or size the gate's output.
-The data SRAMs, whose inputs already need 50 ps of hold, are the most exposed.
+With the gate clocked early, its latch closes that much before the macro pin's edge.
+A gate enable must therefore settle its own delay plus its setup ahead of the edge at the macro pin, where the pin's own enable needs 55 ps.
+The register-driven enables arrive about 80 ps after the edge and have about 670 ps to spare against an ideal gate clock, so over 450 ps with the gate 180 ps early.
+The data halves' enables arrive at about 365 ps, which leaves about 185 ps.
+These arrivals are from the synthesized netlist timed again as it stands, with ideal clocks and fan-out wires (fe57209).
+The early clock helps the gate's hold, since a new enable leaves its register after the gate has closed.
 
-Synthesis of the power build (``make b0-synth B0_POWER=1`` at d15521f) gives 109,495 cells with the 36 gates, against 109,910 for B0, and its estimate of the layout meets the core clock with 1 ps to spare, against 31 ps.
-The latest path runs in bank 0's miss unit from the displacement step's index to the issued bits of table 1, and passes no gate.
-A loss of this size on such paths lies within the spread that the estimate showed between equivalent codings of the stash (Stash (B0), Sizes and cost), and the layout's timing has to settle it.
+Synthesis of the power build (``make b0-synth B0_POWER=1`` at fe57209) gives 109,539 cells against 109,910 for release 1.0 of B0.
+The gates and the 16 gate registers add about 60 cells to B0's logic, and the rest of the difference is the spread of synthesizing the flat netlist anew.
+Synthesis times with ideal clocks, so its estimate scores each gate enable against the gate's own setup at an ideal gate clock, and it cannot show the enables' budget above.
+It counts instead a deeper tree behind every clock gate, which the early tap takes away.
+Its estimate misses the core clock by 44 ps, on a path from bank 1's table 0 read data to the last-write register, whose launch passes the table's read gate.
+The power build at d15521f, with the gates on the port enables, met it by 1 ps on a path from the step index register, which passes no gate.
+Ten codings of the same enable terms in scratch copies of the patch, the patch's own among them, differing in the order of the terms and in one spelled out, gave from 60 ps late to 2 ps early, with 109,539 to 110,042 cells. A copy with the register files' clocks taken off their gates met it by 1 ps.
+The miss therefore lies in the estimate's gate latency and its spread, and the layout's timing has to settle it.
+
+The equivalence check of the power build's synthesized netlist against its RTL passes (``make b0-equivalence B0_POWER=1`` at fe57209), with ``scan_en`` held at 0 and the 24 macros compared at their pins.
 
 Saving
 ~~~~~~
 
 The saving rests on the placeholder views' clock-pin energy.
 Each macro clock pin draws 1.345 pJ at every rising and every falling edge, accessed or not, which is 2.69 pJ a cycle and 3.23 mW at 1.2 GHz, or 116.2 mW for the 36 pins.
-A gate's own clock energy is about 1.5 fJ a cycle in the TT view, under 0.1 mW for all 36, and is left out below.
+A gate's own clock energy is about 1.5 fJ a cycle in the TT view, and the 32 gates with their 16 registers take about 0.1 mW, which is left out below.
 
-In the workload's steady hit stream every bank takes one request a cycle (``FIGURE accepts_per_cycle`` 4.000 in the ``workload`` run of ``make b0-bench B0_POWER=1`` at d15521f).
-A hit clocks the tag SRAM and one data half, and the miss tables and the subentry store stay idle.
+In the workload's steady hit stream every bank takes one request a cycle (``FIGURE accepts_per_cycle`` 4.000 in the ``workload`` run of ``make b0-bench B0_POWER=1`` at fe57209).
+A hit clocks the tag SRAM and one data half, and the miss unit is idle.
+The duties below are the shares of the whole ``workload`` run (3,078 cycles, its warming misses included) in which each gate was open, from a probe of the gate enables in a scratch copy of the bench at fe57209.
 
 .. list-table::
    :header-rows: 1
 
    * - Macro
      - Clock pins
-     - Clocked in the hit stream
+     - Gate open
+     - Port enabled
      - Ungated (mW)
      - Saved (mW)
    * - Tag SRAM
      - 4
-     - Every cycle
+     - not gated
+     - 90.4%
      - 12.9
      - 0
    * - Data SRAMs
      - 8
-     - One half of each bank a cycle
+     - 45.2%
+     - 45.2%
      - 25.8
-     - 12.9
-   * - Miss tables
-     - 16
-     - Never
-     - 51.6
-     - 51.6
-   * - Subentry stores
+     - 14.2
+   * - Miss tables, ``rclk``
      - 8
-     - Never
+     - 5.1%
+     - 1.6%
      - 25.8
+     - 24.5
+   * - Miss tables, ``wclk``
+     - 8
+     - 0.5%
+     - 0.3%
      - 25.8
+     - 25.7
+   * - Subentry stores, ``rclk``
+     - 4
+     - 1.6%
+     - 1.0%
+     - 12.9
+     - 12.7
+   * - Subentry stores, ``wclk``
+     - 4
+     - 0.5%
+     - 0.5%
+     - 12.9
+     - 12.8
    * - All
      - 36
-     - 
+     -
+     -
      - 116.2
-     - 90.4
+     - 89.9
 
-The ``workload`` run first warms its lines with misses, which clock the miss tables and subentry stores, and sign-off's power check adds the clock tree and the gates themselves.
-Sign-off's power check on the power build's layout will therefore give the figure for the whole run.
+Gates on the ports' own enables, with the tag gated too, would save 92.2 mW in the same run.
+The registers give up 0.9 mW on the miss tables' read clocks, whose gate opens while a fill waits or a miss is queued, and the ungated tags 1.3 mW.
+Sign-off's power check on the power build's layout adds the clock tree and the gates themselves and will give the figure for the whole run.
 
 Open points
 ~~~~~~~~~~~
 
-- The power build has no layout yet. The layout flow takes every macro clock pin off its net before the tree and rejoins it afterwards to the register tree of that net's clock, through a buffer of its own, and it knows no such tree for a pin on a gated net. It has to join the gates to the tree instead and leave each macro on its gated net. Until then the enables' gating checks are only estimated by synthesis, and hold at FF is not checked.
-- A change that opens a gate more often than its enable asks, up to a gate tied open, changes only power. The bench, the lockstep run and the equivalence check all take the RTL as it stands, so no functional check can catch it, and sign-off's mutant draw may count such a mutant as a survivor. A gate that stays closed when its macro must act changes what the macro holds or returns, which the bench sees.
-- ``scan_en`` is 0 in every functional run, and the scan shift check follows the chains, which hold no macro. A gate that loses its test enable would not be seen by either.
+- The power build has no layout yet. The layout flow takes every macro clock pin off its net before the tree and rejoins it afterwards to the register tree of that net's clock, through a buffer of its own. It has to tap each gate early by the gate's delay instead, leave each macro on its gated net and count the macro pins in the skew. Until then the skew with the macro pins, the enables' clock-gating checks and hold at FF are not checked.
+- A gate register that opens more often than its rule, in cycles in which the miss unit is busy, changes only power. The unit bench catches a gate that opens after an idle cycle, but not one that opens too often while the unit works.
+- The replay term of the miss tables' read gate is the only term in a cycle in few cases. The unit bench caught its removal in 2 cycles of one run, both in the bank with random inputs.
