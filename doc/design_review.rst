@@ -160,3 +160,51 @@ The fixes are in the plan and the interface, and the cases in the plan's B0 test
      - ``stash``, ``fabric_reset``
 
 The review changed no requirement.
+
+Macro clock gates of B0's power build
+-------------------------------------
+
+The macro clock gates of B0's power build (Fairway-SCB slice, Macro clock gates (B0 power build)) were reviewed in the same way after their first RTL, by a reader who had only the requirements and the changed plan.
+That RTL gated all 36 macro clock ports with the ports' own enables.
+The reader found P1 to P6.
+The fixes are in the plan and in the power patch, and the gates are checked by the unit bench ``tb_gates`` (``make b0-gate-bench B0_POWER=1``, Unit benches of the units around the banks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - The plan does not say where a gate joins the tree. Joined where the macro pin was, each gate clocks its macro about 180 ps (SS) later than release 1.0 does, which takes the core skew over 60 ps, costs every path from a miss table's read data that delay, and adds it to the hold of over 3,000 macro inputs at FF.
+     - serious
+     - The tree taps each gate early by its own delay, so that every macro pin keeps release 1.0's arrival, and macro clock pins count in the core skew. The layout part is open: the flow still rejoins macro pins to the ungated tree and is being changed separately.
+     - Open until the power build has a layout. Then the clock skew check and the flow's hold report on the routed power build
+   * - P2
+     - With the gates clocked early, a gate enable has the gate's delay plus its setup, less 55 ps, than the macro pin's own enable. The miss tables' read enables come from the issue decision, their write enables from the merge compare on the table read data, and the tag's from the arbiter's grant.
+     - serious
+     - The miss tables and the subentry store are gated by four registers a bank, each set a cycle ahead from every term that can raise its port's enable in the next cycle, and the port's own enable decides the access. The tag SRAM is ungated. The data halves keep their enables, which come from tag-stage registers.
+     - ``tb_gates`` (each macro enable pin finds its gate open, in 61,771 cycles of ``stress`` and in random inputs). Synthesis at fe57209: the register-driven enables arrive about 80 ps after the edge
+   * - P3
+     - The plan read the estimate's 1 ps to spare as a timing result for the gates, but the estimate times the gate enables at an ideal gate clock against the gate's setup, with no early tap.
+     - minor
+     - The plan gives the enables' arrivals and what the early tap leaves of them, and says that the estimate counts a deeper tree behind the gates. The latest path now starts at a miss table's read data (44 ps late), which the earlier build's did not.
+     - ``make b0-synth B0_POWER=1`` at fe57209, and ten codings of the enable terms in scratch copies (60 ps late to 2 ps early)
+   * - P4
+     - A gate whose enable is tied to 1, or one that loses its test enable, survives every check, since the bench, lockstep run and equivalence check see no function change and ``scan_en`` is 0 in all of them.
+     - serious
+     - A unit bench with a checker on every macro clock port: the gated clock pulses exactly when its enable or ``scan_en`` is high, the port's own enable finds the gate open, and the miss unit's gates are closed after an idle cycle, with 13 intervals of ``scan_en``.
+     - ``make b0-gate-bench B0_POWER=1``. Copies with a gate enabled by a constant, a lost test enable, a gate register without its walk start or replay term, and a gate register loaded with 1 each failed it
+   * - P5
+     - The stash sections said that B0 adds no clock gate and that its clock tree keeps A0's gates, which the power build contradicts.
+     - minor
+     - The plan says that the power build is meant to become B0's release 1.1, and each sentence names the release it holds for.
+     - Review of the plan
+   * - P6
+     - The gate table named ``fill_write`` and the reset list ``s2_write``. The reset list left out the issue decision's fill-waiting term. The plan did not say whether tag valid bits are reset, or that the last-write register replaces the read data when a read and a write of one slot meet through two gates, and recorded neither the equivalence check nor the cause of the cell count change.
+     - minor
+     - The plan names the registers behind ``fill_write``, the fill-waiting term and the crossing end that clears it, the reset tag valid bits, the replaced entry and key compare, the passing equivalence check and the cell count change.
+     - ``make b0-equivalence B0_POWER=1`` and the four-state reset check at fe57209, both passing
