@@ -187,12 +187,12 @@ The fixes are in the plan and in the power patch, and the gates are checked by t
      - With the gates clocked early, a gate enable has the gate's delay plus its setup, less 55 ps, than the macro pin's own enable. The miss tables' read enables come from the issue decision, their write enables from the merge compare on the table read data, and the tag's from the arbiter's grant.
      - serious
      - The miss tables and the subentry store are gated by four registers a bank, each set a cycle ahead from every term that can raise its port's enable in the next cycle, and the port's own enable decides the access. The tag SRAM is ungated. The data halves keep their enables, which come from tag-stage registers.
-     - ``tb_gates`` (each macro enable pin finds its gate open, in 61,771 cycles of ``stress`` and in random inputs). Synthesis at fe57209: the register-driven enables arrive about 80 ps after the edge
+     - ``tb_gates`` (each macro enable pin finds its gate open, in 61,771 cycles of ``stress`` and in random inputs). Synthesis at 2017e8b: the register-driven enables arrive about 80 ps after the edge
    * - P3
      - The plan read the estimate's 1 ps to spare as a timing result for the gates, but the estimate times the gate enables at an ideal gate clock against the gate's setup, with no early tap.
      - minor
      - The plan gives the enables' arrivals and what the early tap leaves of them, and says that the estimate counts a deeper tree behind the gates. The latest path now starts at a miss table's read data (44 ps late), which the earlier build's did not.
-     - ``make b0-synth B0_POWER=1`` at fe57209, and ten codings of the enable terms in scratch copies (60 ps late to 2 ps early)
+     - ``make b0-synth B0_POWER=1`` at 2017e8b, and ten codings of the enable terms in scratch copies (60 ps late to 2 ps early)
    * - P4
      - A gate whose enable is tied to 1, or one that loses its test enable, survives every check, since the bench, lockstep run and equivalence check see no function change and ``scan_en`` is 0 in all of them.
      - serious
@@ -207,4 +207,4 @@ The fixes are in the plan and in the power patch, and the gates are checked by t
      - The gate table named ``fill_write`` and the reset list ``s2_write``. The reset list left out the issue decision's fill-waiting term. The plan did not say whether tag valid bits are reset, or that the last-write register replaces the read data when a read and a write of one slot meet through two gates, and recorded neither the equivalence check nor the cause of the cell count change.
      - minor
      - The plan names the registers behind ``fill_write``, the fill-waiting term and the crossing end that clears it, the reset tag valid bits, the replaced entry and key compare, the passing equivalence check and the cell count change.
-     - ``make b0-equivalence B0_POWER=1`` and the four-state reset check at fe57209, both passing
+     - ``make b0-equivalence B0_POWER=1`` and the four-state reset check at 2017e8b, both passing

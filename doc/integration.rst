@@ -9,7 +9,7 @@ The ports and their behaviour are in doc/interface.rst.
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, the LEF abstract, Liberty views at the slow and fast corners, the netlist, the SPEF and the SDC of A0 under ``build/handoff/`` and then those of B0 under ``build/b0/handoff/``; ``make a0-handoff`` and ``make b0-handoff`` write one revision's.
+``make handoff`` writes the GDS, the LEF abstract, Liberty views at the slow and fast corners, the netlist, the SPEF and the SDC of each mode of A0 under ``build/handoff/`` and then those of B0 under ``build/b0/handoff/``; ``make a0-handoff`` and ``make b0-handoff`` write one revision's.
 The Liberty views are written one corner per session, from constraints without the driving cells of the ports, with the source latency of the clocks set to 0 so that the SoC adds its own.
 The abstract, the Liberty views and the SDC of each revision are committed in views/a0/ and views/b0/, and sign-off's ``rebuilt`` check compares them with the ones just built; the GDS, netlist and SPEF are built again from the committed files.
 
@@ -25,12 +25,49 @@ The abstract, the Liberty views and the SDC of each revision are committed in vi
    * - Timing, SS and FF
      - ``scb_slice_slow.lib``, ``scb_slice_fast.lib``
      - ``write_timing_model`` on the routed database with its extracted wires, one corner a session
-   * - Constraints
+   * - Constraints, functional mode
      - ``scb_slice.sdc``
      - The flow's final constraints, with the port budgets counted from a register's clock pin
+   * - Constraints, scan shift
+     - ``scb_slice_shift.sdc``
+     - constraints/scb_slice_shift.sdc read on the routed database with the slow corner's wires and written out again (flow/write_shift_sdc.tcl), so the budgets name a register's clock pin
    * - Layout, netlist, wires
      - ``scb_slice.gds``, ``scb_slice.v``, ``scb_slice_slow.spef``, ``scb_slice_fast.spef``
      - The flow's GDS merge, its final netlist, and extraction with the kit's one set of rules
+
+The two SDC files time the same block in its two modes.
+The SoC loads the one of the mode that it times, with its own clocks' source latency added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Functional (``scb_slice.sdc``)
+     - Scan shift (``scb_slice_shift.sdc``)
+   * - Clocks
+     - ``core_clk`` 833.3 ps, ``fabric_clk`` 1,000 ps, both propagated
+     - ``core_clk`` and ``fabric_clk`` 10 ns each, both propagated
+   * - Uncertainty and derates
+     - 25 ps setup and 8 ps hold; 5% early and late on cells and wires, 10% on the macros
+     - The same
+   * - Case analysis
+     - None. ``scan_en`` is an input of both clocks with its hold check only (the setup check is a false path), so layout repaired the shift paths' hold. The SoC holds it at 0, as sign-off's functional mode does by case analysis
+     - ``scan_en`` = 1, ``core_rst_n`` = 1 and ``fabric_rst_n`` = 1
+   * - Engine ports
+     - 330 ps outside the block on ``req_*`` and ``resp_*``
+     - The same budgets, which the 10 ns clocks meet with room
+   * - AXI4 ports
+     - 450 ps outside the block
+     - The same
+   * - Resets
+     - ``core_rst_n`` within 120 ps and ``fabric_rst_n`` within 180 ps of the mean register clock
+     - Held inactive by case analysis
+   * - Scan ports
+     - ``scan_in`` and ``scan_out`` budgeted 330 ps, on ``core_clk`` for chains 0 to 31 and ``fabric_clk`` for chains 32 to 35
+     - The same
+   * - Crossings
+     - 800 ps maximum delay between ``core_clk`` and ``fabric_clk`` without clock latency, no hold check across
+     - The same
 
 B0 has the same pins, outline and macro places as A0 (runs/b0-route-1.rst), so its abstract differs only in the obstruction of the routing inside, and the SoC places either revision in the same slot. Its timing views differ in the arcs of the ports, because the two revisions are separate layouts.
 

@@ -1134,7 +1134,7 @@ Scan shift and reset
 - While a core reset is held, every gate is closed from the first edge at which the bank takes its reset. The four gate registers are reset flip-flops, and the data halves' enables come from ``s2_request`` and ``s2_write``, which the reset clears.
 - The ports' own enables are low from that edge too. ``take`` is gated by the bank's reset, and the other terms come from registers that the reset clears: the fill slots, ``s2_request``, ``s2_write``, the lookup stage, ``run``, the valid and issued bits, the held entry, ``fill_hash_valid``, the fill result, the miss queue count, the walk state and the subentry write registers. The issue decision's fill-waiting term (``fill_valid``) is cleared by the crossing's core end from the cycle after it enters reset, and a fill is not issued before then because ``fill_hash_valid`` is already low.
 - The tag valid bits (``valid_way0``, ``valid_way1``) are reset flip-flops. A fill writes its tag word in slot 2 and its data and valid bit a cycle later, so a reset between the two leaves a new tag over old data, and the cleared valid bit keeps that line from hitting.
-- The four-state reset check passes on the power build's RTL and synthesized netlist (7 control outputs known in 763 samples, at fe57209).
+- The four-state reset check passes on the power build's RTL and synthesized netlist (7 control outputs known in 763 samples, at 2017e8b).
 
 Timing
 ~~~~~~
@@ -1148,10 +1148,10 @@ With the gate clocked early, its latch closes that much before the macro pin's e
 A gate enable must therefore settle its own delay plus its setup ahead of the edge at the macro pin, where the pin's own enable needs 55 ps.
 The register-driven enables arrive about 80 ps after the edge and have about 670 ps to spare against an ideal gate clock, so over 450 ps with the gate 180 ps early.
 The data halves' enables arrive at about 365 ps, which leaves about 185 ps.
-These arrivals are from the synthesized netlist timed again as it stands, with ideal clocks and fan-out wires (fe57209).
+These arrivals are from the synthesized netlist timed again as it stands, with ideal clocks and fan-out wires (2017e8b).
 The early clock helps the gate's hold, since a new enable leaves its register after the gate has closed.
 
-Synthesis of the power build (``make b0-synth B0_POWER=1`` at fe57209) gives 109,539 cells against 109,910 for release 1.0 of B0.
+Synthesis of the power build (``make b0-synth B0_POWER=1`` at 2017e8b) gives 109,539 cells against 109,910 for release 1.0 of B0.
 The gates and the 16 gate registers add about 60 cells to B0's logic, and the rest of the difference is the spread of synthesizing the flat netlist anew.
 Synthesis times with ideal clocks, so its estimate scores each gate enable against the gate's own setup at an ideal gate clock, and it cannot show the enables' budget above.
 It counts instead a deeper tree behind every clock gate, which the early tap takes away.
@@ -1160,7 +1160,7 @@ The power build at d15521f, with the gates on the port enables, met it by 1 ps o
 Ten codings of the same enable terms in scratch copies of the patch, the patch's own among them, differing in the order of the terms and in one spelled out, gave from 60 ps late to 2 ps early, with 109,539 to 110,042 cells. A copy with the register files' clocks taken off their gates met it by 1 ps.
 The miss therefore lies in the estimate's gate latency and its spread, and the layout's timing has to settle it.
 
-The equivalence check of the power build's synthesized netlist against its RTL passes (``make b0-equivalence B0_POWER=1`` at fe57209), with ``scan_en`` held at 0 and the 24 macros compared at their pins.
+The equivalence check of the power build's synthesized netlist against its RTL passes (``make b0-equivalence B0_POWER=1`` at 2017e8b), with ``scan_en`` held at 0 and the 24 macros compared at their pins.
 
 Saving
 ~~~~~~
@@ -1169,9 +1169,9 @@ The saving rests on the placeholder views' clock-pin energy.
 Each macro clock pin draws 1.345 pJ at every rising and every falling edge, accessed or not, which is 2.69 pJ a cycle and 3.23 mW at 1.2 GHz, or 116.2 mW for the 36 pins.
 A gate's own clock energy is about 1.5 fJ a cycle in the TT view, and the 32 gates with their 16 registers take about 0.1 mW, which is left out below.
 
-In the workload's steady hit stream every bank takes one request a cycle (``FIGURE accepts_per_cycle`` 4.000 in the ``workload`` run of ``make b0-bench B0_POWER=1`` at fe57209).
+In the workload's steady hit stream every bank takes one request a cycle (``FIGURE accepts_per_cycle`` 4.000 in the ``workload`` run of ``make b0-bench B0_POWER=1`` at 2017e8b).
 A hit clocks the tag SRAM and one data half, and the miss unit is idle.
-The duties below are the shares of the whole ``workload`` run (3,078 cycles, its warming misses included) in which each gate was open, from a probe of the gate enables in a scratch copy of the bench at fe57209.
+The duties below are the shares of the whole ``workload`` run (3,078 cycles, its warming misses included) in which each gate was open, from a probe of the gate enables in a scratch copy of the bench at 2017e8b.
 
 .. list-table::
    :header-rows: 1
