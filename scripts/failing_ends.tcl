@@ -31,13 +31,19 @@ proc unit_of { name } {
   return [join [lrange $parts 0 end-1] .]
 }
 
-set paths [find_timing_paths -path_delay $check -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+# ENDS_SLACK_MAX (ps) lists endpoints below that slack as well, to compare with sign-off
+set slack_max [expr { [info exists ::env(ENDS_SLACK_MAX)] ? $::env(ENDS_SLACK_MAX) : 0 }]
+set paths [find_timing_paths -path_delay $check -group_path_count 100000 -endpoint_path_count 1 -slack_max $slack_max]
 set report [open $::env(ENDS_REPORT) w]
 puts $report "stage 6_final, corner $corner, [expr { $check == "max" ? "setup" : "hold" }], wires extracted (6_final.spef)"
 set worst [lindex [find_timing_paths -path_delay $check -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
 puts $report [format "worst slack %.1f ps, %s -> %s" [get_property $worst slack] \
   [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
-puts $report "[llength $paths] failing endpoints"
+if { $slack_max == 0 } {
+  puts $report "[llength $paths] failing endpoints"
+} else {
+  puts $report "[llength $paths] endpoints below $slack_max ps"
+}
 set groups [dict create]
 foreach path $paths {
   set from [get_full_name [get_property $path startpoint]]
