@@ -211,9 +211,10 @@ b0-gate-bench: b0-tree
 # are read from A0's floorplan DEF, and A0's scripts place, build the trees, route and repair
 B0_LAYOUT := $(B0_DIR)/layout
 .PHONY: b0-layout b0-handoff b0-compare b0-equivalence-layout b0-layout-gate b0-checks b0-signoff
+# The power build's macro clock gates are joined to the tree in place of their macros.
 B0_LAYOUT_SETTINGS = LAYOUT_WORK=$(B0_LAYOUT) LAYOUT_NETLIST=$(B0_DIR)/synth/$(TOP).v \
   LAYOUT_SDC=$(B0_DIR)/synth/$(TOP).sdc FLOORPLAN_DEF=$(abspath $(B0_DIR)/a0_floorplan.def) \
-  $(B0_ECO_SETTINGS)
+  $(B0_ECO_SETTINGS) $(if $(filter 1,$(B0_POWER)),SCB_MACRO_GATES=1)
 
 # B0's ECO picks the port delays' reference pin again on the routed wires and aims 13 ps
 # above the setup limit, 8 ps for sign-off's higher capacitance on the long M5 to M7 wires

@@ -17,7 +17,14 @@ proc inst_centre { inst } {
 # The tree builder would put the 24 macros on a tree of their own, clocked well ahead
 # of the registers. Their pins are taken off here and joined to the register tree in
 # post_cts.tcl, once it exists.
+#
+# With SCB_MACRO_GATES a pin that a clock gate drives alone stays on the gated net, and
+# the gate's clock input is taken off instead and joined to the tree as the macro would
+# be. The gate takes the larger SCB_MACRO_GATE_CELL for the 25 fF pin and is placed at
+# the pin, so that the gated net stays a short stub.
 set ::scb_macro_clock_pins {}
+set ::scb_macro_gates {}
+set macro_gates [expr { [info exists ::env(SCB_MACRO_GATES)] && $::env(SCB_MACRO_GATES) }]
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
@@ -27,11 +34,33 @@ foreach inst [$block getInsts] {
     if { $net == "NULL" || ![regexp {clk$} [[$iterm getMTerm] getName]] } {
       continue
     }
+    set gate "NULL"
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] } {
+        set gate [$other getInst]
+      }
+    }
+    if { $macro_gates && $gate != "NULL" && [string match ICG* [[$gate getMaster] getName]]
+         && [llength [$net getITerms]] == 2 && ![llength [$net getBTerms]] } {
+      set clock_pin [$gate findITerm CLK]
+      lappend ::scb_macro_gates [list [$gate getName] [[$clock_pin getNet] getName] \
+        [$inst getName] [[$iterm getMTerm] getName]]
+      $clock_pin disconnect
+      $gate swapMaster [[ord::get_db] findMaster $::env(SCB_MACRO_GATE_CELL)]
+      set box [$iterm getBBox]
+      $gate setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      $gate setPlacementStatus PLACED
+      continue
+    }
     lappend ::scb_macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
     $iterm disconnect
   }
 }
 utl::info FLW 930 "Took [llength $::scb_macro_clock_pins] macro clock pins off their clock nets."
+if { $macro_gates } {
+  utl::info FLW 937 [format "Took %d macro clock gates off their clock nets, as %s beside their macros' pins." \
+    [llength $::scb_macro_gates] $::env(SCB_MACRO_GATE_CELL)]
+}
 
 # TRUNK BUILDING
 set ::scb_trunk_nets {}
@@ -265,8 +294,9 @@ if { [llength [info commands scb_net_layers]] } {
 # GATED BRANCHES
 # A net behind a clock gate gets a tree only if it is listed with the taps
 set gated_nets {}
+set macro_gate_names [lmap entry $::scb_macro_gates { lindex $entry 0 }]
 foreach inst [$block getInsts] {
-  if { [string match ICG* [[$inst getMaster] getName]] } {
+  if { [string match ICG* [[$inst getMaster] getName]] && [lsearch -exact $macro_gate_names [$inst getName]] < 0 } {
     lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }

@@ -84,6 +84,9 @@ export SCB_GATE_COPY_MIN      = 32
 export SCB_GATE_DELAY_CELL    = BUFx4f_ASAP7_75t_L
 export SCB_MACRO_CLOCK_CELL   = BUFx4f_ASAP7_75t_L
 export SCB_EARLY_CLOCK_MACROS = fakeram7_256x256
+# A gate that drives a macro clock pin alone, where SCB_MACRO_GATES is set. ICGx1 takes
+# 180 ps at SS into the 25 fF pin, this one 53 ps.
+export SCB_MACRO_GATE_CELL    = ICGx5_ASAP7_75t_L
 export SCB_CONSTRAINTS        = $(LAYOUT_SDC)
 # The core reset spine's inverters stand at most SCB_RESET_STEP um apart, and each
 # drives the taps near it (reset_spine.tcl)

@@ -53,11 +53,24 @@ foreach entry $::scb_macro_clock_pins {
   lassign $entry inst_name pin_name source
   dict lappend macro_pins $inst_name [list $pin_name $source]
 }
-set count 0
-set macro_buffers [dict create]
+
+# A join: the pins that its buffer drives, their clock, and the macro and clock pin that
+# place the buffer and judge its arrival. A gated macro is joined through its gate.
+set joins {}
 dict for { inst_name pins } $macro_pins {
   set inst [$block findInst $inst_name]
-  lassign [lindex $pins 0] pin_name source
+  set loads [lmap pin $pins { $inst findITerm [lindex $pin 0] }]
+  lappend joins [list $loads [lindex $pins 0 1] $inst [lindex $pins 0 0]]
+}
+foreach entry $::scb_macro_gates {
+  lassign $entry gate_name source inst_name pin_name
+  lappend joins [list [list [[$block findInst $gate_name] findITerm CLK]] $source [$block findInst $inst_name] $pin_name]
+}
+
+set count 0
+set macro_buffers [dict create]
+foreach join $joins {
+  lassign $join loads source inst pin_name
   lassign [pin_xy [$inst findITerm $pin_name]] x y
   set best ""
   set best_distance 0
@@ -80,14 +93,14 @@ dict for { inst_name pins } $macro_pins {
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
-  foreach pin $pins {
-    [$inst findITerm [lindex $pin 0]] connect $net
+  foreach iterm $loads {
+    $iterm connect $net
   }
   $buffer setLocation [expr { round($x) }] [expr { round($y) }]
   $buffer setPlacementStatus PLACED
-  dict set macro_buffers $name [list $inst [lindex $pins 0 0]]
+  dict set macro_buffers $name [list $inst $pin_name]
 }
-utl::info FLW 940 "Joined $count macros to the register tree."
+utl::info FLW 940 "Joined [dict size $macro_pins] macros and [llength $::scb_macro_gates] macro clock gates to the register tree."
 
 # A macro clocked later than the mean of the register branches of its clock takes its
 # buffer's input one level further up the tree, as long as that brings it nearer the
@@ -142,6 +155,18 @@ dict for { name entry } $macro_buffers {
 }
 utl::info FLW 944 [format "Macro clocks %+.1f to %+.1f ps from the mean register branch at the slow corner." \
   [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+
+# Gates are kept as sized, and their own clock inputs are reported too
+if { [llength $::scb_macro_gates] } {
+  set offsets {}
+  foreach entry $::scb_macro_gates {
+    set gate [$block findInst [lindex $entry 0]]
+    set_dont_touch [get_cells [string map {\\ ""} [$gate getName]]]
+    lappend offsets [expr { [late_arrival $gate CLK] - $reference }]
+  }
+  utl::info FLW 945 [format "Macro clock gates %+.1f to %+.1f ps from the mean register branch at the slow corner." \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
 
 # CORE RESET SPINE
 source [file join [file dirname [info script]] reset_spine.tcl]
