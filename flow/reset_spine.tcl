@@ -126,7 +126,24 @@ foreach entry $spine_sinks {
       incr others
     }
   }
-  if { $others || [llength [$gate_net getBTerms]] } {
+
+  # A repeater on the way that also drives logic inside is kept for that logic, and the
+  # copy drives the port. Taken out, it left that logic on an undriven net.
+  set branches 0
+  set path [concat $removed [list $port_buffer]]
+  for { set i 0 } { $i < [llength $removed] } { incr i } {
+    foreach load [[[[lindex $removed $i] findITerm Y] getNet] getITerms] {
+      if { [$load isInputSignal] && [$load getInst] != [lindex $path [expr { $i + 1 }]] } {
+        incr branches
+      }
+    }
+  }
+  if { $branches } {
+    set kept $removed
+    set removed {}
+  }
+
+  if { $others || $branches || [llength [$gate_net getBTerms]] } {
     set copy_name "reset_spine_gate_$spine_copies"
     incr spine_copies
     set copy [odb::dbInst_create [ord::get_db_block] [$inst getMaster] $copy_name]
@@ -137,7 +154,9 @@ foreach entry $spine_sinks {
     }
     set gate_net [odb::dbNet_create [ord::get_db_block] "${copy_name}_net"]
     [$copy findITerm Y] connect $gate_net
-    [[lindex $chain 0] findITerm A] disconnect
+    if { !$branches } {
+      [[lindex $chain 0] findITerm A] disconnect
+    }
     lappend spine_other_sinks $entry
     set inst $copy
     set iterm [$copy findITerm [[$iterm getMTerm] getName]]
@@ -156,6 +175,21 @@ foreach entry $spine_sinks {
   }
   [$port_buffer findITerm A] disconnect
   [$port_buffer findITerm A] connect $gate_net
+
+  # Kept repeaters at the end of the chain that now drive nothing go
+  if { $branches } {
+    foreach cell [lreverse $kept] {
+      set cell_output [[$cell findITerm Y] getNet]
+      if { [llength [$cell_output getITerms]] > 1 || [llength [$cell_output getBTerms]] } {
+        break
+      }
+      foreach pin [$cell getITerms] {
+        $pin disconnect
+      }
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $cell_output
+    }
+  }
   lassign [$port_buffer getLocation] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
