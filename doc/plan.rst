@@ -1228,10 +1228,11 @@ The duties below are the shares of the whole ``workload`` run (3,078 cycles, its
 Gates on the ports' own enables, with the tag gated too, would save 92.2 mW in the same run.
 The registers give up 0.9 mW on the miss tables' read clocks, whose gate opens while a fill waits or a miss is queued, and the ungated tags 1.3 mW.
 Sign-off's power check on the power build's layout adds the clock tree and the gates themselves and will give the figure for the whole run.
+The layout of run b0-power-1 was made from the first form of the patch, whose gates took the ports' own enables and gated the tag as well. Sign-off's power check gives it 169.3 mW against 262.2 mW for B0, and the macros draw 107.6 mW of it against 199.7 mW.
 
 Open points
 ~~~~~~~~~~~
 
-- The power build has no layout yet. The layout flow takes every macro clock pin off its net before the tree and rejoins it afterwards to the register tree of that net's clock, through a buffer of its own. It has to tap each gate early by the gate's delay instead, leave each macro on its gated net and count the macro pins in the skew. Until then the skew with the macro pins, the enables' clock-gating checks and hold at FF are not checked.
+- The gates on registered enables described above have no layout yet. The layout of run b0-power-1, made from the first form of the patch, joins each gate to the register tree in its macro's place and leaves the macro on its gated net. Sign-off's slack check passes it (+10.2 ps at SS, +16.3 ps at FF), but the data SRAMs are clocked about 20 ps later than in B0 and take 353 more hold buffers at their inputs. Hanging their gates a level higher saved about 6,800 hold buffers in trials that broke the core skew limit or the layout gate's setup.
 - A gate register that opens more often than its rule, in cycles in which the miss unit is busy, changes only power. The unit bench catches a gate that opens after an idle cycle, but not one that opens too often while the unit works.
 - The replay term of the miss tables' read gate is the only term in a cycle in few cases. The unit bench caught its removal in 2 cycles of one run, both in the bank with random inputs.

@@ -227,6 +227,17 @@ One row for each run that decided something. Slacks are in ps at the SS corner, 
      - 0
      - 23,208 cells (59%)
      - `b0-signoff-1.rst <b0-signoff-1.rst>`_
+   * - b0-power-1
+     - B0 power build (d15521f), flow at 3c77e98
+     - GDS, ECO; gate, proofs and own checks passed; sign-off power 169.3 mW and drop 1.46%
+     - 166,197 placed
+     - one corner: +7.4
+     - not read
+     - one corner FF: +17.5
+     - 1
+     - 0
+     - 49,137 (59%)
+     - `b0-power-1.rst <b0-power-1.rst>`_
 
 Other records: `reset-probe.rst <reset-probe.rst>`_ (the reset pin budgets).
 
