@@ -37,8 +37,8 @@ Results
 -------
 
 Figures of the final layout come from the flow at 3c77e98, those of B0 from the released build.
-Setup and hold are the layout gate's, with one corner a session. Skew and macro offsets come from ``make layout-skew`` on the extracted wires, and offsets count from the mean register latency.
-The gates' offsets and the slacks at the data SRAM inputs and the gate enables were read in a session of the router's timer on the final database and its extracted wires, one corner at a time.
+Setup and hold are the layout gate's, which times one corner at a time. Skew and macro offsets come from ``make layout-skew`` on the extracted wires, and offsets count from the mean register latency.
+The gates' offsets and the slacks at the data SRAM inputs and the gate enables were read with the router's timer on the final database and its extracted wires, one corner at a time.
 
 .. list-table::
    :header-rows: 1
@@ -241,6 +241,6 @@ The next hold path, +17.3 ps, ends at a data SRAM input (``g_bank[0].u_bank.u_da
 Not checked
 -----------
 
-- Sign-off's clocks check, started with the slack check, had not ended when this record was written (its audit at SS ran for over 40 minutes on one thread), so the clock-gating checks of the 36 gates stand on the flow's timer and the slack check alone.
+- Sign-off's clocks check, started with the slack check, did not finish. Its audit at SS ran on one thread for 43 minutes and the run was stopped for lack of time, so no verdict exists for it, and the clock-gating checks of the 36 gates stand on the flow's timer and the slack check alone.
 - The whole sign-off run and the hand-off views (``make b0-handoff B0_POWER=1``) were not run on the power build. ``make layout-skew`` passed on the final layout.
 - CI does not build the power build.
