@@ -228,7 +228,7 @@ One row for each run that decided something. Slacks are in ps at the SS corner, 
      - 23,208 cells (59%)
      - `b0-signoff-1.rst <b0-signoff-1.rst>`_
    * - b0-power-1
-     - B0 power build (d15521f), flow at 3c77e98
+     - B0 power build (d15521f), flow at 8a46410
      - GDS, ECO; gate, proofs and own checks passed; sign-off power 169.3 mW and drop 1.46%
      - 166,197 placed
      - one corner: +7.4

@@ -2,7 +2,8 @@ b0-power-1: B0's power build laid out with its macro clock gates
 ================================================================
 
 The power build is B0 with eco/power/b0_macro_clocks.patch (RTL of d15521f), in which each of the 36 macro clock ports is clocked through a clock gate of its own.
-It was laid out from A0's floorplan with ``make b0-layout B0_POWER=1`` and the flow at 3c77e98, and compared with the released B0 (b0-route-5, judged in b0-signoff-1).
+It was laid out from A0's floorplan with ``make b0-layout B0_POWER=1`` and the flow at 8a46410, and compared with the released B0 (b0-route-5, judged in b0-signoff-1).
+This is the first form of the patch, in which each gate took its port's own enable and the tag was gated too. The patch now takes registered enables and leaves the tag ungated (2017e8b, doc/design_review.rst, P2), and that form is laid out in b0-power-2.
 
 Cause
 -----
@@ -14,7 +15,7 @@ A gate's ``ICGx1_ASAP7_75t_R`` also takes 181 ps at SS into a 25 fF macro pin, a
 Fix
 ---
 
-With ``SCB_MACRO_GATES=1``, which ``B0_POWER=1`` passes to the layout, a macro clock pin that a gate drives alone stays on its gated net (cbbc05f).
+With ``SCB_MACRO_GATES=1``, which ``B0_POWER=1`` passes to the layout, a macro clock pin that a gate drives alone stays on its gated net (d342614).
 The gate's clock input is taken off the tree instead and joined after the tree as the macro would have been, with the same leaf, level and move-up rule, each gate with a ``BUFx4f`` of its own.
 The gate becomes an ``ICGx5_ASAP7_75t_L`` (53 ps at SS, 29 ps at FF into 25 fF) and is placed at the macro's clock pin, and legalization left every gate within 5.2 um of its pin.
 
@@ -30,13 +31,13 @@ The first layout passed the layout gate, but its routed netlist failed the equiv
     Verdict: REJECTED (exit 3): candidate-undriven-net in/net.v:124398: net20039 has no source and is compared
 
 The reset spine had taken out a repeater between the gate of ``req_ready[10]`` and its port, and that repeater also drove an AND2 inside.
-The spine now keeps such a repeater for its logic and lets a copy of the gate drive the port (3c77e98), which made 16 of the 32 port gates copies instead of 15.
+The spine now keeps such a repeater for its logic and lets a copy of the gate drive the port (8a46410), which made 16 of the 32 port gates copies instead of 15.
 Where no repeater on the way has other loads nothing changes, and A0 and B0 rebuild as before (below).
 
 Results
 -------
 
-Figures of the final layout come from the flow at 3c77e98, those of B0 from the released build.
+Figures of the final layout come from the flow at 8a46410, those of B0 from the released build.
 Setup and hold are the layout gate's, which times one corner at a time. Skew and macro offsets come from ``make layout-skew`` on the extracted wires, and offsets count from the mean register latency.
 The gates' offsets and the slacks at the data SRAM inputs and the gate enables were read with the router's timer on the final database and its extracted wires, one corner at a time.
 
@@ -45,7 +46,7 @@ The gates' offsets and the slacks at the data SRAM inputs and the gate enables w
 
    * - Figure
      - B0 (b0-route-5)
-     - Power build (3c77e98)
+     - Power build (8a46410)
    * - Placed cells
      - 165,274
      - 166,197
