@@ -211,16 +211,16 @@ b0-gate-bench: b0-tree
 # are read from A0's floorplan DEF, and A0's scripts place, build the trees, route and repair
 B0_LAYOUT := $(B0_DIR)/layout
 .PHONY: b0-layout b0-handoff b0-compare b0-equivalence-layout b0-layout-gate b0-checks b0-signoff
-# The power build's macro clock gates are joined to the tree in place of their macros.
 B0_LAYOUT_SETTINGS = LAYOUT_WORK=$(B0_LAYOUT) LAYOUT_NETLIST=$(B0_DIR)/synth/$(TOP).v \
   LAYOUT_SDC=$(B0_DIR)/synth/$(TOP).sdc FLOORPLAN_DEF=$(abspath $(B0_DIR)/a0_floorplan.def) \
   $(B0_ECO_SETTINGS) $(B0_POWER_SETTINGS)
 
-# The power build's macro clock gates join the tree in their macros' places. Its hold is
+# The power build's macro clock gates join the tree in their macros' places, its scan chains
+# are stitched again by clock leaf after the tree (runs/b0-power-4.rst), and its hold is
 # repaired 5 ps over the limit at the tree, at global route and after routing, since after
 # routing the flow's timer reads FF hold at most 2.6 ps above sign-off's near the limit
 # (runs/b0-power-3.rst). A change here builds its tree again.
-B0_POWER_SETTINGS = $(if $(filter 1,$(B0_POWER)),SCB_MACRO_GATES=1 HOLD_SLACK_MARGIN=5 SCB_ECO_HOLD_MARGIN=5)
+B0_POWER_SETTINGS = $(if $(filter 1,$(B0_POWER)),SCB_MACRO_GATES=1 SCB_SCAN_REORDER=1 HOLD_SLACK_MARGIN=5 SCB_ECO_HOLD_MARGIN=5)
 B0_POWER_STAMP := $(B0_LAYOUT)/stamps/b0-power
 $(B0_POWER_STAMP): FORCE
 	mkdir -p $(@D)
@@ -236,9 +236,10 @@ $(B0_ECO_STAMP): FORCE
 	mkdir -p $(@D)
 	echo '$(B0_ECO_SETTINGS)' > $@.new
 	cmp -s $@.new $@ && rm $@.new || { mv $@.new $@; rm -f $(B0_LAYOUT)/results/asap7/$(TOP)/base/5_2_route.odb; }
+
 FORCE:
 
-b0-layout: b0-synth layout-floorplan $(B0_ECO_STAMP) $(B0_POWER_STAMP)
+b0-layout: b0-synth layout-floorplan $(B0_ECO_STAMP) $(if $(filter 1,$(B0_POWER)),$(B0_POWER_STAMP))
 	mkdir -p $(B0_DIR)
 	scripts/floorplan_def $(LAYOUT_RESULTS)/2_floorplan.def -o $(B0_DIR)/a0_floorplan.def $(addprefix --macro ,$(MACROS))
 	scripts/floorplan_def $(LAYOUT_RESULTS)/2_floorplan.def -o $(B0_DIR)/a0_frozen.def $(addprefix --macro ,$(MACROS)) \

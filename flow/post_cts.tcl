@@ -171,6 +171,11 @@ if { [llength $::scb_macro_gates] } {
 # CORE RESET SPINE
 source [file join [file dirname [info script]] reset_spine.tcl]
 
+# SCAN ORDER BY CLOCK LEAF
+if { [info exists ::env(SCB_SCAN_REORDER)] && $::env(SCB_SCAN_REORDER) } {
+  source [file join [file dirname [info script]] scan_reorder.tcl]
+}
+
 # TIMING WITH THE TREE
 # Port budgets count from the mean register arrival, which exists only now
 set ::clock_tree_built 1
