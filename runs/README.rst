@@ -238,6 +238,17 @@ One row for each run that decided something. Slacks are in ps at the SS corner, 
      - 0
      - 49,137 (59%)
      - `b0-power-1.rst <b0-power-1.rst>`_
+   * - b0-power-4
+     - B0 power build (2017e8b), flow at a57cc5b
+     - GDS, ECO; gate, proofs, own checks and skew passed; sign-off power 170.7 mW; 16,378 hold buffers
+     - 144,726 placed
+     - one corner: +11.6
+     - not read
+     - one corner FF: +16.2
+     - 2
+     - 0
+     - 47,702 (58%)
+     - `b0-power-4.rst <b0-power-4.rst>`_
 
 Other records: `reset-probe.rst <reset-probe.rst>`_ (the reset pin budgets).
 
