@@ -238,8 +238,30 @@ One row for each run that decided something. Slacks are in ps at the SS corner, 
      - 0
      - 49,137 (59%)
      - `b0-power-1.rst <b0-power-1.rst>`_
+   * - b0-power-2
+     - B0 power build (2017e8b), flow at 44f1a62
+     - GDS, ECO; gate, proofs and own checks passed; sign-off power 171.4 mW and drop 1.43%
+     - 155,483 placed
+     - one corner: +14.9
+     - not read
+     - one corner FF: +17.8
+     - 5
+     - 0
+     - 48,388 (59%)
+     - `b0-power-2.rst <b0-power-2.rst>`_
+   * - b0-power-3
+     - B0 power build (2017e8b), hold margin 5 ps
+     - GDS, ECO; gate passed; sign-off slack, power 171.0 mW and drop 1.43% passed
+     - 151,138 placed
+     - sign-off SS: +16.7
+     - not read
+     - sign-off FF: +8.1
+     - 3
+     - 0
+     - 48,075 (58%)
+     - `b0-power-3.rst <b0-power-3.rst>`_
    * - b0-power-4
-     - B0 power build (2017e8b), flow at a57cc5b
+     - B0 power build (2017e8b), chains by clock leaf, hold margin 15 ps
      - GDS, ECO; gate, proofs, own checks and skew passed; sign-off power 170.7 mW; 16,378 hold buffers
      - 144,726 placed
      - one corner: +11.6
@@ -250,6 +272,6 @@ One row for each run that decided something. Slacks are in ps at the SS corner, 
      - 47,702 (58%)
      - `b0-power-4.rst <b0-power-4.rst>`_
 
-Other records: `reset-probe.rst <reset-probe.rst>`_ (the reset pin budgets).
+Other records: `reset-probe.rst <reset-probe.rst>`_ (the reset pin budgets), `b0-power-0.rst <b0-power-0.rst>`_ (B0's power by class, unit and kind of cell), `drc-1.rst <drc-1.rst>`_ (further DRC draws on both release layouts), `ci-2.rst <ci-2.rst>`_ (CI's steps side by side) and `signoff-5.rst <signoff-5.rst>`_ (``make signoff`` of both revisions from a clean checkout).
 
 ``signoff.csv`` is written by the sign-off command (``signoff run ... --record``, which ``make signoff`` and ``make b0-signoff`` run unless told otherwise) and holds the figures of A0's whole run in `signoff-3.rst <signoff-3.rst>`_ (rows ``scb_slice``) and of B0's recorded run in `b0-signoff-1.rst <b0-signoff-1.rst>`_ (rows ``scb_slice-b0``); later runs, and every release run, compare their figures with it.

@@ -1,7 +1,7 @@
 b0-power-4: the power build's scan chains ordered by clock leaf
 ===============================================================
 
-This is the power build of b0-power-2 (B0 with the power patches at 2017e8b, 32 macro clock gates), laid out from A0's floorplan with ``make b0-layout B0_POWER=1`` and the flow at a57cc5b.
+This is the power build of b0-power-2 (B0 with the power patches at 2017e8b, 32 macro clock gates), laid out from A0's floorplan with ``make b0-layout B0_POWER=1`` with the chain reorder of 5d32a56 and hold still repaired 15 ps over the limit, as in b0-power-2 (the 5 ps of b0-power-3 joined the settings afterwards).
 The synthesized netlist is the same as b0-power-2's (109,539 cells), so every difference below comes from the flow.
 
 Cause
@@ -9,7 +9,7 @@ Cause
 
 The chains are stitched by location after the first global placement, when no clock tree exists yet.
 Neighbours in a chain therefore hang on different leaves of the tree at more than half of the links (16,945 of 30,957 in this layout, read at the tree), and hold on each such ``SI`` takes the skew between the two leaves.
-In A0's layout, which the flow at a57cc5b rebuilds unchanged, 16,038 hold buffers stand between a flop's ``QN`` and the ``SI`` of a neighbour on another leaf, against 191 on the 14,336 links within one leaf.
+In A0's layout, which the flow at 5d32a56 rebuilds unchanged, 16,038 hold buffers stand between a flop's ``QN`` and the ``SI`` of a neighbour on another leaf, against 191 on the 14,336 links within one leaf.
 b0-power-2 had 26,491 hold buffers in all.
 
 Fix
@@ -41,7 +41,7 @@ Power comes from ``signoff run signoff/scb_slice_b0.toml -D b0=build/b0-power --
 
    * - Figure
      - b0-power-2
-     - b0-power-4 (a57cc5b)
+     - b0-power-4
    * - Synthesized cells
      - 109,539
      - 109,539
@@ -142,7 +142,7 @@ The routed netlist is equivalent to the synthesized one (``make b0-equivalence-l
 
 The 10,113 fewer hold buffers save 0.5 mW, and the total falls by 0.7 mW. Hold buffers were under 1% of the power before, so the gain is mostly in area and placed cells.
 
-With the setting unset the flow at a57cc5b rebuilds A0 (``make layout-final``) and the released B0 (``make b0-layout``) byte for byte against their release builds:
+With the setting unset the flow at 5d32a56 rebuilds A0 (``make layout-final``) and the released B0 (``make b0-layout``) byte for byte against their release builds:
 
 .. list-table::
    :header-rows: 1
