@@ -131,6 +131,140 @@ The skew check passed, with the data SRAM clock pins -26.6 to -6.2 ps from the c
 
 The registered enables also took 8,500 hold buffers away against B0, for reasons that this run does not show. The hold repair after the tree inserted them, and the tree differs between the two netlists.
 
+Each macro
+----------
+
+Clock-pin power and each macro's total with the specification's fixed figure, in mW, from the two power checks (scripts/power_breakdown).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Clock pins, B0
+     - Clock pins, b0-power-2
+     - Total, B0
+     - Total, b0-power-2
+   * - ``g_bank[0].u_bank.u_data_high.u_ram``
+     - 3.23
+     - 1.47
+     - 9.42
+     - 7.67
+   * - ``g_bank[0].u_bank.u_data_low.u_ram``
+     - 3.23
+     - 1.44
+     - 9.40
+     - 7.62
+   * - ``g_bank[0].u_bank.u_mshr.u_table0.u_rf``
+     - 6.45
+     - 0.18
+     - 8.58
+     - 2.31
+   * - ``g_bank[0].u_bank.u_mshr.u_table1.u_rf``
+     - 6.45
+     - 0.18
+     - 8.58
+     - 2.31
+   * - ``g_bank[0].u_bank.u_subentry.u_store.u_rf``
+     - 6.45
+     - 0.07
+     - 8.58
+     - 2.20
+   * - ``g_bank[0].u_bank.u_tag.u_ram``
+     - 3.23
+     - 3.23
+     - 5.36
+     - 5.36
+   * - ``g_bank[1].u_bank.u_data_high.u_ram``
+     - 3.23
+     - 1.47
+     - 9.42
+     - 7.66
+   * - ``g_bank[1].u_bank.u_data_low.u_ram``
+     - 3.23
+     - 1.45
+     - 9.40
+     - 7.62
+   * - ``g_bank[1].u_bank.u_mshr.u_table0.u_rf``
+     - 6.45
+     - 0.18
+     - 8.58
+     - 2.31
+   * - ``g_bank[1].u_bank.u_mshr.u_table1.u_rf``
+     - 6.45
+     - 0.18
+     - 8.58
+     - 2.31
+   * - ``g_bank[1].u_bank.u_subentry.u_store.u_rf``
+     - 6.45
+     - 0.07
+     - 8.58
+     - 2.20
+   * - ``g_bank[1].u_bank.u_tag.u_ram``
+     - 3.23
+     - 3.23
+     - 5.36
+     - 5.36
+   * - ``g_bank[2].u_bank.u_data_high.u_ram``
+     - 3.23
+     - 1.44
+     - 9.42
+     - 7.63
+   * - ``g_bank[2].u_bank.u_data_low.u_ram``
+     - 3.23
+     - 1.48
+     - 9.40
+     - 7.65
+   * - ``g_bank[2].u_bank.u_mshr.u_table0.u_rf``
+     - 6.45
+     - 0.19
+     - 8.58
+     - 2.32
+   * - ``g_bank[2].u_bank.u_mshr.u_table1.u_rf``
+     - 6.45
+     - 0.19
+     - 8.58
+     - 2.32
+   * - ``g_bank[2].u_bank.u_subentry.u_store.u_rf``
+     - 6.45
+     - 0.07
+     - 8.58
+     - 2.20
+   * - ``g_bank[2].u_bank.u_tag.u_ram``
+     - 3.23
+     - 3.23
+     - 5.36
+     - 5.36
+   * - ``g_bank[3].u_bank.u_data_high.u_ram``
+     - 3.23
+     - 1.54
+     - 9.42
+     - 7.73
+   * - ``g_bank[3].u_bank.u_data_low.u_ram``
+     - 3.23
+     - 1.38
+     - 9.40
+     - 7.55
+   * - ``g_bank[3].u_bank.u_mshr.u_table0.u_rf``
+     - 6.45
+     - 0.17
+     - 8.58
+     - 2.30
+   * - ``g_bank[3].u_bank.u_mshr.u_table1.u_rf``
+     - 6.45
+     - 0.17
+     - 8.58
+     - 2.30
+   * - ``g_bank[3].u_bank.u_subentry.u_store.u_rf``
+     - 6.45
+     - 0.07
+     - 8.58
+     - 2.20
+   * - ``g_bank[3].u_bank.u_tag.u_ram``
+     - 3.23
+     - 3.23
+     - 5.36
+     - 5.36
+
 Not run
 -------
 
