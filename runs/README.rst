@@ -271,6 +271,17 @@ One row for each run that decided something. Slacks are in ps at the SS corner, 
      - 0
      - 47,702 (58%)
      - `b0-power-4.rst <b0-power-4.rst>`_
+   * - b0-power-5
+     - B0 power build (2017e8b), settings of 896f0dc
+     - GDS, ECO; gate, proofs, own checks and skew passed; sign-off slack, power 171.0 mW and drop 1.43% passed
+     - 142,701 placed
+     - sign-off SS: +16.9
+     - not read
+     - sign-off FF: +8.5
+     - 2
+     - 0
+     - 47,634 (58%)
+     - `b0-power-5.rst <b0-power-5.rst>`_
 
 Other records: `reset-probe.rst <reset-probe.rst>`_ (the reset pin budgets), `b0-power-0.rst <b0-power-0.rst>`_ (B0's power by class, unit and kind of cell), `drc-1.rst <drc-1.rst>`_ (further DRC draws on both release layouts), `ci-2.rst <ci-2.rst>`_ (CI's steps side by side) and `signoff-5.rst <signoff-5.rst>`_ (``make signoff`` of both revisions from a clean checkout).
 
