@@ -150,3 +150,8 @@ Step times (s)
 The bench sign-off (lock, design, bench, mutants and coverage at 4 jobs) is now the longest lane at 772 s, and A0's lane (synthesis, layout, then the early check beside the gate, own checks, proof and floorplan check) ends about when it does.
 A layout keeps the flow's 8 threads, since a layout repeats exactly only at the thread count that made it, so the two layouts share the cores for about seven minutes, and they took 12% (A0) and 19% (B0) longer than one after the other.
 The 30-minute aim is met with room on this machine. The CI service runs on other hardware, and its time is not measured here.
+
+Later runs
+----------
+
+A seventh lane for B0's power build (its tree, synthesis and proof, bench, lockstep run and the unit bench of its macro clock gates) was added afterwards. On clean clones with an empty ``HOME``, CI passed all 33 steps in 748 s at 4df7d75 and in 562 s at 8665847, the second on a machine with only B0's sign-off run beside it.
