@@ -26,9 +26,7 @@ The gate becomes an ``ICGx5_ASAP7_75t_L`` (53 ps at SS, 29 ps at FF into 25 fF) 
     [INFO FLW-0944] Macro clocks -22.1 to -1.0 ps from the mean register branch at the slow corner.
     [INFO FLW-0945] Macro clock gates -76.3 to -55.0 ps from the mean register branch at the slow corner.
 
-The first layout passed the layout gate, but its routed netlist failed the equivalence check::
-
-    Verdict: REJECTED (exit 3): candidate-undriven-net in/net.v:124398: net20039 has no source and is compared
+The first layout passed the layout gate, but the equivalence check rejected its routed netlist, because a net (``net20039``) had no driver.
 
 The reset spine had taken out a repeater between the gate of ``req_ready[10]`` and its port, and that repeater also drove an AND2 inside.
 The spine now keeps such a repeater for its logic and lets a copy of the gate drive the port (8a46410), which made 16 of the 32 port gates copies instead of 15.
@@ -106,7 +104,7 @@ The layout gate read::
     hold: worst slack 17.5 ps, g_port[2].g_portn.u_port.skid1[22]$_DFFE_PP_/QN -> g_port[2].g_portn.u_port.skid0[12]$_DFFE_PP_/SI, 0 failing endpoints
     LAYOUT GATE PASS
 
-The routed netlist is equivalent to the synthesized one (``make b0-equivalence-layout B0_POWER=1``, ``Verdict: EQUIVALENT (exit 0)``).
+The routed netlist is equivalent to the synthesized one (``make b0-equivalence-layout B0_POWER=1`` passed).
 ``make b0-checks B0_POWER=1`` passed: scan shift on 36 chains in 1,139 cycles, known control outputs after reset on the RTL and the synthesized netlist, SLVT 3.45% synthesized and 6.12% routed, and the four bad cases failed.
 
 A gated macro pin is clocked through a ``BUFx4f`` that drives 2 fF (25 ps at SS) and the gate, about 24 ps later than an ungated pin on the same level.

@@ -25,8 +25,8 @@ With ``SCB_SCAN_REORDER=1``, which ``B0_POWER=1`` passes to the layout, ``flow/s
 ::
 
     [INFO FLW-0972] Scan reorder: 36 chains, leaf changes 16945 before and 3030 after, chain length 157323 um before and 79983 um after, 415 repeaters removed.
-    [INFO RSZ-0046] Found 6172 endpoints with hold violations.
-    [INFO RSZ-0032] Inserted 10817 hold buffers.
+
+The hold repair after the tree then found 6,172 endpoints below its margin and inserted 10,817 hold buffers.
 
 Results
 -------
