@@ -105,6 +105,11 @@ The layout gate, ``make b0-equivalence-layout B0_POWER=1``, ``make b0-checks B0_
 
 This is the layout that release 1.1 would sign off: 171.0 mW against the aim of 236 mW, and a drop of 1.43% against the limit of 3%.
 
+.. image:: b0-power-5-route.png
+   :width: 800
+
+The routed layout, drawn from its final DEF by ``scripts/layout_image.tcl``: the data SRAMs, register files and tags along the south edge in A0's places, and the gates beside the macros' clock pins.
+
 Not run
 -------
 
