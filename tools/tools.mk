@@ -147,9 +147,9 @@ $(UNIT_DIR)/async_fifo.pass: $(ASYNC_FIFO_RTL) $(ASYNC_FIFO_BENCH)
 	touch $@
 
 # UNIT BENCH OF THE MACRO CLOCK GATES
-# Two banks of a tree with the power patches: one under the bank testbench's test, one under
+# Two banks of B0's tree: one under the bank testbench's test, one under
 # random inputs and scan. Each test runs at two limits, on one thread each.
-GATE_TREE ?= $(BUILD)/b0-power/tree
+GATE_TREE ?= $(BUILD)/b0/tree
 GATE_FILES = $(addprefix $(GATE_TREE)/,models/ICGx1_ASAP7_75t_R.v models/fakeram7_128x64.v models/fakeram7_256x256.v \
   models/fakeregfile_32x46.v models/fakeregfile_64x64.v rtl/scb_icg.v rtl/scb_rr_arb.v rtl/scb_sram_tag.v \
   rtl/scb_sram_data.v rtl/scb_rf_mshr.v rtl/scb_rf_sub.v rtl/scb_subentry.v rtl/scb_mshr.v rtl/scb_bank.v)
