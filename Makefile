@@ -147,11 +147,11 @@ layout-gate-case:
 # REVISION B0
 # B0 is A0 with every eco/b0_*.patch applied in name order, in a tree of its own. Its
 # synthesis, bench and equivalence check are A0's rules, given the tree's files.
-# With B0_POWER=1 the power patches of eco/power follow, in a build folder of their own
-B0_POWER ?= 0
-B0_DIR := $(BUILD)/b0$(if $(filter 1,$(B0_POWER)),-power)
+# Release 1.1 adds the macro clock gates (eco/b0_rtl_macro_clocks.patch); release 1.0's B0
+# is built from its own commit (README, Releases).
+B0_DIR := $(BUILD)/b0
 B0_TREE := $(B0_DIR)/tree
-B0_PATCHES ?= $(sort $(wildcard eco/b0_*.patch)) $(if $(filter 1,$(B0_POWER)),$(sort $(wildcard eco/power/*.patch)))
+B0_PATCHES ?= $(sort $(wildcard eco/b0_*.patch))
 
 b0_design = $(shell python3 -c 'import json; d = json.load(open("$(B0_TREE)/design.json")); print(" ".join($(1)))')
 B0_FILES = RTL_FILES="$(addprefix $(B0_TREE)/,$(call b0_design,d["files"]))" \
@@ -202,9 +202,8 @@ b0-unit-bench: b0-tree
 b0-unit-case: b0-tree
 	$(MAKE) unit-case TEST=$(TEST) $(B0_UNIT_FILES)
 
-# The macro clock gates of the power build against their enables, in traffic and in scan
+# The macro clock gates against their enables, in traffic and in scan
 b0-gate-bench: b0-tree
-	@test "$(B0_POWER)" = 1 || { echo "b0-gate-bench runs on the power build: give B0_POWER=1"; exit 1; }
 	$(MAKE) $(B0_DIR)/unit/gates.pass UNIT_DIR=$(B0_DIR)/unit GATE_TREE=$(B0_TREE)
 
 # B0's layout starts from A0's floorplan: the outline, rows, tracks, pins and macro places
@@ -213,18 +212,18 @@ B0_LAYOUT := $(B0_DIR)/layout
 .PHONY: b0-layout b0-handoff b0-compare b0-equivalence-layout b0-layout-gate b0-checks b0-signoff
 B0_LAYOUT_SETTINGS = LAYOUT_WORK=$(B0_LAYOUT) LAYOUT_NETLIST=$(B0_DIR)/synth/$(TOP).v \
   LAYOUT_SDC=$(B0_DIR)/synth/$(TOP).sdc FLOORPLAN_DEF=$(abspath $(B0_DIR)/a0_floorplan.def) \
-  $(B0_ECO_SETTINGS) $(B0_POWER_SETTINGS)
+  $(B0_ECO_SETTINGS) $(B0_CLOCK_SETTINGS)
 
-# The power build's macro clock gates join the tree in their macros' places, its scan chains
-# are stitched again by clock leaf after the tree (runs/b0-power-4.rst), and its hold is
-# repaired 5 ps over the limit at the tree, at global route and after routing, since after
-# routing the flow's timer reads FF hold at most 2.6 ps above sign-off's near the limit
+# B0's macro clock gates join the tree in their macros' places, its scan chains are stitched
+# again by clock leaf after the tree (runs/b0-power-4.rst), and its hold is repaired 5 ps
+# over the limit at the tree, at global route and after routing, since after routing the
+# flow's timer reads FF hold at most 2.6 ps above sign-off's near the limit
 # (runs/b0-power-3.rst). A change here builds its tree again.
-B0_POWER_SETTINGS = $(if $(filter 1,$(B0_POWER)),SCB_MACRO_GATES=1 SCB_SCAN_REORDER=1 HOLD_SLACK_MARGIN=5 SCB_ECO_HOLD_MARGIN=5)
-B0_POWER_STAMP := $(B0_LAYOUT)/stamps/b0-power
-$(B0_POWER_STAMP): FORCE
+B0_CLOCK_SETTINGS = SCB_MACRO_GATES=1 SCB_SCAN_REORDER=1 HOLD_SLACK_MARGIN=5 SCB_ECO_HOLD_MARGIN=5
+B0_CLOCK_STAMP := $(B0_LAYOUT)/stamps/b0-clock
+$(B0_CLOCK_STAMP): FORCE
 	mkdir -p $(@D)
-	echo '$(B0_POWER_SETTINGS)' > $@.new
+	echo '$(B0_CLOCK_SETTINGS)' > $@.new
 	cmp -s $@.new $@ && rm $@.new || { mv $@.new $@; rm -f $(B0_LAYOUT)/results/asap7/$(TOP)/base/4_1_cts.odb; }
 
 # B0's ECO picks the port delays' reference pin again on the routed wires and aims 13 ps
@@ -239,7 +238,7 @@ $(B0_ECO_STAMP): FORCE
 
 FORCE:
 
-b0-layout: b0-synth layout-floorplan $(B0_ECO_STAMP) $(if $(filter 1,$(B0_POWER)),$(B0_POWER_STAMP))
+b0-layout: b0-synth layout-floorplan $(B0_ECO_STAMP) $(B0_CLOCK_STAMP)
 	mkdir -p $(B0_DIR)
 	scripts/floorplan_def $(LAYOUT_RESULTS)/2_floorplan.def -o $(B0_DIR)/a0_floorplan.def $(addprefix --macro ,$(MACROS))
 	scripts/floorplan_def $(LAYOUT_RESULTS)/2_floorplan.def -o $(B0_DIR)/a0_frozen.def $(addprefix --macro ,$(MACROS)) \

@@ -6,7 +6,7 @@ design = "$b0/design.json"
 patience = 3
 
 [vars]
-# B0's build folder; the power build is judged with -D b0=build/b0-power
+# B0's build folder (make b0-signoff-run passes its own with -D b0=...)
 b0 = "build/b0"
 layout = "$b0/layout/results/asap7/scb_slice/base"
 
@@ -95,6 +95,13 @@ input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.450]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
+
+# GOALS OF RELEASE 1.1
+# Power at the workload at least 10% below release 1.0's 262.2 mW (runs/b0-signoff-1.rst),
+# from the macro clock gates and the smaller hold repair (Fairway-SCB slice, Macro clock gates)
+[[goal]]
+figure = "power_mw"
+max = 236
 
 # MACROS
 [[macro]]
