@@ -161,13 +161,13 @@ The fixes are in the plan and the interface, and the cases in the plan's B0 test
 
 The review changed no requirement.
 
-Macro clock gates of B0's power build
--------------------------------------
+Macro clock gates of B0
+-----------------------
 
-The macro clock gates of B0's power build (Fairway-SCB slice, Macro clock gates (B0 power build)) were reviewed in the same way after their first RTL, by a reader who had only the requirements and the changed plan.
+The macro clock gates that B0 carries from release 1.1 (Fairway-SCB slice, Macro clock gates (B0)) were reviewed in the same way after their first RTL, on the separate power build that preceded that release, by a reader who had only the requirements and the changed plan.
 That RTL gated all 36 macro clock ports with the ports' own enables.
 The reader found P1 to P6.
-The fixes are in the plan and in the power patch, and the gates are checked by the unit bench ``tb_gates`` (``make b0-gate-bench B0_POWER=1``, Unit benches of the units around the banks).
+The fixes are in the plan and in the gate patch (eco/b0_rtl_macro_clocks.patch), and the gates are checked by the unit bench ``tb_gates`` (``make b0-gate-bench``, Unit benches of the units around the banks). Commands below that name ``B0_POWER=1`` are those of the power build at the commits they cite.
 
 .. list-table::
    :header-rows: 1
@@ -181,8 +181,8 @@ The fixes are in the plan and in the power patch, and the gates are checked by t
    * - P1
      - The plan does not say where a gate joins the tree. Joined where the macro pin was, each gate clocks its macro about 180 ps (SS) later than release 1.0 does, which takes the core skew over 60 ps, costs every path from a miss table's read data that delay, and adds it to the hold of over 3,000 macro inputs at FF.
      - serious
-     - The tree taps each gate early by its own delay, so that every macro pin keeps release 1.0's arrival, and macro clock pins count in the core skew. The layout part is open: the flow still rejoins macro pins to the ungated tree and is being changed separately.
-     - Open until the power build has a layout. Then the clock skew check and the flow's hold report on the routed power build
+     - The layout makes each gate an ``ICGx5``, places it at its macro's clock pin and joins it to the tree in the macro's place, behind a buffer of its own, so that a gated register file is clocked about 8 ps earlier and a gated data SRAM about 24 ps later than in release 1.0; macro clock pins count in the core skew. The plan's first fix, a tap early by the gate's delay, was not built (Layout of scb_slice, Clock trees).
+     - The clock skew check on B0's routed layout of release 1.1 (36.6 ps at SS, 27.4 ps at FF, with ``make b0-built`` at cd48788) and sign-off's slack check in its whole runs (runs/b0-signoff-2.rst)
    * - P2
      - With the gates clocked early, a gate enable has the gate's delay plus its setup, less 55 ps, than the macro pin's own enable. The miss tables' read enables come from the issue decision, their write enables from the merge compare on the table read data, and the tag's from the arbiter's grant.
      - serious
@@ -197,11 +197,11 @@ The fixes are in the plan and in the power patch, and the gates are checked by t
      - A gate whose enable is tied to 1, or one that loses its test enable, survives every check, since the bench, lockstep run and equivalence check see no function change and ``scan_en`` is 0 in all of them.
      - serious
      - A unit bench with a checker on every macro clock port: the gated clock pulses exactly when its enable or ``scan_en`` is high, the port's own enable finds the gate open, and the miss unit's gates are closed after an idle cycle, with 13 intervals of ``scan_en``.
-     - ``make b0-gate-bench B0_POWER=1``. Copies with a gate enabled by a constant, a lost test enable, a gate register without its walk start or replay term, and a gate register loaded with 1 each failed it
+     - ``make b0-gate-bench``. Copies with a gate enabled by a constant, a lost test enable, a gate register without its walk start or replay term, and a gate register loaded with 1 each failed it
    * - P5
      - The stash sections said that B0 adds no clock gate and that its clock tree keeps A0's gates, which the power build contradicts.
      - minor
-     - The plan says that the power build is meant to become B0's release 1.1, and each sentence names the release it holds for.
+     - Each sentence of the plan names the release it holds for: release 1.0 of B0 has no macro gate, release 1.1 has 32.
      - Review of the plan
    * - P6
      - The gate table named ``fill_write`` and the reset list ``s2_write``. The reset list left out the issue decision's fill-waiting term. The plan did not say whether tag valid bits are reset, or that the last-write register replaces the read data when a read and a write of one slot meet through two gates, and recorded neither the equivalence check nor the cause of the cell count change.

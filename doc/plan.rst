@@ -520,7 +520,7 @@ Every miss lookup and every fill also compares the stash, and ``CTRL.stash_enabl
 B0 also mends the AXI4 read side's crossing reset (eco/b0_reset.patch), whose fault A0 keeps (Interface of the slice, Crossing reset).
 B0 is a patch in eco/ applied to a copy of the frozen A0 RTL, with the same outline, pins and macro placement, and a sign-off configuration of its own with the same limits and a ``[frozen]`` table.
 The stash is specified in the next section.
-B0's power build, which is meant to become its release 1.1, also gates the macro clocks (Macro clock gates (B0 power build)).
+From release 1.1, B0 also gates the macro clocks (Macro clock gates (B0)).
 
 Stash (B0)
 ----------
@@ -564,7 +564,7 @@ A stash entry holds what a table entry holds except the index in the other table
 
 Only the valid and issued bits are reset.
 The four entries take 168 flip-flops a bank.
-They are loaded through enable multiplexers rather than clock gates, so the clock tree of B0's release 1.0 keeps A0's gates. The power build adds gates on macro clock ports alone (Macro clock gates).
+They are loaded through enable multiplexers rather than clock gates, so the stash adds no clock gate. Release 1.1 of B0 adds gates on macro clock ports alone (Macro clock gates (B0)).
 
 Entries in and out
 ~~~~~~~~~~~~~~~~~~
@@ -839,7 +839,7 @@ With the crossing reset's request following the other side's wanted bit (b0-rout
 If a change to B0 takes it over that ceiling, the subentry write registers of a stash merge go first (the merge then waits a cycle when both paths write), then the stash's own read issue leg (the stash then issues through the scan's key leg).
 At the frozen core of 82,700 um2 the utilization counted this way goes from 53.0% to 53.7%, and the routed 58% of route-7 to about 58.7%.
 The 32 core scan chains grow by 761 flip-flops to about 846 each, under the limit of 1,000.
-B0's release 1.0 adds no pin, SRAM or clock gate. Its power build, meant to become release 1.1, adds 32 macro clock gates and no pin or SRAM.
+B0's release 1.0 adds no pin, SRAM or clock gate. Release 1.1 adds 32 macro clock gates and no pin or SRAM.
 Synthesis misses the core clock by 3 ps by its own estimate of the layout, against 19.1 ps to spare for A0, on a path from a miss table's read data to the free list's allocate input.
 The estimate moved by about 20 ps either way between equivalent codings of the stash changes (from a 57 ps miss to 6 ps to spare), and the RTL at 81836ed met it by 12.3 ps, so the miss lies within the estimate's spread and B0's layout timing has to settle it.
 
@@ -1026,15 +1026,15 @@ Fill of a held entry in the cycle the enable is set (``stash_enable``, move only
 
   C's waiters are answered once, the bank grants again, and a later miss to C inserts anew and reads C once.
 
-Macro clock gates (B0 power build)
-----------------------------------
+Macro clock gates (B0)
+----------------------
 
-B0's power build clocks 32 of the 36 macro clock ports through a clock gate of their own, placed in the macro's wrapper.
+From release 1.1, B0 clocks 32 of the 36 macro clock ports through a clock gate of their own, placed in the macro's wrapper.
 The tag SRAMs stay on the tree.
 Each gate is an ``scb_icg`` whose test enable is ``scan_en``, as for the other gates, and ``scb_mshr`` and ``scb_subentry`` pass ``scan_en`` down to their register files.
-The change is eco/power/b0_macro_clocks.patch, which ``B0_POWER=1`` applies after B0's own patches in a build folder of its own (build/b0-power).
-The power build is meant to become B0's release 1.1.
-Release 1.0 of B0 has no macro gate, and what the other sections say of B0's pins, SRAMs and clock gates holds for it.
+The change is eco/b0_rtl_macro_clocks.patch, which ``make b0-tree`` applies after the stash patch, with B0's other patches.
+It was first built as a separate power build, which ``B0_POWER=1`` selected in a build folder of its own; the commands below that name that setting are those of the commits they cite, and the same targets without it build the same tree now.
+Release 1.0 of B0 (8a7ac96) has no macro gate.
 
 A gate is clocked about 180 ps ahead of its macro at SS (below, Timing), so an enable that settles late in the cycle cannot drive it.
 The miss tables and the subentry store are therefore gated by registers that are set a cycle ahead from every term that can raise the port's own enable in the next cycle.
@@ -1103,7 +1103,7 @@ A table write needs a miss or retry lookup, issued in the cycle before, or a run
 A store read needs a walk start, one cycle after its fill lookup, or ``row_ready``, which a start sets and a walk keeps.
 A store write is registered from a miss lookup, so ``store_write_open`` equals ``sub_write`` in every cycle.
 
-The unit bench of the gates (``make b0-gate-bench B0_POWER=1``, described in Unit benches of the units around the banks, Macro clock gates) checks every one of these against the port's own enable in every cycle, together with the gates themselves, scan and the idle miss unit.
+The unit bench of the gates (``make b0-gate-bench``, described in Unit benches of the units around the banks, Macro clock gates) checks every one of these against the port's own enable in every cycle, together with the gates themselves, scan and the idle miss unit.
 
 Behaviour
 ~~~~~~~~~
@@ -1139,16 +1139,18 @@ Scan shift and reset
 Timing
 ~~~~~~
 
-Each gate is placed beside its macro, and the core tree taps it early by the gate's own delay, so that every macro clock pin keeps the arrival it has in release 1.0.
+Synthesis maps each gate to an ``ICGx1``, which would clock its macro about 180 ps late at SS (77 ps at FF) driving a 25 fF pin alone, more than any path from a miss table's read data can spare.
+The layout therefore makes each gate an ``ICGx5``, places it at its macro's clock pin and joins it to the core tree in the macro's place (Layout of scb_slice, Clock trees).
+An ``ICGx5`` into one macro pin takes about as long as the buffer that drives an ungated macro pin (53 against 54 ps at SS), behind a ``BUFx4f`` of its own that drives 2 fF.
+A gated register file is then clocked about 8 ps earlier than in release 1.0, because one buffer no longer drives both of its pins, and a gated data SRAM about 24 ps later.
 Macro clock pins count as sinks of the core tree in its skew limit of 60 ps, like register clock pins.
-Paths from the macros' read data and the hold of the macros' inputs then keep the figures of release 1.0.
-A gate joined where the macro pin was would clock the macro late by the gate's delay beyond the tree buffer it replaces (about 180 ps at SS and 77 ps at FF for an ``ICGx1`` driving a 25 fF pin alone), which no path from a miss table's read data can spare and which over 3,000 macro inputs would have to meet as hold at FF.
+The data SRAMs' inputs, which need 50 ps of hold at FF, take more hold buffers for the later clock (Open points).
 
-With the gate clocked early, its latch closes that much before the macro pin's edge.
-A gate enable must therefore settle its own delay plus its setup ahead of the edge at the macro pin, where the pin's own enable needs 55 ps.
-The register-driven enables arrive about 80 ps after the edge and have about 670 ps to spare against an ideal gate clock, so over 450 ps with the gate 180 ps early.
-The data halves' enables arrive at about 365 ps, which leaves about 185 ps.
-These arrivals are from the synthesized netlist timed again as it stands, with ideal clocks and fan-out wires (2017e8b).
+The gate is clocked about its own delay, 53 ps at SS, before the edge at its macro pin, and its latch closes then.
+A gate enable must therefore settle its setup that much ahead of the edge at the macro pin, where the pin's own enable needs 55 ps.
+The register-driven enables arrive about 80 ps after the edge and have about 670 ps to spare against an ideal gate clock, so over 600 ps with the gate 53 ps early.
+The data halves' enables arrive at about 365 ps, which leaves about 310 ps.
+These arrivals are from the synthesized netlist timed again as it stands, with ideal clocks and fan-out wires (2017e8b); the layout's and sign-off's timers check each gate's enable as a clock-gating check at both corners.
 The early clock helps the gate's hold, since a new enable leaves its register after the gate has closed.
 
 Synthesis of the power build (``make b0-synth B0_POWER=1`` at 2017e8b) gives 109,539 cells against 109,910 for release 1.0 of B0.
@@ -1233,6 +1235,6 @@ The layout of run b0-power-1 was made from the first form of the patch, whose ga
 Open points
 ~~~~~~~~~~~
 
-- The gates on registered enables described above have no layout yet. The layout of run b0-power-1, made from the first form of the patch, joins each gate to the register tree in its macro's place and leaves the macro on its gated net. Sign-off's slack check passes it (+10.2 ps at SS, +16.3 ps at FF), but the data SRAMs are clocked about 20 ps later than in B0 and take 353 more hold buffers at their inputs. Hanging their gates a level higher saved about 6,800 hold buffers in trials that broke the core skew limit or the layout gate's setup.
+- Each gate takes its macro's place in the tree, so the data SRAMs are clocked about 24 ps later than in release 1.0 and their inputs take more hold buffers (1,190 against 837 in run b0-power-1). Hanging their gates one level higher cut that to 485 to 547 in trials that broke the core skew limit or missed setup in the layout gate by up to 1.2 ps (Layout of scb_slice, Clock trees).
 - A gate register that opens more often than its rule, in cycles in which the miss unit is busy, changes only power. The unit bench catches a gate that opens after an idle cycle, but not one that opens too often while the unit works.
 - The replay term of the miss tables' read gate is the only term in a cycle in few cases. The unit bench caught its removal in 2 cycles of one run, both in the bank with random inputs.

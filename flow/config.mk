@@ -99,7 +99,7 @@ export SCB_RESET_PORT_BUFFER  = BUFx4f_ASAP7_75t_SL
 export SCB_RESET_PORT_SPAN    = 37.5
 export SCB_RESET_INVERTER     = INVx4_ASAP7_75t_SL
 export SCB_TOOL_HOOKS         = $(abspath $(FLOW_DIR)/../tools/hooks)
-# With SCB_SCAN_REORDER, which only B0's power build sets, each chain is stitched again
+# With SCB_SCAN_REORDER, which only B0's layout settings set, each chain is stitched again
 # after the tree so that the flops of one clock leaf follow each other (scan_reorder.tcl)
 export SCB_SCAN_REORDER      ?= 0
 
