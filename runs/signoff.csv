@@ -20,16 +20,16 @@ scb_slice-b0,bench_held_stall_cycles_stash_off,79610
 scb_slice-b0,bench_held_stall_cycles_stash_on,10991
 scb_slice-b0,bench_hit_latency_cycles,7
 scb_slice-b0,bench_quadrant_accepts_per_cycle,4
-scb_slice-b0,cell_area_um2,23208.4
+scb_slice-b0,cell_area_um2,21852.6
 scb_slice-b0,core_area_um2,82699.2
 scb_slice-b0,die_area_um2,85903.3
 scb_slice-b0,excepted_endpoints,1392
 scb_slice-b0,exceptions,12
-scb_slice-b0,hold_slack_ns,0.016206
+scb_slice-b0,hold_slack_ns,0.008483
 scb_slice-b0,max_delays_ns,0.8
 scb_slice-b0,period_ns,0.8333
-scb_slice-b0,power_mw,262.191
-scb_slice-b0,setup_slack_ns,0.006745
-scb_slice-b0,synth_cells,109886
+scb_slice-b0,power_mw,170.97
+scb_slice-b0,setup_slack_ns,0.01691
+scb_slice-b0,synth_cells,109515
 scb_slice-b0,timed_endpoints,133213
-scb_slice-b0,wire_length_um,1.61554e+06
+scb_slice-b0,wire_length_um,1.56961e+06
