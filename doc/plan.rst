@@ -1229,7 +1229,7 @@ The duties below are the shares of the whole ``workload`` run (3,078 cycles, its
 
 Gates on the ports' own enables, with the tag gated too, would save 92.2 mW in the same run.
 The registers give up 0.9 mW on the miss tables' read clocks, whose gate opens while a fill waits or a miss is queued, and the ungated tags 1.3 mW.
-Sign-off's power check on the power build's layout adds the clock tree and the gates themselves and will give the figure for the whole run.
+Sign-off's power check on the layout of release 1.1 adds the clock tree and the gates themselves: 171.0 mW against 262.2 mW for release 1.0, of which the macros' clock pins draw 26.3 mW against 116.2 mW (runs/b0-signoff-2.rst, Before and after).
 The layout of run b0-power-1 was made from the first form of the patch, whose gates took the ports' own enables and gated the tag as well. Sign-off's power check gives it 169.3 mW against 262.2 mW for B0, and the macros draw 107.6 mW of it against 199.7 mW.
 
 Open points

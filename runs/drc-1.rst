@@ -2,7 +2,7 @@ drc-1: further DRC draws on the release layouts
 ================================================
 
 Sign-off's ``drc`` check runs the kit's deck on 183 of the die's 915 windows of 10 um, drawn by its seed, so each release run checked a fifth of each revision's GDS.
-We ran the check alone with four other seeds on each revision's release GDS, the one that the release runs of 8a7ac96 judged (runs/signoff-4.rst, runs/b0-signoff-1.rst), from clean clones of that commit with the release builds::
+The check ran alone with four other seeds on each revision's release GDS, the one that the release runs of 8a7ac96 judged (runs/signoff-4.rst, runs/b0-signoff-1.rst), from clean clones of that commit with the release builds::
 
     signoff run signoff/scb_slice.toml --only drc --seed N --out build/drc-seedN -j 4
     signoff run signoff/scb_slice_b0.toml --only drc --seed N --out build/drc-seedN -j 4
