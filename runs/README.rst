@@ -282,7 +282,18 @@ One row for each run that decided something. Slacks are in ps at the SS corner, 
      - 0
      - 47,634 (58%)
      - `b0-power-5.rst <b0-power-5.rst>`_
+   * - b0-signoff-2
+     - B0 release 1.1 (cd48788, 335169e), and eaad0bc
+     - recording run of 22 checks: PARTIAL, 22 passed; clocks audit: 4 passed; with the release bars at eaad0bc: PASS, 31 passed
+     - 109,515 synthesized, 142,701 placed
+     - sign-off SS: +16.9
+     - not read
+     - sign-off FF: +8.5
+     - 2
+     - 0
+     - 21,853 cells (57.6%)
+     - `b0-signoff-2.rst <b0-signoff-2.rst>`_
 
 Other records: `reset-probe.rst <reset-probe.rst>`_ (the reset pin budgets), `b0-power-0.rst <b0-power-0.rst>`_ (B0's power by class, unit and kind of cell), `drc-1.rst <drc-1.rst>`_ (further DRC draws on both release layouts), `ci-2.rst <ci-2.rst>`_ (CI's steps side by side) and `signoff-5.rst <signoff-5.rst>`_ (``make signoff`` of both revisions from a clean checkout).
 
-``signoff.csv`` is written by the sign-off command (``signoff run ... --record``, which ``make signoff`` and ``make b0-signoff`` run unless told otherwise) and holds the figures of A0's whole run in `signoff-3.rst <signoff-3.rst>`_ (rows ``scb_slice``) and of B0's recorded run in `b0-signoff-1.rst <b0-signoff-1.rst>`_ (rows ``scb_slice-b0``); later runs, and every release run, compare their figures with it.
+``signoff.csv`` is written by the sign-off command (``signoff run ... --record``, which ``make signoff`` and ``make b0-signoff`` run unless told otherwise) and holds the figures of A0's whole run in `signoff-3.rst <signoff-3.rst>`_ (rows ``scb_slice``) and of B0's release 1.1 in `b0-signoff-2.rst <b0-signoff-2.rst>`_ (rows ``scb_slice-b0``; release 1.0's in `b0-signoff-1.rst <b0-signoff-1.rst>`_); later runs, and every release run, compare their figures with it.

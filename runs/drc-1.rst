@@ -123,12 +123,57 @@ One stock marker
 
 B0's draws 11, 13 and 14 hold a marker of a fifteenth stock class, ``GATE.ACTIVE.S.4``, at (13.753, 136.107) to (13.758, 136.188) um, in the top row at the west end.
 It lies 27 nm above the row boundary at y = 136.08 um, inside ``AO211x2_ASAP7_75t_SL`` (``remap64751``, placed N at x = 13.662 um) and over ``INVx1_ASAP7_75t_L`` (``_120623_``, placed FS in the row below), where an SLVT cell abuts an LVT cell across the rail.
-The marker is in the kit's cells as placed side by side in legal rows, not in any wire of ours, and sign-off takes its class as one that stock blocks break too, so it is listed here and was not changed.
+The marker is in the kit's cells as placed side by side in legal rows, not in any routed wire, and sign-off takes its class as one that stock blocks break too, so it is listed here and was not changed.
 Moving either cell would change B0's released database, whose netlist and DEF rebuild byte for byte.
 A0's draws hold no marker of that class.
+
+B0 of release 1.1
+-----------------
+
+B0's GDS of release 1.1 (runs/b0-signoff-2.rst) is a new layout. Its release run at eaad0bc drew the default windows, and two more draws ran on the working tree's build of cd48788, whose final DEF equals the release clone's byte for byte (its GDS differs from the clone's only in 1,224 bytes at the date fields of the library and structure headers)::
+
+    signoff run signoff/scb_slice_b0.toml --only drc --seed N --out build/b0/drc-seedN -j 4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Verdict
+     - Windows
+     - New windows
+     - Checked so far
+     - Violations
+     - Stock markers (rule classes)
+     - Time (s)
+   * - release run, default seed
+     - pass
+     - 183
+     - 183
+     - 183 (20.0%)
+     - 0
+     - 136,505 (14)
+     - 5,683 (beside the other checks)
+   * - seed 11
+     - pass
+     - 183
+     - 121
+     - 304 (33.2%)
+     - 0
+     - 140,492 (14)
+     - 1,323
+   * - seed 12
+     - pass
+     - 183
+     - 83
+     - 387 (42.3%)
+     - 0
+     - 134,249 (14)
+     - 1,310
+
+Seeds 13 and 14 were not run on it, so 528 of its 915 windows (57.7%) are in no draw.
 
 Not checked
 -----------
 
-- About 48% of each die's windows are in no draw. The check has no option to run every window, and a draw takes 30 to 50 minutes at 4 jobs on this machine.
+- About 48% of each release 1.0 die's windows, and 57.7% of B0's die of release 1.1, are in no draw. The check has no option to run every window, and a draw takes 30 to 50 minutes at 4 jobs on this machine.
 - The fakeram and fakeregfile macros have no layout, so the deck sees only their LEF pins inside the windows that hold them.
