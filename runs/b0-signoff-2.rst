@@ -65,7 +65,7 @@ The figures of runs/signoff.csv come from one run of the checks that give them, 
 It ended ``SIGNOFF PARTIAL`` with 22 checks passed in 38 min and wrote 14 figures (committed in eaad0bc).
 A whole recording run would have taken about 2 h 40 min, and with the release run after it the two would not have fitted into the time left for this release, so the long checks (``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``drc``, ``gatesim``, ``mutants``, ``coverage``) were left to the whole release run.
 They give four figures (``timed_endpoints``, ``exceptions``, ``excepted_endpoints``, ``max_delays_ns``), which stay as release 1.0 recorded them; the release run's ``record`` check compares them within 2%.
-Beside the recording run, ``--only clocks,sdc,constrained,exceptions -j 2`` on the same build passed all four checks (16, 21, 19 and 3 items) in 2 h 2 min, the first time that sign-off's clocks audit ran to its end on a layout with the macro gates. It read 133,339 timed endpoints against the recorded 133,213 (0.09% more: the 32 gates' clock-gating checks and their enables), a clock skew of 45.4 ps and a port skew of 17.8 ps.
+Beside the recording run, ``--only clocks,sdc,constrained,exceptions -j 2`` on the same build passed all four checks (16, 21, 19 and 3 items) in 2 h 2 min, the first time that sign-off's clocks audit ran to its end on a layout with the macro gates. It read 133,339 timed endpoints against the recorded 133,213 (0.09% more), a clock skew of 45.4 ps and a port skew of 17.8 ps.
 
 Release run
 -----------
