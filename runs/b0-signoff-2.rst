@@ -105,6 +105,15 @@ It ran from 12:08 to 14:29 UTC (2 h 21 min) and ended::
    * - antenna, levels, faults
      - N/A: the kit has no antenna rules; no macro is a hardened block; no [[fault]] is listed
 
+Excerpt of its report (figures, as printed by report.json)::
+
+    power_mw=170.97 setup_slack_ns=0.01691 hold_slack_ns=0.008483 ir_drop_pct=1.4289
+    drop/VDD 1.3157 % (at most 3), 9.21 mV at g_bank[0].u_bank.u_tag.u_ram
+    drop/VSS 1.4289 % (at most 3), 10 mV at g_bank[2].u_bank.u_tag.u_ram
+    clock_skew_ns=0.045431 port_skew_ns=0.017777 utilisation_pct=57.6 placed_cells=142701
+    synth_cells=109515 timed_endpoints=133339 router_violations=0
+    goals: power_mw 170.97 (at most 236); bench_accepts_per_cycle 4 (at least 4); bench_hit_latency_cycles 7 (at most 7)
+
 From its report: setup +16.9 ps at SS, hold +8.5 ps at FF (worst hold in the functional and the shift mode on a scan input of a subentry slot register), static drop 1.32% on VDD (at bank 0's tag SRAM) and 1.43% on VSS (at bank 2's tag SRAM), power 171.0 mW, clock skew 45.4 ps, port skew 17.8 ps, utilization 57.6%, 142,701 placed cells.
 
 Mutants
