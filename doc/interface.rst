@@ -224,8 +224,14 @@ A bank delays a request that it would otherwise grant, with no loss, when
 
 - it holds no response credit for the request's quadrant (six credits a quadrant, one for each request on its way to that quadrant);
 - its miss queue (four entries) could overflow;
-- an insertion has left an entry that found no place (a held entry) and, in B0, the stash is full or disabled, until a fill frees a table slot for it or, with the stash enabled, a stash entry;
+- an insertion has left an entry that found no place (a held entry) and, in B0, the stash is full or disabled, until that entry is placed;
 - its chain walker has waited eight cycles to send a fill word, until that word has been sent.
+
+Every fill that frees a table slot while an entry is held retries the held entry.
+The entry takes one of its own two slots if either is free, and otherwise, with ``LIMIT`` above 0, it starts a new insertion run.
+The bank grants during that run, and an entry that the run leaves over, which may be another line, is held again.
+With ``LIMIT`` at 0 the entry stays held until a later retry finds one of its slots free.
+The fill of the held line itself also ends the stall.
 
 Stash
 ~~~~~
@@ -235,7 +241,7 @@ A stash entry stays until its line's fill returns.
 A miss to a stashed line merges into it, and the fill answers every request waiting on it, exactly as for an entry in a table.
 
 - With ``CTRL.stash_enable`` at 1 and a free stash entry, such an insertion stalls no grant. The miss unit takes one cycle more before its next lookup.
-- With the stash full or ``CTRL.stash_enable`` at 0, the bank stalls as A0 does, until a fill frees a table slot for the entry or, with the stash enabled, a stash entry.
+- With the stash full or ``CTRL.stash_enable`` at 0, the held entry stalls the bank and is retried as in A0 (see Bank stalls). With the stash enabled, a fill that frees a stash entry lets the held entry move into it.
 - Entries in the stash are answered normally whatever the value of ``CTRL.stash_enable``.
 - With ``CTRL.stash_enable`` written to 0 before the first miss, B0 behaves at every port exactly as A0 does, cycle for cycle, except in ``CTRL[1]`` and ``INFO``, and after a second reset of one domain that starts while the crossing still acknowledges the first (see Crossing reset).
 

@@ -71,7 +71,7 @@ With these hashes only line 0 can find both of its slots full, so a run has at m
 
 - A lookup compares the registered read data and valid bits of its cycle, the table write performed in that cycle, the step register and the held entry. A write is decided in the compare cycle and performed in the next one.
 - Each cycle the table ports serve one of these, in this order: the next step of an insertion run, a fill lookup, placing the held entry, a miss lookup. A fill lookup also waits for the walker, which owns the one line buffer.
-- An insertion takes a free slot of either table (either one when both are free), otherwise writes table 0 and moves the displaced entry to the step register, one table per cycle up to the limit. An entry that finds no place becomes the held entry. While it exists, no request is accepted, a miss that would insert waits at the head of the queue, and merges go on. The held entry goes into the first of its slots that a fill frees.
+- An insertion takes a free slot of either table (either one when both are free), otherwise writes table 0 and moves the displaced entry to the step register, one table per cycle up to the limit. An entry that finds no place becomes the held entry. While it exists, no request is accepted, a miss that would insert waits at the head of the queue, and merges go on. The held entry goes only into one of its own slots, when a fill frees it. The RTL retries the held entry after a fill frees any table slot and, with a limit above 0, starts a new insertion run when both of its slots are full. The model holds an entry only at limit 0, so those retry runs are outside it.
 - A merge appends its subentry to the tail row or links a new row from the free list, and a miss waits while no row is free.
 - A fill lookup frees the entry and hands its chain to the walker, which answers one subentry a cycle unless its lane is busy, and frees each row after its last subentry. The tag write follows one cycle after the lookup into one of two ways, and is skipped if the line is present.
 - A request for a line in the tags is a hit and leaves the model. A miss enters the queue in the cycle of its tag check, so it can see the tag before a fill's write and reach the miss unit after the entry is freed.
@@ -278,7 +278,7 @@ The models assume the following, and the specification must state it.
 - The fabric side counts reads from the AR handshake to the last-beat handshake, keeps the count through a core reset and clears it at a fabric reset. Draining starts when the fabric end of the crossing enters reset while ``fabric_rst_n`` is high and either the count is nonzero or the AR output register is full. It ends when both are clear. While draining, ``axi_rready`` is high outside reset, all beats are dropped without being counted, and no AR leaves the FIFO.
 - In the compare cycle of a lookup, the table read data and valid bits include all writes issued up to the previous cycle, and the bypass compares the one write performed in the compare cycle. If the RTL reads the tables a cycle earlier, the bypass must also cover the write of the cycle before.
 - Every cycle the table ports serve, in this order, the next step of an insertion run, a fill lookup, the held entry, then a miss lookup. A fill lookup waits until the walker is idle.
-- While a held entry exists, merges (into the held entry too) are served, a miss that would insert waits at the head of the queue, and no request is accepted. The held entry goes into a slot that a fill freed, without a new displacement run.
+- While a held entry exists, merges (into the held entry too) are served, a miss that would insert waits at the head of the queue, and no request is accepted. The held entry goes into one of its own slots that a fill freed. The RTL's retry runs go beyond this (see Pipeline model).
 - A fill's tag write comes one cycle after its lookup, and the check of whether the line is present is made with the write. The next fill lookup comes at least two cycles later, so it sees that write.
 - Which table a new entry takes when both of its slots are free is left to the RTL. The model allows either.
 - With a depth-1 router, ``BEAT_DROPPED`` and ``FILL_UNMATCHED`` stay 0 through any sequence of resets, and the testbench checks that.
