@@ -69,7 +69,7 @@ Bench runs are the ``+test=`` entries of design.json, run by ``make bench`` and 
    * - R11
      - A chain walk of eight words to a busy port holds bank 1's only line buffer, and the next R beat for bank 1 blocks fills for the other banks behind it.
      - minor
-     - A one-line fill queue per bank after the crossing.
+     - A one-line fill queue per bank after the crossing, which keeps one line of the walking bank from blocking the other banks' fills. A second complete line of that bank still holds the fills behind it until the walk ends.
      - ``miss`` (long chain on one bank while the other banks' fills arrive)
    * - S1
      - With two lane credits per bank and quadrant, a quadrant that uses a single bank gets two grants per five cycles, so the slice accepts 1.6 requests a cycle instead of 4. A workload spread evenly over the quadrants hides it.

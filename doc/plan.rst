@@ -187,7 +187,8 @@ Fills
 
 Beats are paired by ``axi_rid`` and ``axi_rlast`` in the core domain after the crossing.
 A first beat opens a line and drops any partial one, and a last beat that does not match the open line is dropped and counted.
-A complete line goes to a one-line fill queue of its bank (bank from ``rid[1:0]``), so one bank's chain walk never holds another bank's fills.
+A complete line goes to a one-line fill queue of its bank (bank from ``rid[1:0]``), so one line of a walking bank waits in its queue without holding other banks' fills.
+A line completes only while its bank's queue is free, so a second complete line of that bank holds the R FIFO, and every fill behind it, until the walk ends.
 
 A fill is first looked up by its key.
 A fill that matches no entry is dropped, counted and not installed.
@@ -408,7 +409,7 @@ Sizes
      - Requirement
    * - Fill queue
      - 1 line a bank
-     - One bank's walk never holds another bank's fills (review finding R11)
+     - One line of a walking bank waits without holding other banks' fills (review finding R11)
    * - R FIFO
      - 8 beats
      - Pointer round trip at one beat a fabric cycle
