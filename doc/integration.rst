@@ -93,7 +93,8 @@ Clocks and resets
 -----------------
 
 - ``core_clk`` (1.2 GHz) and ``fabric_clk`` (1.0 GHz) enter at the west edge and are asynchronous to each other.
-- Both resets are synchronous to their own clock, active low, and may be as short as one cycle.
+- Both resets are synchronous to their own clock and active low. In operation either may be as short as one cycle.
+- At power-up and after scan shift, both resets must be asserted together for at least 24 cycles of ``core_clk``. The fabric side's count of outstanding reads, its drain flag and the AR output register are cleared by ``fabric_rst_n`` alone, because the count must survive a core reset. With a core reset alone at power-up or after shift they keep random or shifted values, and the slice can present an AR of a random address or drain forever without issuing a read. The crossing's reset handshake also needs the long reset, because its synchronizers have no reset and must pass known requests before both resets end (Interface of the slice, Crossing reset). The four-state reset check holds both resets low for 24 core cycles.
 - ``core_rst_n`` gates ``req_ready`` and ``resp_valid`` combinationally at every port along the north edge, so that no request is taken in a reset cycle. Its input budget is therefore tighter than a data input's: it must arrive within 120 ps of the mean register clock, against 330 ps for a data input.
 - ``fabric_rst_n`` gates ``axi_arvalid`` and ``axi_rready`` in the same way.
 - In A0 a reset of either domain must not start again until 32 cycles of its own clock after its release. A second reset of the same domain inside the crossing's acknowledge of the first can leave the two ends of the AXI crossing out of step (doc/interface.rst, Crossing reset). The failures were seen only with the second reset starting up to two cycles after the first request falls. With two synchronizer stages each way, that point lies about 12 cycles after a one-cycle first reset by count of the handshake's registers (not measured), so 32 cycles leave margin.
@@ -103,6 +104,7 @@ Test
 ----
 
 - ``scan_en`` selects shift. Both clocks run at 10 ns in shift, with both resets held high.
+- On leaving shift, both resets are asserted together as at power-up (Clocks and resets).
 - There are 36 chains. Chains 0 to 31 are clocked by ``core_clk`` and chains 32 to 35 by ``fabric_clk``. No chain holds more than 1,000 flip-flops.
 - Clock gates are transparent while ``scan_en`` is 1.
 

@@ -380,7 +380,9 @@ Requests still in flight may or may not be included.
 Resets
 ------
 
-Both resets are synchronous to their own clocks and may be asserted for as little as one cycle of that clock, at any phase of the other clock.
+Both resets are synchronous to their own clocks.
+In operation either may be asserted for as little as one cycle of its clock, at any phase of the other clock.
+At power-up and after scan shift both must be asserted together for the time that the integration notes give (Integration notes, Clocks and resets).
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -436,7 +438,8 @@ A reset first sets a wanted bit on its own side, which holds that side's end in 
 The request itself rises only when the acknowledge of the previous request is low, and the wanted bit falls when the new request is acknowledged.
 An end therefore stays in reset until its own new request has been acknowledged and the acknowledge has been seen low again, and a stale acknowledge can no longer end a request of a reset that the other side does not share.
 While the other side's wanted bit is seen high, its end enters reset anyway, and the request follows the wanted bit whatever the acknowledge, as in A0.
-That rule also gives the handshake known values when both sides are reset at power-up: the synchronizers have no reset, so the acknowledges are unknown in a four-state simulation until then, while the wanted bits are known from the first edges of the reset.
+That rule also gives the handshake known values after a power-up reset of both sides that lasts as long as the integration notes require (Integration notes, Clocks and resets).
+The synchronizers have no reset, so in a four-state simulation the acknowledges are unknown until the requests, which follow the wanted bits known from the first edges of the reset, have passed through them.
 A first form of the fix, without that rule, left the request and the acknowledge unknown in the four-state simulation of B0's synthesized netlist (``make b0-checks``: ``axi_arvalid``, ``axi_rready`` and ``resp_valid`` unknown after reset); the RTL simulation had hidden it, since it takes an unknown condition as false.
 In the leaving rule the other side's wanted bit counts as its request.
 ``reset_pairs`` passes on B0 at all of its points.
