@@ -179,7 +179,8 @@ Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A hit that meets no contention is answered with ``resp_valid`` high at the seventh rising edge after the edge at which it was accepted (hit latency 7).
-Contention is any other request or fill word on the same bank, quadrant lane or port in the same cycle.
+Contention is another request or fill word that waits ahead of the hit, or that wins over it at the port buffer, the bank grant, the quadrant lane or the port output in a cycle.
+Requests and fill words ahead of the hit in the pipeline do not contend with it.
 
 Each bank grants one request a cycle.
 Ports ``4q`` to ``4q+3`` form quadrant ``q``.
@@ -213,7 +214,7 @@ Requests that can meet
    * - A configuration access on port 0 while other ports carry traffic
      - Other ports are not disturbed, except by the enable bit
    * - Requests accepted on port 0 before a configuration access
-     - Are answered normally. Port 0 accepts nothing more until the configuration response has been issued
+     - Are answered normally. Port 0 accepts nothing more until the configuration response has been issued, and can accept again at the edge at which the engine samples that response
    * - Fills for different lines
      - Are installed in the order their last beats arrive, and may answer in any order
 
@@ -333,7 +334,7 @@ A refused write changes nothing.
      - ``[15:0]``
      - 0
      - read
-     - Complete fills that matched no miss entry, dropped, all banks
+     - Complete fills that matched no miss entry, dropped, all banks. Such a fill is counted here alone, whatever its response
    * - 0x11
      - ``BEAT_DROPPED``
      - ``[15:0]``
@@ -345,18 +346,18 @@ A refused write changes nothing.
      - ``[15:0]``
      - 0
      - read
-     - Fills with an error response, answered but not installed
+     - Fills with an error response, answered but not installed. A fill is counted at its lookup when it matches an entry, and a line that a reset drops before its lookup is not counted
 
-Any other register number, a write to a read-only register and a nonzero reserved field are refused.
+Any other register number, a write to a read-only register and a nonzero reserved field are refused at once.
 A refused access returns the register's current value in ``resp_data[31:0]``, or 0 for a register that does not exist.
-Write data bits above a register's width are ignored, except that a ``LIMIT`` write of any value above 4 is refused.
+Write data bits above a register's width are ignored, except that a ``LIMIT`` write of any value above 4 is refused at once, whatever the enable.
 All counters wrap.
 Configuration accesses are not counted in ``HITS`` or ``MISSES``.
 
 Writes
 ~~~~~~
 
-A write to ``CTRL`` is always applied.
+A write to ``CTRL`` with its reserved fields 0 is always applied.
 Its response is issued only when the new value is in force at every port and bank.
 A write of ``CTRL.stash_enable`` leaves the entries already in the stash in place, and they are answered by their fills. The bit decides only where the next entry that finds no place goes.
 While enable is 0, ports 1 to 15 hold ``req_ready`` at 0.
@@ -406,6 +407,7 @@ Fabric reset alone
 - Every pending miss keeps its waiting requests. Once both sides of the crossing are out of reset, every pending entry's read is issued again, once, for entries in the stash as for those in the tables. A line whose first beat had arrived before the reset is read again in full.
 - A line that had completed its two beats but had not yet been handed to its bank is dropped and read again with the other pending entries.
 - Every accepted request still gets exactly one correct response.
+- Configuration registers and counters keep their values.
 
 With a router that keeps read interleaving depth 1, ``BEAT_DROPPED`` and ``FILL_UNMATCHED`` stay 0 through any sequence of resets.
 

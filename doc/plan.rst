@@ -194,6 +194,7 @@ A fill is first looked up by its key.
 A fill that matches no entry is dropped, counted and not installed.
 Otherwise the entry is freed and the fill takes two slots of the bank pipeline.
 The first reads the set's tags and picks the victim way, and the second writes the tag word and both data halves, unless the line is already present.
+A fill takes way 0 if it is invalid, else way 1 if it is invalid, else the way of the set that a hit or an installed fill used less recently.
 Because these slots are in pipeline order, hits granted before the fill read the old line and hits granted after it read the new one.
 The walker then returns the words of the chain from the line buffer, one a cycle, and frees each row after its last subentry.
 
@@ -214,7 +215,8 @@ A guarded write (seeds and limit) is refused at once while enable is 1.
 Otherwise ``scb_cfg`` waits until every port buffer, the request crossbar, every bank pipeline and every miss queue has been empty for eight consecutive cycles, and then applies the write only if every bank also reports its tables, held entry and fill path empty (in B0 its stash too) and every fill queue is empty.
 Review finding S2 showed why the wait is needed: a read of an uncached line accepted just before the write would otherwise carry indices from the old seed into a table that is looked up with the new one.
 
-Measured from the accepting edge ``t`` of the access, the response is sampled by the engine at ``t+4`` for a read or a refusal, ``t+6`` for a ``CTRL`` write, and ``t+16`` for a guarded write to an idle slice.
+Measured from the accepting edge ``t`` of the access, when no earlier request of port 0 is still in the port, the response is sampled by the engine at ``t+4`` for a read or a refusal at once and at ``t+6`` for a ``CTRL`` write.
+A guarded write in a slice that stays quiet is answered at ``t+16`` when it is applied and at ``t+14`` when it is refused after its wait.
 
 Clock crossing
 --------------
@@ -728,7 +730,7 @@ Entries already in the stash stay, are compared, take merges and leave by their 
 - Set while an entry is held, it lets that entry move into a free stash entry as soon as the lookup stage is empty.
 
 We chose this over a guarded write for three reasons.
-A ``CTRL`` write is always applied, and ``scb_cfg`` already treats the bit so.
+A ``CTRL`` write with its reserved fields 0 is always applied, and ``scb_cfg`` already treats the bit so.
 A guarded write is refused while the slice is enabled, so software would have to stop all traffic to change the bit.
 Unlike a seed or the limit, the enable never changes where an existing entry is looked up, so a change cannot lose a request in flight. The pipeline model writes the enable at any edge to check this.
 
