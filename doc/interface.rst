@@ -442,7 +442,6 @@ An end therefore stays in reset until its own new request has been acknowledged 
 While the other side's wanted bit is seen high, its end enters reset anyway, and the request follows the wanted bit whatever the acknowledge, as in A0.
 That rule also gives the handshake known values after a power-up reset of both sides that lasts as long as the integration notes require (Integration notes, Clocks and resets).
 The synchronizers have no reset, so in a four-state simulation the acknowledges are unknown until the requests, which follow the wanted bits known from the first edges of the reset, have passed through them.
-A first form of the fix, without that rule, left the request and the acknowledge unknown in the four-state simulation of B0's synthesized netlist (``make b0-checks``: ``axi_arvalid``, ``axi_rready`` and ``resp_valid`` unknown after reset); the RTL simulation had hidden it, since it takes an unknown condition as false.
 In the leaving rule the other side's wanted bit counts as its request.
 ``reset_pairs`` passes on B0 at all of its points.
 
