@@ -112,6 +112,7 @@ a0-signoff: a0-built
 a0-built: synth layout-final
 	$(MAKE) checks
 	$(MAKE) layout-skew SKEW_STAGE=6_final SKEW_SPEF_slow=$(LAYOUT_RESULTS)/6_final.spef SKEW_SPEF_fast=$(LAYOUT_RESULTS)/6_final.spef
+	$(MAKE) layout-skew-case
 	$(MAKE) a0-handoff
 
 a0-signoff-run:
@@ -272,6 +273,7 @@ b0-built: b0-layout
 	$(MAKE) b0-checks
 	$(MAKE) layout-skew LAYOUT_WORK=$(B0_LAYOUT) SKEW_STAGE=6_final \
 	  SKEW_SPEF_slow=$(abspath $(B0_RESULTS))/6_final.spef SKEW_SPEF_fast=$(abspath $(B0_RESULTS))/6_final.spef
+	$(MAKE) layout-skew-case LAYOUT_WORK=$(B0_LAYOUT)
 	$(MAKE) b0-handoff
 
 b0-signoff-run:

@@ -64,7 +64,7 @@ $(eval $(call restart_from,5_2_route,$(LAYOUT_STAMPS)/settings-route flow/eco.tc
 $(eval $(call restart_from,6_1_fill,$(LAYOUT_STAMPS)/settings-final flow/layer_rc.tcl))
 
 # STAGES
-.PHONY: layout-floorplan layout-place layout-ends layout-report layout-cts layout-grt layout-route layout-final layout-handoff layout-skew layout-power-sources layout-check layout-images
+.PHONY: layout-floorplan layout-place layout-ends layout-report layout-cts layout-grt layout-route layout-final layout-handoff layout-skew layout-skew-case layout-power-sources layout-check layout-images
 # Sign-off and the open tools read DEF, because they can't read the router's database
 define write_def
 	test $(LAYOUT_RESULTS)/$(1).def -nt $(LAYOUT_RESULTS)/$(1).odb \
@@ -139,6 +139,18 @@ layout-skew:
 	$(call skew_at,BC,fast) || status=1; \
 	cat $(LAYOUT_REPORTS)/$(SKEW_STAGE)_skew_slow.rpt $(LAYOUT_REPORTS)/$(SKEW_STAGE)_skew_fast.rpt; \
 	exit $$status
+
+# The check must fail on a copy of the final layout whose first data SRAM is clocked
+# from the port, ahead of the whole tree, while its registers keep their skew
+SKEW_CASE_MACRO ?= g_bank[0].u_bank.u_data_low.u_ram
+layout-skew-case:
+	SKEW_CASE_MACRO='$(SKEW_CASE_MACRO)' $(ORFS) run CORNERS= CORNER=WC \
+	  RUN_SCRIPT=$(abspath tests/cases/skew_macro_early.tcl) RUN_LOG_NAME_STEM=6_final_skew_case > /dev/null
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(LAYOUT_RESULTS)/6_final_skew_case.sdc
+	! $(MAKE) --no-print-directory layout-skew SKEW_STAGE=6_final_skew_case > $(LAYOUT_REPORTS)/6_final_skew_case.log 2>&1
+	grep -q '^FAIL core_clk skew .* over its [0-9]* sinks' $(LAYOUT_REPORTS)/6_final_skew_case_skew_slow.rpt
+	grep -m 1 'earliest' $(LAYOUT_REPORTS)/6_final_skew_case_skew_slow.rpt | grep -qF '$(SKEW_CASE_MACRO)/clk'
+	@echo "the skew check failed on the early macro, as it must"
 
 # FAILING ENDPOINTS
 # Setup at the slow corner and hold at the fast one, one corner a session, on the final
