@@ -473,6 +473,7 @@ AXI4 read channel
 Every read is one line: ``axi_araddr`` is the line address, ``axi_arid`` its bits 39 to 6, ``axi_arlen`` 1, ``axi_arsize`` 5 and ``axi_arburst`` INCR.
 At most one read of a line is outstanding, except after a fabric reset, when a read issued before the reset may still be in the router.
 ``axi_arvalid`` never falls without a handshake except under ``fabric_rst_n``.
+While ``axi_arvalid`` is low, ``axi_araddr`` and ``axi_arid`` follow the head of the AR FIFO, which the core domain writes, so in the fabric cycles before a read that entered an empty FIFO is presented they can be unsettled. The router must use them only with ``axi_arvalid``.
 Reads may be answered in any order, but the two beats of one line must come back to back (read interleaving depth 1).
 A first beat opens a line and drops any partial one.
 A last beat whose ``axi_rid`` differs from the open first beat, or that arrives with no line open, is dropped and counted in ``BEAT_DROPPED``, and the read it belonged to is not answered, so the fabric must keep to depth 1.

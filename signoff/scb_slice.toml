@@ -116,10 +116,17 @@ scheme = "synchroniser"
 from = ["u_axi_rd.u_ar_fifo.write_gray*", "u_axi_rd.u_ar_fifo.read_gray*", "u_axi_rd.u_r_fifo.write_gray*", "u_axi_rd.u_r_fifo.read_gray*"]
 reason = "Gray-coded FIFO pointers, one bit changes a step, through two-flop synchronizers"
 
+# The AR word register is not qualified by the pointer, so it comes first, with its own reason
+[[crossing]]
+scheme = "other"
+from = ["u_axi_rd.u_ar_fifo.g_entry*"]
+to = ["u_axi_rd.ar_out_word*"]
+reason = "the AR word register loads the FIFO head at every fabric edge at which it is free, also with the FIFO empty, when the head is the entry that core_clk writes next, so it can go metastable; axi_arvalid rises only behind the synchronized write pointer, at the edge at which the word loads again from the settled entry, so an unsettled word reaches axi_araddr and axi_arid only while axi_arvalid is low"
+
 [[crossing]]
 scheme = "qualified"
-from = ["u_axi_rd.u_ar_fifo.g_entry*", "u_axi_rd.u_r_fifo.g_entry*"]
-reason = "FIFO words are read only behind the synchronized write pointer, which passes them after they have settled"
+from = ["u_axi_rd.u_r_fifo.g_entry*"]
+reason = "R FIFO words are loaded into the beat register only through its clock gate, whose enable needs the synchronized write pointer to show them written, after they have settled"
 
 [[crossing]]
 scheme = "synchroniser"
