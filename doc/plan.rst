@@ -358,8 +358,9 @@ Clock trees
 
 ``core_clk`` enters at the west edge.
 A trunk runs to the die centre on M6 and M7 with a double-width rule, then splits into a balanced tree to the four bank centres, and the tree builder finishes each bank.
-The SRAM clock pins join the register tree after it is built, so that the macros are not clocked early on a tree of their own.
-Core skew must stay within 60 ps, and the port registers within the sign-off window (5% of the period) along the whole north edge.
+The macro clock pins join the register tree after it is built, each through a buffer of its own on the net above the nearest register leaf, so that a macro is clocked with the registers around it and not on a tree of its own.
+The data SRAMs join one level higher, because their inputs need 50 ps of hold and their read data has time to spare, and in B0 a gated macro joins through its gate.
+Core skew must stay within 60 ps over every register and macro clock pin, and the port registers within the sign-off window (5% of the period) along the whole north edge.
 ``fabric_clk`` runs from the west edge to the fabric logic in the AXI gap alone.
 
 Timing budget
