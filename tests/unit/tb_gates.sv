@@ -33,6 +33,9 @@ module tb_gates;
   wire         fill_take;
   reg          replay = 1'b0;
 
+  localparam [15:0] SEED0 = 16'h9E37;
+  localparam [15:0] SEED1 = 16'h79B9;
+
   always #0.5 clk = ~clk;
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -48,8 +51,8 @@ module tb_gates;
     .lane_id         (lane_id),
     .lane_data       (lane_data),
     .lane_credit     (lane_credit),
-    .cfg_seed0       (16'h9E37),
-    .cfg_seed1       (16'h79B9),
+    .cfg_seed0       (SEED0),
+    .cfg_seed1       (SEED1),
     .cfg_limit       (limit),
     .cfg_stash_en    (stash_enable),
     .stat_hit        (),
@@ -75,6 +78,11 @@ module tb_gates;
   // displace. A head stays until it is taken. Requests stop for a while before each scan
   // interval, so that the miss unit drains and its gates are closed.
   reg          requests_on = 1'b1;
+  reg          fills_on = 1'b1;
+  reg          replays_on = 1'b1;
+  reg  [31:0]  hold_keys [0:2];
+  integer      hold_requests = 0;      // held entry test lines still to be requested
+  integer      hold_fills = 0;         // and still to be filled
   reg  [3:0]   taken = 4'd0;
   reg          fill_taken = 1'b0;
   reg  [31:0]  reads [0:63];
@@ -95,7 +103,11 @@ module tb_gates;
 
   always @(negedge clk) begin
     for (quadrant = 0; quadrant < 4; quadrant = quadrant + 1) begin
-      if (!req_valid[quadrant] || taken[quadrant]) begin
+      if ((!req_valid[quadrant] || taken[quadrant]) && quadrant == 0 && hold_requests > 0) begin
+        req_valid[0] = 1'b1;
+        req_data[46:0] = {hold_keys[3 - hold_requests], 3'd0, 2'd0, 2'd0, 8'(hold_requests)};
+        hold_requests = hold_requests - 1;
+      end else if (!req_valid[quadrant] || taken[quadrant]) begin
         key = {21'd0, 4'($urandom % 10), 7'($urandom % 4)};
         req_valid[quadrant] = requests_on && ($urandom % 10) < 6;
         req_data[47 * quadrant +: 47] = {key, 3'($urandom), 2'(quadrant), 2'($urandom), 8'($urandom)};
@@ -106,7 +118,13 @@ module tb_gates;
     // FILLS
     if (fill_taken)
       fill_valid = 1'b0;
-    if (!fill_valid && ($urandom % 10) < 3) begin
+    if (!fill_valid && hold_fills > 0) begin
+      fill_key = hold_keys[3 - hold_fills];
+      hold_fills = hold_fills - 1;
+      fill_valid = 1'b1;
+      fill_data = {16{$urandom}};
+      fill_error = 1'b0;
+    end else if (!fill_valid && fills_on && ($urandom % 10) < 3) begin
       if (read_count > 0 && ($urandom % 20) != 0) begin
         pick = $urandom % read_count;
         fill_key = reads[pick];
@@ -120,8 +138,87 @@ module tb_gates;
       fill_error = ($urandom % 20) == 0;
     end
 
-    replay = ($urandom % 400) == 0;
+    replay = replays_on && ($urandom % 400) == 0;
   end
+
+  // HELD ENTRY WITHOUT A RETRY
+  // Three new lines with the same index in both tables leave one of them held at the limit of
+  // +limit=, with the stash off, fills stopped and every read issued. The held entry then
+  // waits with no retry pending, and the table read gate must stay closed. The lines' own
+  // fills come first afterwards, and the first of them frees a slot for the retry.
+  integer     hold_limit = 4;
+  integer     hold_tests = 0;
+  integer     hold_errors = 0;
+  integer     waited;
+  reg  [31:0] next_key = 32'h0001_0000;  // above the forty lines of the random requests
+  reg  [4:0]  hold_index0;
+  reg  [4:0]  hold_index1;
+  integer     found;
+
+  task hold_error(input string text);
+    hold_errors = hold_errors + 1;
+    $display("ERROR held entry test %0d: %0s", hold_tests + 1, text);
+  endtask
+
+  task hold_test;
+    begin
+      requests_on = 1'b0;
+      waited = 0;
+      while ((req_valid != 4'd0 || u_scan_bank.u_mshr.held_valid || u_scan_bank.queue_count != 3'd0
+              || u_scan_bank.s3_miss || u_scan_bank.miss_busy) && waited < 5000) begin
+        @(negedge clk);
+        waited = waited + 1;
+      end
+      if (waited == 5000)
+        hold_error("the scan bank did not settle in 5000 cycles");
+
+      fills_on = 1'b0;
+      replays_on = 1'b0;
+      stash_enable = 1'b0;
+      limit = hold_limit[2:0];
+      while (fill_valid)
+        @(negedge clk);
+
+      // three keys that share both indexes
+      hold_keys[0] = next_key;
+      hold_index0 = u_scan_bank.u_mshr.hash0(next_key, SEED0);
+      hold_index1 = u_scan_bank.u_mshr.hash1(next_key, SEED1);
+      found = 1;
+      while (found < 3) begin
+        next_key = next_key + 1;
+        if (u_scan_bank.u_mshr.hash0(next_key, SEED0) == hold_index0 && u_scan_bank.u_mshr.hash1(next_key, SEED1) == hold_index1) begin
+          hold_keys[found] = next_key;
+          found = found + 1;
+        end
+      end
+      next_key = next_key + 1;
+      hold_requests = 3;
+
+      waited = 0;
+      while (!u_scan_bank.u_mshr.held_valid && waited < 200) begin
+        @(negedge clk);
+        waited = waited + 1;
+      end
+      if (!u_scan_bank.u_mshr.held_valid)
+        hold_error("no entry held 200 cycles after the requests");
+      repeat (40) @(negedge clk);
+      if (!u_scan_bank.u_mshr.held_valid || u_scan_bank.u_mshr.retry_pending)
+        hold_error("the held entry did not wait 40 cycles without a retry");
+
+      hold_fills = 3;
+      fills_on = 1'b1;
+      replays_on = 1'b1;
+      waited = 0;
+      while (u_scan_bank.u_mshr.held_valid && waited < 2000) begin
+        @(negedge clk);
+        waited = waited + 1;
+      end
+      if (u_scan_bank.u_mshr.held_valid)
+        hold_error("the held entry was not retried within 2000 cycles of its fills");
+      requests_on = 1'b1;
+      hold_tests = hold_tests + 1;
+    end
+  endtask
 
   // SCAN AND RESET SCHEDULE
   // Each interval of scan_en holds every macro gate open. One in four is followed by a
@@ -130,10 +227,16 @@ module tb_gates;
   reg     schedule_done = 1'b0;
 
   initial begin
+    if (!$value$plusargs("limit=%d", hold_limit))
+      hold_limit = 4;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     for (phase = 0; phase < 12; phase = phase + 1) begin
       repeat (40 + $urandom % 120) @(negedge clk);
+      if (phase % 4 == 1) begin
+        hold_test;
+        repeat (20) @(negedge clk);
+      end
       requests_on = phase % 2;
       repeat (60) @(negedge clk);
       scan_en = 1'b1;
@@ -191,6 +294,26 @@ module tb_gates;
   `BANK_GATES(traffic, "traffic bank", u_traffic.dut)
   `BANK_GATES(scan, "scan bank", u_scan_bank)
 
+  // GATE REGISTER RULES
+  // Each of the four gate registers must equal its rule on the terms of the cycle before,
+  // in every cycle, so a register that opens more often than the rule fails as well.
+`define BANK_RULES(prefix, label, bank) \
+  gate_rules #(.NAME(label)) prefix``_rules ( \
+    .clk (bank.clk), .rst_n (bank.rst_n), \
+    .lookup_valid (bank.u_mshr.l1_valid), .lookup_op (bank.u_mshr.l1_op), \
+    .stash_hit (|(bank.u_mshr.l1_stash_hit & bank.u_mshr.stash_valid)), \
+    .slot0_full (bank.u_mshr.valid0[bank.u_mshr.l1_index0]), .slot1_full (bank.u_mshr.valid1[bank.u_mshr.l1_index1]), \
+    .issue (bank.u_mshr.issue), .issue_op (bank.u_mshr.issue_op), .run (bank.u_mshr.run), .replay (bank.replay), \
+    .unissued (|(bank.u_mshr.valid0 & ~bank.u_mshr.issued0) || |(bank.u_mshr.valid1 & ~bank.u_mshr.issued1)), \
+    .held_valid (bank.u_mshr.held_valid), .retry_pending (bank.u_mshr.retry_pending), \
+    .fill_valid (bank.fill_valid), .miss_waiting (bank.queue_count != 3'd0 || bank.s3_miss), \
+    .walk_start (bank.line_load), .row_ready (bank.u_subentry.row_ready), \
+    .table_read_open (bank.u_mshr.table_read_open), .table_write_open (bank.u_mshr.table_write_open), \
+    .store_read_open (bank.u_subentry.read_open), .store_write_open (bank.u_mshr.store_write_open));
+
+  `BANK_RULES(traffic, "traffic bank", u_traffic.dut)
+  `BANK_RULES(scan, "scan bank", u_scan_bank)
+
   // IDLE MISS UNIT
   // After a cycle in which the miss unit, its queue and the walker had nothing to do, with no
   // fill offered and no replay, every miss table and subentry store gate must be closed, or
@@ -226,6 +349,8 @@ module tb_gates;
   integer gate_errors;
   integer gate_ports;
   integer gate_scans;
+  integer rule_errors;
+  integer held_closed;
 
 `define TALLY(gate, needs_port, needs_scan) \
   gate.report(gate_errors, gate_ports, gate_scans); \
@@ -254,6 +379,20 @@ module tb_gates;
     `TALLY(scan_table1_write, 0, 1)
     `TALLY(scan_store_read, 0, 1)
     `TALLY(scan_store_write, 0, 1)
+    traffic_rules.report(rule_errors, held_closed);
+    errors = errors + rule_errors;
+    scan_rules.report(rule_errors, held_closed);
+    errors = errors + rule_errors;
+    if (held_closed == 0) begin
+      errors = errors + 1;
+      $display("ERROR: no cycle of the scan bank with an entry held and no retry pending decided its table read gate");
+    end
+    $display("held entry tests: %0d of 3, %0d errors", hold_tests, hold_errors);
+    errors = errors + hold_errors;
+    if (hold_tests != 3) begin
+      errors = errors + 1;
+      $display("ERROR: %0d held entry tests of 3 ran before the test ended", hold_tests);
+    end
     $display("idle cycles checked: %0d, %0d errors", idle_cycles, idle_errors);
     errors = errors + idle_errors;
     if (idle_cycles == 0) begin
