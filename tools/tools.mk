@@ -175,11 +175,12 @@ $(UNIT_DIR)/gates.pass: $(GATE_FILES) $(GATE_BENCH) $(GATE_TREE)/tb/scb_bank_tb.
 # the equivalence job compares the copy with the RTL inside tests/mutants/axi_rd_harness.v.
 MUTANT ?= 95
 MUTANT_DIR := $(BUILD)/mutants/$(MUTANT)
+MUTANT_TREE ?= .
 MUTANT_BUDGET ?= 1800
 mutant_unit = $(foreach file,$(AXI_RD_RTL),$(if $(filter $(notdir $(file)),$(notdir $(shell cat $(MUTANT_DIR)/changed 2>/dev/null))),$(MUTANT_DIR)/$(notdir $(file)),$(file)))
 
-$(MUTANT_DIR)/changed: tests/mutants/mutate.py $(RTL_FILES)
-	python3 tests/mutants/mutate.py $(MUTANT) $(MUTANT_DIR)
+$(MUTANT_DIR)/changed: tests/mutants/mutate.py $(RTL_FILES) $(wildcard $(MUTANT_TREE)/rtl/*.v)
+	python3 tests/mutants/mutate.py $(MUTANT) $(MUTANT_DIR) --tree $(MUTANT_TREE)
 
 $(MUTANT_DIR)/axi_rd.caught: $(MUTANT_DIR)/changed $(AXI_RD_BENCH)
 	$(call unit_sim,$(mutant_unit),$(MUTANT_DIR)/axi_rd.log) || { tail -n 20 $(MUTANT_DIR)/axi_rd.log; exit 1; }
@@ -204,6 +205,30 @@ $(MUTANT_DIR)/async_fifo.caught: $(MUTANT_DIR)/changed $(ASYNC_FIFO_BENCH)
 	grep -h '^errors' $(MUTANT_DIR)/async_fifo/seed*.log | awk '{ w += $$2; e += $$4; f += $$6 } END { print "errors over all seeds:", w, "words,", e, "exits,", f, "clear flags" }'; \
 	echo "mutant $(MUTANT) failed tb_async_fifo at $$failed of $(FIFO_SEEDS) seeds"; \
 	[ $$failed -gt 0 ] || { echo "mutant $(MUTANT) survived the FIFO bench"; exit 1; }
+	touch $@
+
+# The gate bench on a copy of B0's tree (MUTANT_TREE) with a gate mutant. Caught only when every
+# run ends with its FAIL line and a table read gate register error; a run that exits with an
+# error or ends without a verdict fails the target.
+mutant_gate = $(foreach file,$(GATE_FILES),$(if $(filter $(notdir $(file)),$(notdir $(shell cat $(MUTANT_DIR)/changed 2>/dev/null))),$(MUTANT_DIR)/$(notdir $(file)),$(file)))
+
+$(MUTANT_DIR)/gates.caught: $(MUTANT_DIR)/changed $(GATE_BENCH) $(GATE_TREE)/tb/scb_bank_tb.sv
+	mkdir -p $(MUTANT_DIR)/gates
+	runs=0; caught=0; for test in $(GATE_TESTS); do \
+	  for limit in $(GATE_LIMITS); do \
+	    log=$(MUTANT_DIR)/gates/$$test-$$limit.log; \
+	    runs=$$((runs + 1)); \
+	    poppy sim $(mutant_gate) $(GATE_BENCH) $(GATE_TREE)/tb/scb_bank_tb.sv --top tb_gates --timescale 1ps/1ps \
+	      --threads 1 --seed 1 +test=$$test +limit=$$limit > $$log 2>&1 \
+	      || { echo "$$test at limit $$limit: the simulator exited with an error"; tail -n 20 $$log; exit 1; }; \
+	    tail -n 1 $$log | grep -q '^\(PASS\|FAIL\) tb_gates' || { echo "$$test at limit $$limit ended without a verdict"; tail -n 20 $$log; exit 1; }; \
+	    echo "$$test at limit $$limit: $$(tail -n 1 $$log)"; \
+	    grep -m 1 '^ERROR' $$log || true; \
+	    tail -n 1 $$log | grep -q '^FAIL tb_gates' && grep -q '^ERROR .* table read gate register' $$log && caught=$$((caught + 1)); \
+	  done; \
+	done; \
+	echo "mutant $(MUTANT) failed the gate bench in $$caught of $$runs runs"; \
+	[ $$caught -eq $$runs ] || { echo "mutant $(MUTANT) survived a run of the gate bench"; exit 1; }
 	touch $@
 
 MUTANT_EQ_DIR := $(BUILD)/eqcheck/mutant-$(MUTANT)
