@@ -161,6 +161,7 @@ B0_FILES = RTL_FILES="$(addprefix $(B0_TREE)/,$(call b0_design,d["files"]))" \
   MODEL_FILES="$(wildcard $(B0_TREE)/models/*.v)" DESIGN_FILE=$(B0_TREE)/design.json
 
 .PHONY: b0-tree b0-synth b0-bench b0-lockstep b0-equivalence b0-report b0-unit-bench b0-unit-case b0-gate-bench
+.PHONY: b0-mutant-gate-bench
 
 b0-tree: $(B0_TREE)/patches.txt
 
@@ -206,6 +207,14 @@ b0-unit-case: b0-tree
 # The macro clock gates against their enables, in traffic and in scan
 b0-gate-bench: b0-tree
 	$(MAKE) $(B0_DIR)/unit/gates.pass UNIT_DIR=$(B0_DIR)/unit GATE_TREE=$(B0_TREE)
+
+# Sign-off mutant 94 of B0 (release 1.1): retry_pending stuck at 1 in the held entry term of
+# bank 0's miss table read gate register. The copy hands the bank number down to the miss unit,
+# so only bank 0 carries the change. Both banks of the gate bench are bank 0, the bank's default
+# number, so both carry it there. Every run of the gate bench must fail on it.
+B0_MUTANT_DIR := $(B0_DIR)/mutants/94
+b0-mutant-gate-bench: b0-tree
+	$(MAKE) $(B0_MUTANT_DIR)/gates.caught MUTANT=94 MUTANT_DIR=$(B0_MUTANT_DIR) MUTANT_TREE=$(B0_TREE) GATE_TREE=$(B0_TREE)
 
 # B0's layout starts from A0's floorplan: the outline, rows, tracks, pins and macro places
 # are read from A0's floorplan DEF, and A0's scripts place, build the trees, route and repair
