@@ -211,13 +211,17 @@ module gate_rules #(
     end
   end
 
-  function void report(output integer rule_errors, output integer rule_held_closed);
+  function void report(output integer rule_errors, output integer rule_held_closed, output integer run_alone,
+                       output integer replay_alone, output integer retry_alone);
     $display("%0s gate registers: %0d cycles against the rule, %0d errors", NAME, cycles, errors);
     $display("%0s table read gate due closed with an entry held and no retry pending: %0d cycles", NAME, held_closed);
     for (term = 0; term < TERMS; term = term + 1)
       $display("%0s table read gate due open for %0s alone: %0d cycles", NAME, term_name(term), alone[term]);
     rule_errors = errors;
     rule_held_closed = held_closed;
+    run_alone = alone[RUN];
+    replay_alone = alone[REPLAY];
+    retry_alone = alone[RETRY];
   endfunction
 
 endmodule

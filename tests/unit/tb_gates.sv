@@ -80,9 +80,12 @@ module tb_gates;
   reg          requests_on = 1'b1;
   reg          fills_on = 1'b1;
   reg          replays_on = 1'b1;
-  reg  [31:0]  hold_keys [0:2];
+  reg          replay_now = 1'b0;
+  reg          reads_stopped = 1'b0;
+  reg  [31:0]  hold_keys [0:3];
   integer      hold_requests = 0;      // held entry test lines still to be requested
-  integer      hold_fills = 0;         // and still to be filled
+  integer      hold_fills = 0;         // fills of them to be offered now
+  integer      hold_filled = 0;
   reg  [3:0]   taken = 4'd0;
   reg          fill_taken = 1'b0;
   reg  [31:0]  reads [0:63];
@@ -105,7 +108,7 @@ module tb_gates;
     for (quadrant = 0; quadrant < 4; quadrant = quadrant + 1) begin
       if ((!req_valid[quadrant] || taken[quadrant]) && quadrant == 0 && hold_requests > 0) begin
         req_valid[0] = 1'b1;
-        req_data[46:0] = {hold_keys[3 - hold_requests], 3'd0, 2'd0, 2'd0, 8'(hold_requests)};
+        req_data[46:0] = {hold_keys[4 - hold_requests], 3'd0, 2'd0, 2'd0, 8'(hold_requests)};
         hold_requests = hold_requests - 1;
       end else if (!req_valid[quadrant] || taken[quadrant]) begin
         key = {21'd0, 4'($urandom % 10), 7'($urandom % 4)};
@@ -113,13 +116,14 @@ module tb_gates;
         req_data[47 * quadrant +: 47] = {key, 3'($urandom), 2'(quadrant), 2'($urandom), 8'($urandom)};
       end
     end
-    ar_ready = $urandom % 2;
+    ar_ready = !reads_stopped && ($urandom % 2);
 
     // FILLS
     if (fill_taken)
       fill_valid = 1'b0;
     if (!fill_valid && hold_fills > 0) begin
-      fill_key = hold_keys[3 - hold_fills];
+      fill_key = hold_keys[hold_filled];
+      hold_filled = hold_filled + 1;
       hold_fills = hold_fills - 1;
       fill_valid = 1'b1;
       fill_data = {16{$urandom}};
@@ -138,19 +142,22 @@ module tb_gates;
       fill_error = ($urandom % 20) == 0;
     end
 
-    replay = replays_on && ($urandom % 400) == 0;
+    replay = replay_now || (replays_on && ($urandom % 400) == 0);
+    replay_now = 1'b0;
   end
 
   // HELD ENTRY WITHOUT A RETRY
-  // Three new lines with the same index in both tables leave one of them held at the limit of
-  // +limit=, with the stash off, fills stopped and every read issued. The held entry then
-  // waits with no retry pending, and the table read gate must stay closed. The lines' own
-  // fills come first afterwards, and the first of them frees a slot for the retry.
+  // One new line on free slots, then three that share both indexes, leave an entry held with
+  // the stash off, fills stopped and every read issued, and the table read gate must stay
+  // closed. A replay in that wait, the retry that a fill sets inside a replay scan with reads
+  // stopped, and above limit 0 the run that the retry starts are each the only term for a
+  // cycle or more.
   integer     hold_limit = 4;
   integer     hold_tests = 0;
   integer     hold_errors = 0;
   integer     waited;
   reg  [31:0] next_key = 32'h0001_0000;  // above the forty lines of the random requests
+  reg  [31:0] swapped;
   reg  [4:0]  hold_index0;
   reg  [4:0]  hold_index1;
   integer     found;
@@ -159,6 +166,11 @@ module tb_gates;
     hold_errors = hold_errors + 1;
     $display("ERROR held entry test %0d: %0s", hold_tests + 1, text);
   endtask
+
+  function logic free_slots(input [31:0] key);
+    free_slots = !u_scan_bank.u_mshr.valid0[u_scan_bank.u_mshr.hash0(key, SEED0)]
+                 && !u_scan_bank.u_mshr.valid1[u_scan_bank.u_mshr.hash1(key, SEED1)];
+  endfunction
 
   task hold_test;
     begin
@@ -179,12 +191,19 @@ module tb_gates;
       while (fill_valid)
         @(negedge clk);
 
-      // three keys that share both indexes
+      // lines on free slots, the last three on the same two
+      while (!free_slots(next_key))
+        next_key = next_key + 1;
       hold_keys[0] = next_key;
+      next_key = next_key + 1;
+      while (!free_slots(next_key) || u_scan_bank.u_mshr.hash0(next_key, SEED0) == u_scan_bank.u_mshr.hash0(hold_keys[0], SEED0)
+             || u_scan_bank.u_mshr.hash1(next_key, SEED1) == u_scan_bank.u_mshr.hash1(hold_keys[0], SEED1))
+        next_key = next_key + 1;
+      hold_keys[1] = next_key;
       hold_index0 = u_scan_bank.u_mshr.hash0(next_key, SEED0);
       hold_index1 = u_scan_bank.u_mshr.hash1(next_key, SEED1);
-      found = 1;
-      while (found < 3) begin
+      found = 2;
+      while (found < 4) begin
         next_key = next_key + 1;
         if (u_scan_bank.u_mshr.hash0(next_key, SEED0) == hold_index0 && u_scan_bank.u_mshr.hash1(next_key, SEED1) == hold_index1) begin
           hold_keys[found] = next_key;
@@ -192,7 +211,7 @@ module tb_gates;
         end
       end
       next_key = next_key + 1;
-      hold_requests = 3;
+      hold_requests = 4;
 
       waited = 0;
       while (!u_scan_bank.u_mshr.held_valid && waited < 200) begin
@@ -201,20 +220,61 @@ module tb_gates;
       end
       if (!u_scan_bank.u_mshr.held_valid)
         hold_error("no entry held 200 cycles after the requests");
-      repeat (40) @(negedge clk);
+      repeat (20) @(negedge clk);
+      replay_now = 1'b1;
+      @(negedge clk);
+      waited = 0;
+      while (u_scan_bank.u_mshr.replay_scan && waited < 2000) begin
+        @(negedge clk);
+        waited = waited + 1;
+      end
+      if (u_scan_bank.u_mshr.replay_scan)
+        hold_error("the replay scan did not end within 2000 cycles");
+      repeat (20) @(negedge clk);
       if (!u_scan_bank.u_mshr.held_valid || u_scan_bank.u_mshr.retry_pending)
-        hold_error("the held entry did not wait 40 cycles without a retry");
+        hold_error("the held entry did not wait without a retry");
 
+      // first line's fill in a replay scan
+      reads_stopped = 1'b1;
+      replay_now = 1'b1;
+      hold_filled = 0;
+      hold_fills = 1;
+      waited = 0;
+      while ((hold_filled == 0 || fill_valid) && waited < 200) begin
+        @(negedge clk);
+        waited = waited + 1;
+      end
+      repeat (2) @(negedge clk);
+      if (!u_scan_bank.u_mshr.held_valid || !u_scan_bank.u_mshr.retry_pending || !u_scan_bank.u_mshr.replay_scan)
+        hold_error("no retry waiting for the replay scan after the first fill");
+      reads_stopped = 1'b0;
+      waited = 0;
+      while ((u_scan_bank.u_mshr.retry_pending || u_scan_bank.u_mshr.run) && waited < 2000) begin
+        @(negedge clk);
+        waited = waited + 1;
+      end
+      repeat (20) @(negedge clk);
+      if (!u_scan_bank.u_mshr.held_valid || u_scan_bank.u_mshr.retry_pending)
+        hold_error("no entry held without a retry after the first retry");
+
+      // held line filled last
+      for (found = 1; found < 3; found = found + 1) begin
+        if (hold_keys[found] == u_scan_bank.u_mshr.held_key) begin
+          swapped = hold_keys[3];
+          hold_keys[3] = hold_keys[found];
+          hold_keys[found] = swapped;
+        end
+      end
       hold_fills = 3;
-      fills_on = 1'b1;
-      replays_on = 1'b1;
       waited = 0;
       while (u_scan_bank.u_mshr.held_valid && waited < 2000) begin
         @(negedge clk);
         waited = waited + 1;
       end
       if (u_scan_bank.u_mshr.held_valid)
-        hold_error("the held entry was not retried within 2000 cycles of its fills");
+        hold_error("the held entry was not retried within 2000 cycles of the fills");
+      fills_on = 1'b1;
+      replays_on = 1'b1;
       requests_on = 1'b1;
       hold_tests = hold_tests + 1;
     end
@@ -351,6 +411,9 @@ module tb_gates;
   integer gate_scans;
   integer rule_errors;
   integer held_closed;
+  integer run_alone;
+  integer replay_alone;
+  integer retry_alone;
 
 `define TALLY(gate, needs_port, needs_scan) \
   gate.report(gate_errors, gate_ports, gate_scans); \
@@ -379,13 +442,14 @@ module tb_gates;
     `TALLY(scan_table1_write, 0, 1)
     `TALLY(scan_store_read, 0, 1)
     `TALLY(scan_store_write, 0, 1)
-    traffic_rules.report(rule_errors, held_closed);
+    traffic_rules.report(rule_errors, held_closed, run_alone, replay_alone, retry_alone);
     errors = errors + rule_errors;
-    scan_rules.report(rule_errors, held_closed);
+    scan_rules.report(rule_errors, held_closed, run_alone, replay_alone, retry_alone);
     errors = errors + rule_errors;
-    if (held_closed == 0) begin
+    if (held_closed < 3 || replay_alone < 3 || retry_alone < 3 || (hold_limit != 0 && run_alone < 3)) begin
       errors = errors + 1;
-      $display("ERROR: no cycle of the scan bank with an entry held and no retry pending decided its table read gate");
+      $display("ERROR: scan bank table read gate not covered (%0d cycles held without a retry, alone: run %0d, replay %0d, retry %0d)",
+               held_closed, run_alone, replay_alone, retry_alone);
     end
     $display("held entry tests: %0d of 3, %0d errors", hold_tests, hold_errors);
     errors = errors + hold_errors;
