@@ -1241,4 +1241,4 @@ Open points
 
 - Each gate takes its macro's place in the tree, so the data SRAMs are clocked about 24 ps later than in release 1.0 and their inputs take more hold buffers (1,190 against 837 in run b0-power-1). Hanging their gates one level higher cut that to 485 to 547 in trials that broke the core skew limit or missed setup in the layout gate by up to 1.2 ps (Layout of scb_slice, Clock trees).
 - A gate register that opens more often than its rule, in cycles in which the miss unit is busy, changes only power. The unit bench checks each of the four gate registers against its rule above in every cycle, and holds an entry with no retry pending in the bank with random inputs, which catches sign-off's mutant 94 of B0. It sees only the cases that its banks reach.
-- The replay term of the miss tables' read gate is the only term in a cycle in few cases. The unit bench caught its removal in 2 cycles of one run, both in the bank with random inputs. Its held entry tests now make the replay, the retry and the run each the only term in some cycle, and the removal of any of them fails the bench.
+- The replay term of the miss tables' read gate is the only term in a cycle in few cases of random traffic. The held entry tests of the unit bench therefore make the replay, the retry and the run each the only term in some cycle, and the removal of any of them fails the bench.
