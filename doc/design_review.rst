@@ -182,7 +182,7 @@ The fixes are in the plan and in the gate patch (eco/b0_rtl_macro_clocks.patch),
      - The plan does not say where a gate joins the tree. Joined where the macro pin was, each gate clocks its macro about 180 ps (SS) later than release 1.0 does, which takes the core skew over 60 ps, costs every path from a miss table's read data that delay, and adds it to the hold of over 3,000 macro inputs at FF.
      - serious
      - The layout makes each gate an ``ICGx5``, places it at its macro's clock pin and joins it to the tree in the macro's place, behind a buffer of its own, so that a gated register file is clocked about 8 ps earlier and a gated data SRAM about 24 ps later than in release 1.0; macro clock pins count in the core skew. The plan's first fix, a tap early by the gate's delay, was not built (Layout of scb_slice, Clock trees).
-     - The clock skew check on B0's routed layout of release 1.1 (36.6 ps at SS, 27.4 ps at FF, with ``make b0-built`` at cd48788) and sign-off's slack check in its whole runs (runs/b0-signoff-2.rst)
+     - The clock skew check, over registers and macro clock pins, on B0's routed layout of release 1.1 (53.0 ps at SS, 34.6 ps at FF, with ``make b0-built`` at 8cbe5d8) and sign-off's slack check in its whole runs (runs/b0-signoff-2.rst)
    * - P2
      - With the gates clocked early, a gate enable has the gate's delay plus its setup, less 55 ps, than the macro pin's own enable. The miss tables' read enables come from the issue decision, their write enables from the merge compare on the table read data, and the tag's from the arbiter's grant.
      - serious
