@@ -293,7 +293,18 @@ One row for each run that decided something. Slacks are in ps at the SS corner, 
      - 0
      - 21,853 cells (57.6%)
      - `b0-signoff-2.rst <b0-signoff-2.rst>`_
+   * - signoff-6
+     - A0 release 1.0 and B0 release 1.1 layouts, at 8cbe5d8
+     - whole recording runs side by side: A0 PASS, 29 passed; B0 PASS, 30 passed; skew over register and macro clock pins 56.8 ps (A0) and 53.0 ps (B0) at SS, 72.5 ps on release 1.0's B0
+     - 106,435 and 109,515 synthesized
+     - sign-off SS: +1.8 (A0), +16.9 (B0)
+     - not read
+     - sign-off FF: +16.0 (A0), +8.5 (B0)
+     - unchanged
+     - 0
+     - unchanged
+     - `signoff-6.rst <signoff-6.rst>`_
 
 Other records: `reset-probe.rst <reset-probe.rst>`_ (the reset pin budgets), `b0-power-0.rst <b0-power-0.rst>`_ (B0's power by class, unit and kind of cell), `drc-1.rst <drc-1.rst>`_ (further DRC draws on both release layouts), `ci-2.rst <ci-2.rst>`_ (CI's steps side by side) and `signoff-5.rst <signoff-5.rst>`_ (``make signoff`` of both revisions from a clean checkout).
 
-``signoff.csv`` is written by the sign-off command (``signoff run ... --record``, which ``make signoff`` and ``make b0-signoff`` run unless told otherwise) and holds the figures of A0's whole run in `signoff-3.rst <signoff-3.rst>`_ (rows ``scb_slice``) and of B0's release 1.1 in `b0-signoff-2.rst <b0-signoff-2.rst>`_ (rows ``scb_slice-b0``; release 1.0's in `b0-signoff-1.rst <b0-signoff-1.rst>`_); later runs, and every release run, compare their figures with it.
+``signoff.csv`` is written by the sign-off command (``signoff run ... --record``, which ``make signoff`` and ``make b0-signoff`` run unless told otherwise) and holds the figures of both revisions' whole runs in `signoff-6.rst <signoff-6.rst>`_ (rows ``scb_slice`` and ``scb_slice-b0``; A0's equal those of `signoff-3.rst <signoff-3.rst>`_, and B0's release 1.0 figures are in `b0-signoff-1.rst <b0-signoff-1.rst>`_); later runs, and every release run, compare their figures with it.

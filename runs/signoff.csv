@@ -31,5 +31,5 @@ scb_slice-b0,period_ns,0.8333
 scb_slice-b0,power_mw,170.97
 scb_slice-b0,setup_slack_ns,0.01691
 scb_slice-b0,synth_cells,109515
-scb_slice-b0,timed_endpoints,133213
+scb_slice-b0,timed_endpoints,133339
 scb_slice-b0,wire_length_um,1.56961e+06
