@@ -110,6 +110,26 @@ A0's whole run (``make a0-signoff-run``) started when A0's build had ended, and 
 
 The machine's available memory, sampled every 30 s, fell no lower than 10 GB of 47 GB, with a CI run, two layouts and unit benches beside the runs for part of the time, so two whole runs at two jobs each fit where two at three jobs do not (runs/signoff-5.rst, Memory).
 
+Lines of the two reports (A0, then B0)::
+
+    PASS  crossings    6 of 6 items passed, 1206 s
+    PASS  slack        36 of 36 items passed, 3118 s
+    PASS  ir           2 of 2 items passed, 2562 s
+    PASS  drc          3 of 3 items passed, 9000 s
+    PASS  clocks       16 of 16 items passed, 9659 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+
+    PASS  crossings    6 of 6 items passed, 451 s
+            note: listed with a reason, and not verified: other/u_axi_rd.u_ar_fifo.g_entry*
+    PASS  slack        36 of 36 items passed, 3018 s
+            note: paths that touch fakeram7_128x64, fakeram7_256x256, fakeregfile_32x46 and 1 more are estimates: the timing views are typical only
+    PASS  clocks       16 of 16 items passed, 9990 s
+    PASS  drc          3 of 3 items passed, 10355 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+
+The layouts judged are those of the pictures runs/layout-route.png (A0) and runs/b0-11-route.png (B0), since neither changed.
+
 Both runs rewrote runs/signoff.csv.
 A0's 16 figures came out unchanged, and so did B0's except ``timed_endpoints``, 133,339 against the 133,213 that release 1.0's run had left, since release 1.1's figures had been recorded by a run of 22 checks without the clocks audit (runs/b0-signoff-2.rst, Recording run).
 Every row of the file now comes from a whole run.
