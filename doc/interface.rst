@@ -230,7 +230,8 @@ A bank delays a request that it would otherwise grant, with no loss, when
 
 Every fill that frees a table slot while an entry is held retries the held entry.
 The entry takes one of its own two slots if either is free, and otherwise, with ``LIMIT`` above 0, it starts a new insertion run.
-The bank grants during that run, and an entry that the run leaves over, which may be another line, is held again.
+The held entry does not stall the bank during that run, so the bank may grant in the cycles of the run that the freeing fill's two pipeline slots leave free, which at ``LIMIT`` 1 may be none.
+An entry that the run leaves over, which may be another line, is held again.
 With ``LIMIT`` at 0 the entry stays held until a later retry finds one of its slots free.
 The fill of the held line itself also ends the stall.
 

@@ -168,7 +168,7 @@ No lookup overlaps a run, so the step register needs no comparator, and the prot
 
 - A miss whose line is pending merges: its subentry (port, ID and word, 15 bits) is appended to the chain's last row, or to a new row from the free list.
 - A miss to a new line inserts. It takes the free slot of either table, else it writes table 0 and moves the displaced entry to the step register. Each displacement step, from one table's registered read data to the other table's read address, takes one cycle, and so does the merge compare against the entry being written in that cycle. Neither can be pipelined, and both are among the longest paths of the bank.
-- After ``LIMIT`` displacements the entry left over stays in the held-entry register, which every lookup and fill compares. The bank then takes no request and starts no miss lookup. Every fill that frees a table slot while an entry is held sets ``retry_pending``, and the retry inserts the held entry again. It takes one of its own slots if either is free, and otherwise starts a new insertion run, during which ``held_valid`` is low and the bank grants. An entry that this run leaves over, which may be another line, is held again. With limit 0 a retry that finds both slots full leaves the entry held, and the fill of the held line frees it in any case. This is stricter than the protocol model, which lets merges go on, and it cannot deadlock because fills keep their priority.
+- After ``LIMIT`` displacements the entry left over stays in the held-entry register, which every lookup and fill compares. The bank then takes no request and starts no miss lookup. Every fill that frees a table slot while an entry is held sets ``retry_pending``, and the retry inserts the held entry again. It takes one of its own slots if either is free, and otherwise starts a new insertion run, during which ``held_valid`` is low and the bank may grant in the cycles that the fill's two pipeline slots leave free. An entry that this run leaves over, which may be another line, is held again. With limit 0 a retry that finds both slots full leaves the entry held, and the fill of the held line frees it in any case. This is stricter than the protocol model, which lets merges go on, and it cannot deadlock because fills keep their priority.
 - An insertion that finds both slots full cancels the table operation issued in the same cycle, which costs that operation one cycle.
 - Each valid entry has an issued bit, which moves with the entry when it is displaced. A scanner sends one AR for every valid entry whose bit is clear, so reads of entries that were inserted while the fabric side was in reset leave once it is back, and a replay clears every bit.
 
